@@ -1,0 +1,185 @@
+// Packet FIFO of 128 rows, each row two beats wide (1024 bits) across the four
+// 64 x 256 macros of one bank. Row r lives in bank r[0] at address r[6:1].
+// The ingress delivers beat 2k of a packet in a phase-1 cycle and beat 2k+1 in
+// the following phase-0 cycle, so the first half waits in one beat register and
+// the row is written straight from it and the incoming beat. Reads go out on
+// phase 1. The first half of a returning row is the head beat in that cycle,
+// and the second half waits in another beat register for the next one. A row
+// that returns while the head is not taken is dropped and read again.
+module afu_fifo
+  import afu_pkg::*;
+#(
+  parameter int CTRL_GROUP = 0
+) (
+  input  logic [3:0]   clk,
+  input  logic         rst_n,
+  input  logic         phase,
+
+  input  logic         wr_valid,
+  input  logic         wr_last,
+  input  logic [511:0] wr_data,
+
+  output logic         rd_valid,
+  output logic [511:0] rd_data,
+  input  logic         rd_take,
+  input  logic         rd_take_last,
+
+  output logic         room,
+  output logic         empty,
+  output logic         busy,
+
+  input  logic         mbist_active,
+  input  logic         mbist_ce,
+  input  logic         mbist_we,
+  input  logic [7:0]   mbist_addr,
+  input  logic         mbist_data,
+  input  logic         mbist_check,
+  input  logic         mbist_expect,
+  input  logic         mbist_clear,
+  output logic [7:0]   mbist_fail
+);
+
+  localparam int ROWS = 128;
+  localparam int LARGEST_ROWS = MAX_BEATS / 2;
+
+  // Room is sampled two cycles before a start reaches the ingress, and up to
+  // two rows of earlier packets can be written in that time.
+  localparam int ROOM_ROWS = LARGEST_ROWS + 2;
+
+  logic [511:0]  first_half;
+  logic          first_valid;
+  logic          first_last;
+  logic          row_write;
+  logic [7:0]    write_row;
+
+  logic [7:0]    read_row;
+  logic [7:0]    used_rows;
+  logic          arriving;
+  logic          arrival_ready;
+  logic [7:0]    target_row;
+  logic          row_read;
+  logic          in_flight;
+  logic [6:0]    flight_row;
+  logic          flight_bank;
+
+  logic [511:0]  second_half;
+  logic          second_valid;
+  logic          take_arrival;
+  logic          take_second;
+
+  logic [1023:0] row_wdata;
+  logic [1023:0] bank_rdata [2];
+  logic [1023:0] row_rdata;
+
+  assign used_rows = write_row - read_row;
+
+  // Write side
+  assign row_write = ~phase & (wr_valid | first_valid & first_last);
+  assign row_wdata = {wr_data, first_half};
+
+  always_ff @(posedge clk[CTRL_GROUP]) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      first_last <= 1'b0;
+      write_row <= '0;
+    end else begin
+      if (phase & wr_valid) begin
+        first_valid <= 1'b1;
+        first_last <= wr_last;
+      end else if (row_write) begin
+        first_valid <= 1'b0;
+      end
+      if (row_write) write_row <= write_row + 8'd1;
+    end
+  end
+
+  // Read side. The target is the head row, or the row after it when the
+  // head row is returning this cycle.
+  assign arriving = phase & in_flight & flight_row == read_row[6:0];
+  assign arrival_ready = arriving & ~second_valid;
+  assign target_row = read_row + {7'd0, arrival_ready};
+  assign row_read = phase & target_row != write_row;
+
+  assign take_arrival = arrival_ready & rd_take;
+  assign take_second = second_valid & rd_take;
+
+  always_ff @(posedge clk[CTRL_GROUP]) begin
+    if (!rst_n) begin
+      read_row <= '0;
+      in_flight <= 1'b0;
+      flight_row <= '0;
+      second_valid <= 1'b0;
+    end else begin
+      if (phase) begin
+        in_flight <= row_read;
+        flight_row <= target_row[6:0];
+      end
+      if (take_arrival) read_row <= read_row + 8'd1;
+      if (take_arrival) second_valid <= ~rd_take_last;
+      else if (take_second) second_valid <= 1'b0;
+    end
+  end
+
+  assign flight_bank = flight_row[0];
+  assign row_rdata = bank_rdata[flight_bank];
+
+  assign rd_valid = second_valid | arrival_ready;
+  assign rd_data = second_valid ? second_half : row_rdata[511:0];
+
+  // Beat registers per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic [127:0] first_lane;
+    logic [127:0] second_lane;
+
+    always_ff @(posedge clk[lane]) begin
+      if (phase & wr_valid) first_lane <= wr_data[128*lane +: 128];
+    end
+
+    always_ff @(posedge clk[lane]) begin
+      if (take_arrival) second_lane <= row_rdata[512 + 128*lane +: 128];
+    end
+
+    assign first_half[128*lane +: 128] = first_lane;
+    assign second_half[128*lane +: 128] = second_lane;
+  end
+
+  // Macros, 0 to 3 in bank 0 and 4 to 7 in bank 1
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
+    logic       bank_ce;
+    logic [5:0] bank_addr;
+
+    assign bank_ce = phase ? row_read & target_row[0] == bank[0] : row_write & write_row[0] == bank[0];
+    assign bank_addr = phase ? target_row[6:1] : write_row[6:1];
+
+    for (genvar column = 0; column < 4; column++) begin : gen_column
+      afu_sram_64x256 u_sram (
+        .clk         (clk[CTRL_GROUP]),
+        .clk_q       ({clk[2 * (column % 2) + 1], clk[2 * (column % 2)]}),
+        .ce          (bank_ce),
+        .we          (~phase),
+        .addr        (bank_addr),
+        .wdata       (row_wdata[256*column +: 256]),
+        .rdata       (bank_rdata[bank][256*column +: 256]),
+        .mbist_active(mbist_active),
+        .mbist_ce    (mbist_ce),
+        .mbist_we    (mbist_we),
+        .mbist_addr  (mbist_addr),
+        .mbist_data  (mbist_data),
+        .mbist_check (mbist_check),
+        .mbist_expect(mbist_expect),
+        .mbist_clear (mbist_clear),
+        .mbist_fail  (mbist_fail[4*bank + column])
+      );
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk[CTRL_GROUP]) begin
+    if (!rst_n) room <= 1'b0;
+    else room <= used_rows <= 8'(ROWS - ROOM_ROWS);
+  end
+
+  assign empty = used_rows == 8'd0 && !first_valid && !second_valid;
+  assign busy = ~empty | in_flight | ~room;
+
+endmodule

@@ -1,0 +1,74 @@
+// 64 x 256 macro wrapper: MBIST input mux, read register and MBIST compare
+module afu_sram_64x256 (
+  input  logic         clk,
+  input  logic [1:0]   clk_q,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         mbist_active,
+  input  logic         mbist_ce,
+  input  logic         mbist_we,
+  input  logic [7:0]   mbist_addr,
+  input  logic         mbist_data,
+  input  logic         mbist_check,
+  input  logic         mbist_expect,
+  input  logic         mbist_clear,
+  output logic         mbist_fail
+);
+
+  logic         mbist_in_range;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+  logic [255:0] macro_rdata;
+  logic [1:0]   check_enable;
+  logic         mismatch;
+  logic [127:0] rdata_low;
+  logic [127:0] rdata_high;
+
+  // MBIST mux
+  assign mbist_in_range = mbist_addr[7:6] == 2'b00;
+
+  always_comb begin
+    if (mbist_active) begin
+      macro_ce = mbist_ce & mbist_in_range;
+      macro_we = mbist_we;
+      macro_addr = mbist_addr[5:0];
+      macro_wdata = {256{mbist_data}};
+    end else begin
+      macro_ce = ce;
+      macro_we = we;
+      macro_addr = addr;
+      macro_wdata = wdata;
+    end
+  end
+
+  fakeram7_64x256 u_macro (
+    .rd_out (macro_rdata),
+    .addr_in(macro_addr),
+    .we_in  (macro_we),
+    .wd_in  (macro_wdata),
+    .clk    (clk),
+    .ce_in  (macro_ce)
+  );
+
+  // read register
+  always_ff @(posedge clk_q[0]) rdata_low <= macro_rdata[127:0];
+  always_ff @(posedge clk_q[1]) rdata_high <= macro_rdata[255:128];
+
+  assign rdata = {rdata_high, rdata_low};
+
+  // MBIST compare
+  always_ff @(posedge clk) check_enable <= {check_enable[0], mbist_ce & ~mbist_we & mbist_in_range};
+
+  assign mismatch = rdata != {256{mbist_expect}};
+
+  always_ff @(posedge clk) begin
+    if (mbist_clear) mbist_fail <= 1'b0;
+    else if (mbist_check & check_enable[1] & mismatch) mbist_fail <= 1'b1;
+  end
+
+endmodule
