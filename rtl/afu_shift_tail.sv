@@ -1,0 +1,21 @@
+// Receive tag pick-up from the input window and the CRC trailer marks
+module afu_shift_tail (
+  input  logic [1535:0] window,
+  input  logic [7:0]    tag_offset,
+  input  logic          crc_enable,
+  input  logic [6:0]    edge_t,
+  input  logic [6:0]    edge_l,
+  output logic [127:0]  tag,
+  output logic [63:0]   trailer
+);
+
+  // input bytes len-20 to len-5, wherever they sit in the three-beat window
+  assign tag = window[8*tag_offset +: 128];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      trailer[i] = crc_enable & (7'(i) >= edge_t) & (7'(i) < edge_l);
+    end
+  end
+
+endmodule
