@@ -1,0 +1,173 @@
+Design review of smaltite-afu
+=============================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Each fault
+was reported with a failing case. Rows 1 to 11 are the findings on the first
+plan, and rows 12 to 15 those of a second review of the specification. Row 16
+records the check made when the implementation moved the length patch ahead
+of the head shifter. Every fix below is in the current *Plan of smaltite-afu*
+and *Interface of smaltite-afu*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The insertion point after UDP is 2 mod 4 and headers are multiples of
+       8, so the first encrypted byte never starts a 16-byte lane. An engine
+       that takes each lane as one AES block gets the ciphertext and tag
+       wrong on every secured packet.
+     - serious
+     - Up to 15 leading null bytes move the first encrypted byte to a lane
+       boundary. Growth stays within 15 + 32 + 16 = 63 bytes, so *n* + 1
+       holds. The receive tag leaves as one aligned 128-bit block.
+     - The scoreboard checks the lane of the first encrypted byte in every
+       run. +test=formats sends the largest null-byte count (14, since P is
+       always even) with a 32-byte header and a length that is a multiple
+       of 64, and +test=workload reports extra_cycles.
+   * - 2
+     - A packet declares 1,500 bytes but ends on beat 19. With no end mark in
+       the FIFO, the back end takes the next packet's first beats as this
+       one's tail, and every later packet is misframed.
+     - serious
+     - The ingress frames by the declared length, clamped to 9,216. It pads
+       a short packet and drops beats past the end. Length errors go to the
+       last beat's egr_tuser_error through an end-status queue. Only parse
+       failures make the mask all-bypass.
+     - +test=errors: early tlast, late tlast and a length over 9,216, each
+       followed by good packets that must leave intact.
+   * - 3
+     - A transmit packet reads SA 6, a CSR write to SA 6 lands in the next
+       free slot, and the packet's write-back then rewrites the whole entry.
+       The CSR data is lost after an OKAY response.
+     - serious
+     - The CSR writes a whole entry from the 128-bit staging register in one
+       macro write, which cancels the entry's pending write-back and forward.
+       It installs a new sequence number or keeps the live one.
+     - +test=sa_collision: a CSR write to the entry in use at every cycle
+       offset around a packet's read and write-back.
+   * - 4
+     - Back-to-back 64-byte transmit packets on one even SA take every slot
+       of bank 0, and a CSR access to that bank waits as long as the traffic
+       lasts.
+     - serious
+     - A forward hit skips the macro read. A CSR request that has waited
+       through two packet starts takes the next slot, and the back end skips
+       one start (two cycles, absorbed by the FIFO).
+     - +test=csr_latency: CSR reads and writes to the busy bank under peak
+       traffic, with an assertion on the response time.
+   * - 5
+     - MBIST started in mid-traffic overwrites FIFO rows and descriptors in
+       flight and zeroes the SA table, so sequence numbers restart at 0
+       under unchanged keys and GCM nonces repeat.
+     - serious
+     - MBIST starts only with the ingress closed and the block empty, else
+       SLVERR. Pointers reset afterwards, and every entry reads as format 0,
+       so its packets are bypassed and flagged until it is rewritten.
+     - +test=mbist: start in traffic (refused), start when quiet (passes),
+       traffic afterwards (flagged). The same run is the gate-level MBIST
+       check.
+   * - 6
+     - rst_core_n falls in mid-traffic while ing_tready and egr_tvalid come
+       from synchronous-reset flops. They stay high until the next edge, so
+       one more beat is handed to logic in reset.
+     - serious
+     - The handshake outputs are forced low directly by the asynchronously
+       asserted reset. The neighbours are reset with rst_core_n.
+     - +test=reset_core, +test=reset_csr and +test=reset_both: reset in
+       each cycle of a transfer, and an access in the first cycle after.
+   * - 7
+     - The length and CRC logic needs about 16 levels. At SS with RVT that is
+       about 760 ps against about 710 ps left in one stage.
+     - serious
+     - Two pipeline stages. The early SA read keeps the 16-cycle latency
+       with margin.
+     - Placed timing and sign-off timing at SS on the CRC paths, and
+       first_beat_latency in +test=workload.
+   * - 8
+     - A gate enable sampled near the clock root, about 400 ps of tree above
+       the leaves, from a port with 376 ps of input delay, misses setup by
+       about 45 ps, and the first beat after idle is lost.
+     - serious
+     - Each gate sits at the root of its own domain's subtree beside the
+       registers that make its enable. Enables come from registered state
+       only.
+     - Clock-gating checks in placed and sign-off timing, and +test=idle
+       (single packets after long idle gaps).
+   * - 9
+     - The PDK's fakeram_256x128 model ORs each write into the old word and
+       reads X while idle. March C- fails after its first pass, and a
+       sequence number written back as 2 over 1 reads back as 3.
+     - serious
+     - We write our own models of all three macros.
+     - The SRAM model test in ``tests/cases/``, which fails on an ORing
+       write, and +test=mbist on RTL and the final netlist.
+   * - 10
+     - At a reach of 32, a 64-byte transmit packet with a 32-byte header
+       needs a second shifter pass and takes three cycles.
+     - minor
+     - The reach is set after the first synthesis. Below 64 the miss is
+       listed for the moves beyond the reach.
+     - bench_extra_cycles from +test=workload in every sign-off run.
+   * - 11
+     - The plan said egr_tready loads a few flops. The output register and
+       the skid entries put about 1,800 enables behind it.
+     - minor
+     - Wording corrected. About 100 ps of the 487 ps remain after a buffer
+       tree.
+     - Placed timing and sign-off timing on egr_tready.
+   * - 12
+     - The Ethernet header and VLAN tags were authenticated. Every router
+       rewrites the MAC addresses and may change the tag, so the tag check
+       fails on every routed packet.
+     - serious
+     - Fixed in the specification. The Ethernet header and VLAN tags are
+       bypass, as are the mutable layer 3 and 4 fields.
+     - +test=formats: its loopback changes the MAC addresses, the TTL and
+       the VLAN tag between the two ends.
+   * - 13
+     - The rewritten CRC covered bytes that the engine changes after this
+       block, so in one direction it was right at this block's output and
+       wrong after the engine.
+     - serious
+     - Fixed in the specification. The CRC takes every byte that is not
+       authenticate-only (payload, tag slot, mutable fields, security
+       header) as 0xFF, so it holds before and after the engine in both
+       directions.
+     - +test=formats checks the CRC on both sides of the loopback, and the
+       scoreboard checks it in every run.
+   * - 14
+     - The authenticated bytes sit in different lanes at the two ends. A
+       42-byte header with an 8-byte security header gets 14 null bytes on
+       transmit and 6 on receive, so hashing by lane gives two different
+       tags.
+     - serious
+     - Fixed in the specification. The engine packs the authenticate-only
+       bytes in packet order into 16-byte blocks before hashing.
+     - +test=formats: the loopback covers all four header lengths.
+   * - 15
+     - A clock gate that is closed when the core reset comes keeps the
+       synchronous reset from the flops behind it, and they leave reset with
+       stale state.
+     - serious
+     - Fixed. Every functional gate is forced open during a core reset by a
+       registered copy of the synchronized reset on the ungated clock.
+     - +test=reset_core and +test=reset_both reset the block while a packet
+       is paused with the gates closed.
+   * - 16
+     - The implementation patches the length fields and the IPv4 checksum in
+       input byte positions, ahead of the head shifter, instead of after
+       both shifters. Checked whether any output byte changes: every patched
+       field lies before the insertion point, where the head shifter moves
+       bytes by P alone, and the fields are bypass, so the CRC sees 0xFF
+       either way. Every field starts at an even offset and none crosses a
+       beat boundary.
+     - none found
+     - No fix needed.
+     - +test=formats and +test=random.

@@ -1,0 +1,573 @@
+Plan of smaltite-afu
+====================
+
+smaltite-afu prepares the packets of one 200G port for its AES-GCM engine. The
+NIC carries four instances, one per port. Transmit and receive packets come in
+interleaved on one 512-bit stream. For each packet the block inserts (transmit)
+or strips (receive) the security header and the 16-byte tag, moves the packet so
+that the first encrypted byte starts a 16-byte lane, patches the length fields,
+rewrites the invariant CRC and sends every beat to the engine with a two-bit
+mask per byte. What is seen at the ports and registers is specified in
+*Interface of smaltite-afu*, and this page describes the hardware behind it.
+
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 48,000
+placed cells and 11 SRAM macros. It runs at one 64-byte beat per cycle, and a
+packet of *n* input beats leaves within *n* + 1 cycles.
+
+Data flow
+---------
+
+Data moves from west to east. Beats enter on the west edge into the ingress
+register, which frames each packet by its declared length. From there every
+beat goes two ways at once. The raw beat is written into the elastic FIFO, and
+the first two beats of each packet also go to the parser, which decodes the
+layers and pushes one descriptor per packet into the descriptor queue.
+
+The FIFO stores raw beats only. Every change of length happens after it, in the
+back end, which pops a descriptor, reads the packet's security association
+(SA), and rebuilds the packet from the FIFO's beats. The back end patches the
+lengths, shifts the payload around the inserted or removed header, builds the
+mask, opens or removes the tag slot, computes the CRC and drives the egress
+register on the east edge. Because the FIFO sits ahead of all growth, it
+absorbs both the extra beat of a transmit packet and any backpressure from the
+engine, and the ingress never has to stall inside a packet.
+
+The AXI4-Lite slave, the clock crossing and MBIST sit on the south side next to
+the CSR and test pins.
+
+Units
+-----
+
+Each module is in its own file under ``rtl/``. The clock domain is the one the
+unit's registers use (see `Clocks`_). Sizes are estimates until the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - Module
+     - Domain
+     - Function
+     - Size
+   * - afu_ingress
+     - ungated
+     - Input register, framing by the declared length (padding and dropping),
+       ing_tready
+     - 600 flops
+   * - afu_parser
+     - front
+     - Ethernet, VLAN, IPv4 or IPv6 and UDP within the first two beats.
+       Finds the insertion point, and on receive reads the header's format
+       and SA index. Pushes the descriptor.
+     - 3k cells
+   * - afu_desc_queue
+     - fifo
+     - Descriptor queue in the 128x64 macro with a bypass register when
+       empty, and a small flop queue of end status (length errors)
+     - 1 macro
+   * - afu_fifo
+     - fifo
+     - Pairs beats into 1024-bit rows, writes and reads the eight FIFO
+       macros, unpacks, tracks free rows
+     - 8 macros, 2.5k flops
+   * - afu_back_end
+     - back, fifo
+     - Contains the units below, from packet set-up to the egress register
+     -
+   * - afu_packet_setup
+     - back
+     - Descriptor pop, SA read and write-back requests, every per-packet
+       offset (P, H, shifts, field positions)
+     -
+   * - afu_sa_table
+     - fifo
+     - 512 x 128-bit SA table in two banks by index bit 0, one-cycle
+       sequence forward, CSR access with its starvation rule
+     - 2 macros
+   * - afu_len_patch
+     - back
+     - Length fields and IPv4 checksum, patched in input byte positions
+     - in afu_len_crc's estimate
+   * - afu_shift_head
+     - back
+     - First shifter, moves the payload by the header and the null bytes
+     - SHIFT_REACH
+   * - afu_header_build
+     - back
+     - Transmit security header from the SA entry
+     - 1k cells
+   * - afu_mask
+     - back
+     - Two-bit code per byte
+     - 2k cells
+   * - afu_shift_tail
+     - back
+     - Second shifter, opens the tag slot on transmit and moves the CRC
+       trailer
+     - SHIFT_REACH
+   * - afu_len_crc
+     - back
+     - Invariant CRC over the egress bytes, including a partial last beat,
+       in two pipeline stages
+     - 12k cells
+   * - afu_egress
+     - back
+     - Output register and two-entry skid buffer, egr_tready
+     - 1.8k flops
+   * - afu_csr
+     - csr
+     - AXI4-Lite slave, one access at a time, write before read
+     - 1.5k cells
+   * - afu_csr_bridge
+     - csr, ungated
+     - Four-phase request and acknowledge between clk_csr and clk_core, data
+       held while the request is up
+     -
+   * - afu_csr_regs
+     - ungated
+     - CONTROL, SA staging register, counters, SA command port, MBIST start
+     -
+   * - afu_mbist
+     - ungated
+     - March C- controller for the eleven macros, per-macro fail bits
+     - 2k cells
+   * - wrappers
+     -
+     - afu_sram_64x256, afu_sram_256x128 and afu_sram_128x64 (each with its
+       MBIST input mux, read register and compare), afu_clock_gate,
+       afu_clock_mux, afu_sync, afu_reset_sync
+     -
+
+The implementation differs from the first plan in these places:
+
+* The length and checksum patch was planned inside afu_len_crc, after both
+  shifters. It is now its own module, afu_len_patch, and works in input byte
+  positions ahead of the head shifter. Every patched field lies before the
+  insertion point, where the head shifter moves bytes by P alone, so no output
+  byte changes (see *Design review of smaltite-afu*). afu_len_crc keeps only
+  the CRC.
+* The back end's packet set-up is its own module, afu_packet_setup.
+* The SA table is not a top-level unit. afu_sa_table sits inside
+  afu_back_end, on the fifo clock with the other macros.
+* The core-side registers are in afu_csr_regs. afu_csr is only the AXI4-Lite
+  slave on clk_csr.
+* The receive header fields and the receive tag are taken by position, not
+  through the shifters. After the null bytes the received header starts on a
+  lane boundary (P + ins is a multiple of 16), so its sequence number comes
+  from a fixed place in the lane. The tag is input bytes len-20 to len-5, and
+  it is taken in input byte positions as those beats pass.
+
+Framing rules that size the hardware
+------------------------------------
+
+The byte layouts are in *Interface of smaltite-afu*, sections "Packet format"
+and "Egress packet". These are the rules that set the size of the datapath.
+
+An output beat is four 16-byte lanes, one AES block each. Inside a lane the
+byte order is the AES state order, filled down the first column of the 4x4
+state and then across the columns (background article on DES and AES
+instruction extensions, section "New crypto on the block: AES"). The engine
+takes each lane as one counter block, so the first encrypted byte of every
+packet must start a lane. We reach that by putting P leading null bytes in
+front of the packet.
+
+The insertion point is ins = l4 + 8. It is always even, because l3 is 14, 18
+or 22 and both IP header lengths are multiples of 4, and the header length H
+is a multiple of 8. So P, which tops up ins + H (transmit) or ins (receive) to
+a multiple of 16, is even and at most 14. The hardware is still sized for the
+general bound of 15.
+
+A transmit packet grows by at most 15 + 32 + 16 = 63 bytes (null bytes,
+largest header, tag). Since 63 is less than one beat, a packet of *n* input
+beats leaves in at most *n* + 1 beats. A receive packet loses its header (at
+least 8 bytes) and its tag (16) and gains at most 15 null bytes, so it shrinks
+by at least 16 + 8 - 15 = 9 bytes and never has more beats than it came in
+with.
+
+Each shifter moves bytes by up to SHIFT_REACH bytes (``afu_pkg``, 32 to 64,
+planned 64). The head shifter moves the payload by P + H on transmit (at most
+15 + 32 = 47 bytes) and by P - H on receive (down to -32). The tail shifter
+moves the CRC trailer by P + H + 16 on transmit, at most 63 bytes, and back
+by H + 16 - P on receive, at most 48 bytes. At a reach of 64 no packet needs
+two passes. At a reach of 32 every move of more than 32 bytes, in either
+direction, takes a second pass and one more cycle, which breaks the *n* + 1
+rule for that packet. For example a 64-byte transmit packet with a 32-byte header then takes
+three cycles instead of two.
+
+The SHIFT_REACH chosen after the first synthesis, with the packets that miss
+the throughput rule at that reach, will be recorded in this section.
+
+Packets are 64 to 9,216 bytes, so the largest has 9,216 / 64 = 144 beats. A
+packet that fails to parse is known within its first two beats and leaves
+unchanged with an all-bypass mask. Length errors only set the error bit on
+the last beat. No packet is dropped, and one bad length never misframes the
+packets after it.
+
+FIFO
+----
+
+The FIFO holds eight fakeram7_64x256 macros in two banks of four. Four macros
+side by side make one 1024-bit row, which holds two beats. Each bank has 64
+rows, so the FIFO has 128 rows or 256 beats.
+
+Writes happen on even cycles and reads on odd cycles of a free-running phase
+bit on the ungated clock. A 1024-bit write every second cycle is 512 bits a
+cycle, exactly one beat a cycle in, and the reads give the same rate out. The
+pair register collects two beats and writes them together. Each packet starts
+a new row, so a packet with an odd beat count leaves the second half of its
+last row unused, and a one-beat packet takes a whole row.
+
+A new packet may start only while the FIFO has room for a 144-beat packet,
+which is 72 rows. The room flag is sampled two cycles before a start reaches
+the ingress, and up to two rows of earlier packets can be written in that
+time, so the check asks for 72 + 2 = 74 free rows. The other 128 - 74 = 54
+rows are the FIFO's working slack. They take engine backpressure and the
+two-cycle skips of the SA table (see below). Since every packet takes at least
+one row, at most 54 packets sit in the FIFO when a new one starts, and the
+128-entry descriptor queue does not fill in practice. Its room check stays as
+a safeguard.
+
+Read data of every macro is registered directly, with no logic between the
+macro and the flop. An access in cycle *c* gives registered data in cycle
+*c* + 2.
+
+Descriptor and SA slot schedules
+--------------------------------
+
+The descriptor macro and each SA bank follow the same phase bit as the FIFO.
+Writes use phase 0 and reads phase 1. The back end starts a packet at most
+every second cycle, so each packet gets exactly one SA read slot and one
+write-back slot in its bank.
+
+The table below shows two transmit packets, k and k+1, started back to back
+on the same bank. The read of k+1 comes before the write-back of k, so when
+both use the same entry the macro would return a stale sequence number. The
+forward register holds k's incremented sequence number and replaces k+1's read
+data when the indices match. In that case the macro read is skipped and its
+slot stays free.
+
+===== ===== ===================================== ====================================
+Cycle Phase Packet k                              Packet k+1
+===== ===== ===================================== ====================================
+t     1     SA read
+t+1   0
+t+2   1     read data registered, sequence + 1    SA read (skipped on a forward hit)
+t+3   0     write-back                            
+t+4   1                                           read data registered, or forward
+t+5   0                                           write-back
+===== ===== ===================================== ====================================
+
+A CSR access to the table uses a free slot of its bank. A CSR write sends the
+whole 128-bit staging register in one macro write. It either installs a new
+sequence number or keeps the live one, including a pending write-back's, and it
+cancels that entry's pending write-back and forward. The outcomes seen at the
+ports are in *Interface of smaltite-afu*, section "SA table access".
+
+Back-to-back transmit packets on one bank can use every slot of that bank. A
+CSR request that has waited through two packet starts therefore takes the next
+slot, and the back end skips one start. The skip costs two cycles, and the
+FIFO absorbs them. Note that at the peak workload (back-to-back minimum-size
+transmit packets, two egress beats each) the back end has no idle cycle, so
+every skip stays in the FIFO as one more row until traffic eases. The 54 rows
+of slack hold 54 such skips before the start rule holds a packet back at the
+ingress.
+
+First-beat latency
+------------------
+
+With the block empty, the first beat of a packet must leave within 16 cycles
+of its acceptance. The budget below is to be confirmed by the bench figure
+first_beat_latency.
+
+======== ===================================== ======================
+Cycle    Step                                  Unit
+======== ===================================== ======================
+1        ingress register                      afu_ingress
+2 to 5   parsing, descriptor push              afu_parser
+6        packet set-up                         afu_packet_setup
+7 to 8   head shifter                          afu_shift_head
+9        mask                                  afu_mask
+10       tail shifter                          afu_shift_tail
+11 to 12 length and CRC                        afu_len_crc
+13       egress register                       afu_egress
+14       read-slot wait
+15 to 16 margin
+======== ===================================== ======================
+
+The last three rows are allowances rather than pipeline stages. The FIFO
+and the SA table do not appear in the sum because they run beside the
+parser. The first beat is written with its pair by cycle 3, read by cycle 4
+and registered by cycle 6, in time for the set-up. When the back end is idle,
+the SA read starts from the first beat's sideband index while the parser
+works, and its data is registered before the set-up needs it. The read-slot
+cycle covers an SA read that has to wait for its phase.
+
+afu_len_patch works on the first two beats between set-up and head shifter,
+and afu_packet_setup works out the offsets in two register stages. Where
+either needs a cycle beyond the budget above, that cycle comes out of the
+margin. A
+SHIFT_REACH below 64 can take a second margin cycle on packets that need two
+passes.
+
+Clocks
+------
+
+============ ========= =========================================== ===============
+Clock        Period    Source                                      Uncertainty
+============ ========= =========================================== ===============
+clk_core     941 ps    NIC PLL, core tree                          30 ps setup,
+                                                                   8 ps hold
+clk_csr      1,882 ps  same PLL, fabric tree, asynchronous to      60 ps setup,
+                       clk_core                                    8 ps hold
+clk_test0..3 10 ns     tester, asynchronous                        none given
+============ ========= =========================================== ===============
+
+clk_core enters on the south edge. Its root feeds four group muxes
+(afu_clock_mux), one per scan group, which select clk_test0 to clk_test3 when
+scan_mode is 1. A fifth mux selects clk_test3 for the clk_csr registers. The
+muxes sit together beside the test clock pins, so the test clocks reach them
+over short stubs of equal length. The tree is built for clk_core through the
+muxes, and the same group trees then carry the test clocks, balanced in every
+mode.
+
+Each group trunk feeds three root clock gates (afu_clock_gate), one for each
+gated domain, which makes twelve gates. The ingress register, the phase bit,
+the reset synchronizers and the core-side CSR logic stay on the ungated group
+clocks.
+
+====== ================= ============================================ ===========================
+Domain Gated clock       Units                                        Enable (ORed)
+====== ================= ============================================ ===========================
+front  clk_front[3:0]    afu_parser                                   ingress beat valid, parser
+                                                                      busy
+fifo   clk_fifo[3:0]     afu_fifo, afu_desc_queue, afu_sa_table, all  ingress beat valid, parser
+                         eleven macros                                busy, FIFO, descriptor
+                                                                      and SA busy, MBIST active
+back   clk_back[3:0]     rest of afu_back_end, afu_egress included    back end busy, descriptor
+                                                                      valid, FIFO not empty
+====== ================= ============================================ ===========================
+
+Every enable is built from registered state and never from a port. Each gate
+is placed at the root of its own domain's subtree, beside the registers that
+make its enable. An enable then loses only the latency of that local subtree,
+not the whole tree above the leaves. A gate near the clock root, fed from a
+port with 376 ps of input delay, would miss setup by about 45 ps and lose the
+first beat after an idle period. The test enable of every gate is scan_en.
+
+Every gate is also forced open while the core is in reset. A flop on the
+ungated group 0 clock holds a registered copy of the synchronized core reset
+(reset_active), and it is ORed into all twelve enables. We need this because
+the control flops use a synchronous reset, and a gate that was closed when the
+reset came would keep that reset from its flops.
+
+Crossings between clk_csr and clk_core go only through afu_csr_bridge. The
+request and acknowledge pass through two-flop synchronizers (afu_sync), and
+the data is held while the request is up. The data paths are bounded at one
+clk_core period (941 ps) by set_max_delay.
+
+Scan
+----
+
+Scan groups are fixed in the RTL. Group *g* holds byte lane *g* (bytes 16\ *g*
+to 16\ *g* + 15) of every datapath register, with the matching bits of every
+per-byte vector. Control registers are shared out between the groups by each
+module's CTRL_GROUP parameter, so that the four groups' register counts agree
+within 1%. All clk_csr registers are in group 3 behind their own mux, and the
+control registers are placed to offset them.
+
+Each group has four chains, 16 in all (scan_in and scan_out bits 4\ *g* to
+4\ *g* + 3), and the chains are balanced within 2%. No chain leaves its group.
+
+In shift mode the four test clocks are staggered by a quarter period, at 0,
+2.5, 5 and 7.5 ns. Each edge then switches only about a quarter of the flops,
+so the package never sees every flop switch on one edge. In capture mode
+all four clocks pulse together, so paths between groups see the skew between
+the group trees. Hold on those paths is checked at the fast corner, and the
+balanced trees through the muxes keep that skew small.
+
+Resets
+------
+
+rst_core_n and rst_csr_n each have their own synchronizer (afu_reset_sync),
+asserted asynchronously and released synchronously on their own clock. In scan
+mode the synchronizer is bypassed. Control flops after it use a synchronous
+reset, and datapath flops have no reset.
+
+The handshake outputs ing_tready and egr_tvalid, and the csr ready and valid
+outputs, are also ANDed with their own domain's asynchronously asserted
+reset. They fall as
+soon as the reset is asserted, with no clock edge, so no transfer completes in
+the first cycle of a reset. The outcome of each reset and the minimum lengths
+are in *Interface of smaltite-afu*, section "Resets".
+
+MBIST
+-----
+
+afu_mbist runs March C- on clk_core over addresses 0 to 255 for all eleven
+macros at once. Each SRAM wrapper suppresses the accesses beyond its depth. The
+ten operations per address of March C- give 10 x 256 = 2,560 accesses, and
+with the two-cycle read latency a run takes about 2,600 cycles (2.4 us). A run
+is started by a CSR write and only on a quiet pipeline. The MBIST mode times
+the controller's paths through the wrapper muxes into the macros. Start
+conditions and the state after a run are in *Interface of smaltite-afu*,
+section "MBIST".
+
+Memories
+--------
+
+================ ================= ===== ============ ========= =================================
+Use              Macro             Count Size (um)    Area      Organization
+                                                      (um2)
+================ ================= ===== ============ ========= =================================
+elastic FIFO     fakeram7_64x256   8     33.25 x 46.8 12,449    two banks of four, 1024-bit rows,
+                                                                256 beats
+SA table         fakeram_256x128   2     16.72 x 84.0 2,809     bank by SA index bit 0
+descriptor queue fakeram7_128x64   1     16.72 x 21.6 361       128 descriptors of 64 bits
+total                              11                 15,619
+================ ================= ===== ============ ========= =================================
+
+The PDK ships no model for fakeram7_64x256 and fakeram7_128x64, and its
+fakeram_256x128 model ORs each write into the old word and reads X while
+idle. We therefore use our own models of all three (``tb/sram/``). The macro
+read data comes 218 ps after the clock, or 240 ps with the 10% derate for a
+typical-only view, and every input needs 50 ps of setup and hold. Timing
+figures on macro paths rest on these typical-only views and are estimates.
+
+Floorplan
+---------
+
+The first estimate is 7,500 um2 of cells and 15,620 um2 of macros. At 50%
+utilization the core needs (7,500 + 15,620) / 0.5 = 46,240 um2. At an aspect
+ratio of 1.6 the height is the square root of 46,240 / 1.6 = 28,900, which
+gives about 272 x 170 um. The outline is fixed at RTL freeze from the measured
+area.
+
+The cell count of the first synthesis and the outline fixed at RTL freeze will
+be recorded in this section.
+
+===== ================================= ====== =================
+Edge  Ports                             Pins   Layers
+===== ================================= ====== =================
+West  ing\_                             603    M4 and M6,
+                                               alternating
+East  egr\_                             913    M4 and M6,
+                                               alternating
+South csr\_, scan\_, clocks, resets     156    M5
+===== ================================= ====== =================
+
+The west and east pins use the two horizontal layers. On the east edge 913
+pins over 170 um give about 457 pins per layer, one every 0.37 um, against
+track pitches of 0.048 um (M4) and 0.064 um (M6). The south pins use the
+vertical layer M5 and keep clear of the bank 1 macros along that edge.
+
+The FIFO macros sit in two rows of four, bank 0 along the north edge and bank
+1 along the south edge, centered in x. Every fakeram pin is on the macro's
+west edge on M4. Each row is therefore built of two mirrored pairs whose pin
+edges face a channel of about 10 um. A pair is 2 x 33.25 + 10 = 76.5 um wide,
+so a row is 153 um and leaves about 59 um free at each end. Signals leave the
+pins on M5 and M7 over the macros, which block only M1 to M4. Each pair brings
+about 1,040 signals (two macros of 521), and the 76.5 um of the pair offers
+about 1,590 M5 and 1,190 M7 tracks.
+
+The band between the rows is 170 - 2 x 46.8 = 76.4 um high and carries the
+datapath from west to east. The ingress register and parser are on the west,
+the FIFO write register on the west half of the band, the read register and
+the back end on the east half, and the egress register along the east edge.
+
+The descriptor macro sits at the west end of the north row, between the parser
+and the back end's set-up logic. The two SA macros stand upright at the east
+end of the north row beside afu_packet_setup, as a mirrored pair with a channel
+like the FIFO pairs (43.4 um wide). They are 84 um tall and reach about 37 um
+below the north row into the band, which leaves about 16 um between them and
+the east edge for the north end of the egress register.
+
+Power
+-----
+
+The standard-cell rails are on M1 and M2. Straps on M5 and M6 also cross the
+macros' M4 power pins, M7 straps run above them, and an M8 and M9 mesh carries
+the supply from the bumps. The bumps are on a 50 um grid over the block, with
+VDD and VSS alternating. The sign-off power sources are placed on the M9
+straps under each bump's footprint.
+
+Static drop scales with current, so the specification's limit of 3% at 1.25
+times full-load power is checked as 3% / 1.25 = 2.4% at the full-load
+workload. In shift the limit is 3% with the activity of the scan shift
+simulation. The macro estimates for IR are 3 mW per 64x256, 5 mW per 256x128
+and 2 mW per 128x64, or 8 x 3 + 2 x 5 + 2 = 36 mW in all.
+
+Threshold voltages
+------------------
+
+Synthesis maps cells to LVT and RVT. SLVT cells come only from timing repair.
+We plan for under 20% SLVT against the specification's limit of 28% of cells,
+which is set by the NIC's leakage budget.
+
+Port budgets
+------------
+
+A budget is the outside share of the cycle, counted from the mean clock
+arrival at the registers. It holds for both directions of a stream, so
+ing_tready has 376 ps of output delay and egr_tready 424 ps of input delay.
+The share left inside is the period less the budget and the setup
+uncertainty.
+
+=============== ============ ========= ===================================
+Ports           Clock        Budget    Left inside
+=============== ============ ========= ===================================
+ing\_           clk_core     376 ps    941 - 376 - 30 = 535 ps
+egr\_           clk_core     424 ps    941 - 424 - 30 = 487 ps
+csr\_           clk_csr      940 ps    1,882 - 940 - 60 = 882 ps
+scan\_          clk_test0..3 4 ns      10 - 4 = 6 ns (shift and capture)
+=============== ============ ========= ===================================
+
+In capture mode the functional ports are timed against the test clock.
+
+egr_tready is the hard one. The egress is the output register with a
+two-entry skid buffer behind it. The back end advances on a registered "the
+skid has room" signal (adv), so egr_tready never reaches into the pipeline.
+When egr_tready falls, the beats already on their way are caught by the skid
+entries, and the pipeline stops on registered state. The cost is that
+egr_tready itself drives the enables of the output register and the skid
+entries, about 1,800 flops by the first estimate. A buffer tree for that load
+takes five levels at a fan-out of four to five and leaves about 100 ps of the
+487 ps. If placed timing shows that to be too little, the skid entries can
+load on registered state alone whenever they are free, which leaves only the
+output register behind egr_tready.
+
+Sign-off targets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Measured by
+   * - Setup and hold in the func, shift, capture and mbist modes at SS
+       (0.63 V, 100 C), hold also at FF, with the port budgets above
+     - Sign-off timing with extracted parasitics and 5% OCV
+   * - About 48,000 placed cells, reach set after the first synthesis
+     - Sign-off placement figure placed_cells
+   * - *n* input beats leave within *n* + 1 cycles
+     - Bench line ``FIGURE extra_cycles`` in +test=workload, goal
+       bench_extra_cycles at most 1
+   * - First beat out at most 16 cycles after the first beat in, FIFO empty
+     - Bench line ``FIGURE first_beat_latency``, goal
+       bench_first_beat_latency at most 16
+   * - SLVT at most 28% of cells
+     - Project script on the final netlist
+   * - Idle standard-cell power at most 15% of full load
+     - Sign-off power on the +test=idle and +test=workload activity, ratio
+       by project script
+   * - Static IR drop at most 3% at 1.25 times full-load power
+     - Sign-off IR at the +test=workload activity, limit 2.4%
+   * - Static IR drop at most 3% in shift
+     - Sign-off IR on the +test=shift activity, ratio by project script
+   * - Hold buffers under 8% of cell area
+     - Project script on the final database
+   * - 16 chains balanced within 2%, each within one group
+     - Project script on the chain definition file
+   * - MBIST passes on all macros
+     - +test=mbist in gate simulation of the final netlist
