@@ -343,7 +343,7 @@ module afu_sa_table
 
   assign sa_cmd_done = cmd_state == CMD_DONE;
 
-  assign busy = sa_cmd_valid | cmd_claim | pending_valid | peek_request | (read_kind_1 != READ_NONE)
+  assign busy = sa_cmd_valid | cmd_served | cmd_claim | pending_valid | peek_request | (read_kind_1 != READ_NONE)
               | (read_kind_2 != READ_NONE);
 
 endmodule

@@ -320,6 +320,6 @@ module afu_shift_head
     end
   end
 
-  assign busy = fresh | shift_valid | out_valid;
+  assign busy = (fresh & current.valid) | shift_valid | out_valid;
 
 endmodule
