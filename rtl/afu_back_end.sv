@@ -2,7 +2,14 @@
 module afu_back_end
   import afu_pkg::*;
 #(
-  parameter int CTRL_GROUP = 0
+  // CTRL_GROUP is still accepted from the top but places nothing
+  parameter int CTRL_GROUP = 0,
+  parameter int SETUP_GROUP = 0,
+  parameter int SA_GROUP = 1,
+  parameter int EGRESS_GROUP = 2,
+  parameter int CRC_GROUP = 2,
+  parameter int SHIFT_GROUP = 3,
+  parameter int PATCH_GROUP = 3
 ) (
   input  logic [3:0]    clk_back,
   input  logic [3:0]    clk_fifo,
@@ -85,7 +92,6 @@ module afu_back_end
   logic         writeback_valid;
   logic [8:0]   writeback_index;
   sa_entry_t    writeback_entry;
-  logic         lookup_pending;
   logic         setup_idle;
   logic         setup_busy;
 
@@ -127,7 +133,7 @@ module afu_back_end
   logic [5:0]   edge_l3;
   logic [4:0]   header_word;
 
-  afu_packet_setup #(.CTRL_GROUP(CTRL_GROUP)) u_setup (
+  afu_packet_setup #(.CTRL_GROUP(SETUP_GROUP)) u_setup (
     .clk                   (clk_back),
     .rst_n                 (rst_n),
     .phase                 (phase),
@@ -152,7 +158,6 @@ module afu_back_end
     .writeback_valid       (writeback_valid),
     .writeback_index       (writeback_index),
     .writeback_entry       (writeback_entry),
-    .lookup_pending        (lookup_pending),
     .setup_idle            (setup_idle),
     .next_ipv6             (next_ipv6),
     .next_l3               (next_l3),
@@ -193,7 +198,7 @@ module afu_back_end
     .busy                  (setup_busy)
   );
 
-  afu_sa_table #(.CTRL_GROUP(CTRL_GROUP)) u_sa_table (
+  afu_sa_table #(.CTRL_GROUP(SA_GROUP)) u_sa_table (
     .clk              (clk_fifo),
     .rst_n            (rst_n),
     .phase            (phase),
@@ -201,7 +206,6 @@ module afu_back_end
     .lookup_valid     (lookup_valid),
     .lookup_index     (lookup_index),
     .lookup_entry     (lookup_entry),
-    .lookup_pending   (lookup_pending),
     .setup_idle       (setup_idle),
     .desc_pop         (desc_pop),
     .desc_valid       (desc_valid),
@@ -238,7 +242,7 @@ module afu_back_end
   logic [511:0] beat_next;
   logic [511:0] beat_patched;
 
-  afu_len_patch #(.CTRL_GROUP(CTRL_GROUP)) u_len_patch (
+  afu_len_patch #(.CTRL_GROUP(PATCH_GROUP)) u_len_patch (
     .clk          (clk_back),
     .move         (move),
     .rd_data      (rd_data),
@@ -275,7 +279,7 @@ module afu_back_end
   logic         merge_error;
   logic         shift_busy;
 
-  afu_shift_head #(.CTRL_GROUP(CTRL_GROUP)) u_shift_head (
+  afu_shift_head #(.CTRL_GROUP(SHIFT_GROUP)) u_shift_head (
     .clk            (clk_back),
     .rst_n          (rst_n),
     .adv            (adv),
@@ -346,7 +350,7 @@ module afu_back_end
   logic         crc_busy;
   logic         egress_busy;
 
-  afu_len_crc #(.CTRL_GROUP(CTRL_GROUP)) u_len_crc (
+  afu_len_crc #(.CTRL_GROUP(CRC_GROUP)) u_len_crc (
     .clk         (clk_back),
     .rst_n       (rst_n),
     .adv         (adv),
@@ -382,7 +386,7 @@ module afu_back_end
     .busy        (crc_busy)
   );
 
-  afu_egress #(.CTRL_GROUP(CTRL_GROUP)) u_egress (
+  afu_egress #(.CTRL_GROUP(EGRESS_GROUP)) u_egress (
     .clk              (clk_back),
     .rst_n            (rst_n),
     .adv              (adv),

@@ -55,11 +55,10 @@ module afu_len_crc #(
   function automatic logic [31:0][511:0] crc_matrix();
     logic [31:0][511:0] matrix;
     logic [31:0]        column;
-    for (int b = 0; b < 32; b++) matrix[b] = '0;
     column = POLY;
     for (int n = 511; n >= 0; n--) begin
       for (int b = 0; b < 32; b++) matrix[b][n] = column[b];
-      column = {1'b0, column[31:1]} ^ (column[0] ? POLY : 32'd0);
+      column = (column >> 1) ^ (column[0] ? POLY : 32'd0);
     end
     return matrix;
   endfunction

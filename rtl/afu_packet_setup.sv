@@ -38,7 +38,6 @@ module afu_packet_setup
   output logic         writeback_valid,
   output logic [8:0]   writeback_index,
   output sa_entry_t    writeback_entry,
-  output logic         lookup_pending,
   output logic         setup_idle,
 
   // packet of the next slot, for the patch unit
@@ -128,6 +127,7 @@ module afu_packet_setup
   logic        peek_hit;
   logic        pop_now;
   logic        queue_pop;
+  logic        lookup_pending;
 
   assign room = outstanding < 3'd4;
   assign peek_hit = peek_entry_valid & (peek_entry_index == desc_head.sa) & ~lookup_data;
@@ -379,9 +379,9 @@ module afu_packet_setup
     return offset[6:0];
   endfunction
 
-  logic [13:0] header_offset;
+  logic [4:0]  header_offset;
 
-  assign header_offset = head.pos_b - slot_base;
+  assign header_offset = 5'((head.pos_b - slot_base) >> 3);
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) slot_valid <= 1'b0;
@@ -419,7 +419,7 @@ module afu_packet_setup
       edge_l <= beat_edge(head.pos_l, slot_base);
       edge_auth <= beat_edge(head.pos_auth, slot_base);
       edge_l3 <= head.pos_l3;
-      header_word <= header_offset[7:3];
+      header_word <= header_offset;
     end
   end
 

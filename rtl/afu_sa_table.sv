@@ -1,9 +1,11 @@
 // SA table: two 256 x 128 banks split by index bit 0, read in phase-1 cycles
-// and written in phase-0 cycles. The last transmit write-back is also kept in
-// a forward register, so that a read that was issued before the write reached
-// the macro still returns the live entry. A CSR command takes the table only
-// after the set-up side has no lookup or write-back in flight, which keeps it
-// free of hazards against traffic.
+// and written in phase-0 cycles. The last write-back is also kept in a forward
+// register, so that a read issued before the write reached the macro still
+// returns the live entry. A CSR command reads its entry in a phase-1 slot that
+// no lookup takes, and after two more descriptor pops we hold the set-up side
+// off for one start to free such a slot. A command write then goes out like a
+// write-back, through the pending and forward registers, which orders it
+// against the lookups in flight.
 module afu_sa_table
   import afu_pkg::*;
 #(
@@ -18,7 +20,6 @@ module afu_sa_table
   input  logic         lookup_valid,
   input  logic [8:0]   lookup_index,
   output sa_entry_t    lookup_entry,
-  input  logic         lookup_pending,
   input  logic         setup_idle,
   input  logic         desc_pop,
   input  logic         desc_valid,
@@ -68,7 +69,6 @@ module afu_sa_table
   typedef enum logic [2:0] {
     CMD_IDLE,
     CMD_CLAIM,
-    CMD_READ,
     CMD_WAIT,
     CMD_WRITE,
     CMD_DONE
@@ -107,16 +107,30 @@ module afu_sa_table
   end
 
   // command request
-  cmd_state_t  cmd_state;
-  logic        cmd_served;
-  logic        cmd_pending;
-  logic [1:0]  cmd_starts;
-  logic        cmd_claim;
-  logic        cmd_read_now;
-  logic        cmd_write_now;
+  cmd_state_t   cmd_state;
+  logic         cmd_served;
+  logic         cmd_pending;
+  logic [1:0]   cmd_starts;
+  logic         cmd_claim;
+  logic         cmd_read_now;
+  logic         cmd_read_back;
+  logic         cmd_update;
+  logic [8:0]   command_index;
+  sa_entry_t    command_entry;
 
   assign cmd_pending = sa_cmd_valid & ~cmd_served & ~mbist_active;
-  assign lookup_ready = ~cmd_claim & ~mbist_active;
+  assign cmd_claim = cmd_state != CMD_IDLE;
+  assign command_index = sa_cmd_index;
+
+  // The set-up side is held off for the start after two pops, and in the
+  // phase-0 cycle after the command read, so that every packet popped before
+  // the read has its write-back in the forward register when the read returns.
+  read_kind_t  read_kind;
+  read_kind_t  read_kind_1;
+  read_kind_t  read_kind_2;
+
+  assign lookup_ready = ~mbist_active & ~((cmd_state == CMD_CLAIM) & (cmd_starts == 2'd2))
+                      & (read_kind_1 != READ_COMMAND);
 
   // write-back and forward
   logic        pending_valid;
@@ -131,7 +145,7 @@ module afu_sa_table
       pending_valid <= 1'b0;
     end else if (mbist_active) begin
       pending_valid <= 1'b0;
-    end else if (writeback_valid) begin
+    end else if (writeback_valid | cmd_update) begin
       pending_valid <= 1'b1;
     end else if (pending_valid & ~phase) begin
       pending_valid <= 1'b0;
@@ -139,7 +153,10 @@ module afu_sa_table
   end
 
   always_ff @(posedge ctrl_clk) begin
-    if (writeback_valid) begin
+    if (cmd_update) begin
+      pending_index <= command_index;
+      pending_entry <= command_entry;
+    end else if (writeback_valid) begin
       pending_index <= writeback_index;
       pending_entry <= writeback_entry;
     end
@@ -148,15 +165,18 @@ module afu_sa_table
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       forward_valid <= 1'b0;
-    end else if (mbist_active | cmd_write_now) begin
+    end else if (mbist_active) begin
       forward_valid <= 1'b0;
-    end else if (writeback_valid) begin
+    end else if (writeback_valid | cmd_update) begin
       forward_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge ctrl_clk) begin
-    if (writeback_valid) begin
+    if (cmd_update) begin
+      forward_index <= command_index;
+      forward_entry <= command_entry;
+    end else if (writeback_valid) begin
       forward_index <= writeback_index;
       forward_entry <= writeback_entry;
     end
@@ -185,16 +205,11 @@ module afu_sa_table
   end
 
   // read and write slots
-  read_kind_t  read_kind;
-  read_kind_t  read_kind_1;
-  read_kind_t  read_kind_2;
   logic [8:0]  read_index_1;
   logic [8:0]  read_index_2;
-  logic [8:0]  command_index;
-  logic [127:0] command_data;
 
   // A first beat seen in a phase-1 cycle is read at once, otherwise in the next cycle
-  assign peek_read_now = phase & ~lookup_valid & ~cmd_read_now & (peek_request | (peek_valid & quiet));
+  assign peek_read_now = phase & ~lookup_valid & ~cmd_claim & (peek_request | (peek_valid & quiet));
 
   always_comb begin
     read_kind = READ_NONE;
@@ -205,14 +220,13 @@ module afu_sa_table
     end
   end
 
-  assign write_now = ~phase & (pending_valid | cmd_write_now);
+  assign write_now = ~phase & pending_valid;
+  assign access_data = pending_entry;
 
   always_comb begin
     access_index = lookup_index;
-    access_data = pending_entry;
     if (write_now) begin
-      access_index = pending_valid ? pending_index : command_index;
-      access_data = pending_valid ? pending_entry : command_data;
+      access_index = pending_index;
     end else if (read_kind == READ_COMMAND) begin
       access_index = command_index;
     end else if (read_kind == READ_PEEK) begin
@@ -251,14 +265,18 @@ module afu_sa_table
   assign lookup_entry = read_entry;
 
   // early read result
+  logic        peek_stale;
   logic        peek_dirty;
+
+  // An early read taken before a command read may be older than the command write
+  assign peek_stale = writeback_valid | cmd_update | desc_pop | (read_kind == READ_COMMAND) | mbist_active;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       peek_dirty <= 1'b0;
     end else if (peek_read_now) begin
       peek_dirty <= 1'b0;
-    end else if (writeback_valid | cmd_write_now | desc_pop) begin
+    end else if (peek_stale) begin
       peek_dirty <= 1'b1;
     end
   end
@@ -267,8 +285,8 @@ module afu_sa_table
     if (!rst_n) begin
       peek_entry_valid <= 1'b0;
     end else if (read_kind_2 == READ_PEEK) begin
-      peek_entry_valid <= ~peek_dirty & ~writeback_valid & ~cmd_write_now & ~desc_pop & ~mbist_active;
-    end else if (peek_take | writeback_valid | cmd_write_now | desc_pop | mbist_active) begin
+      peek_entry_valid <= ~peek_dirty & ~peek_stale;
+    end else if (peek_take | peek_stale) begin
       peek_entry_valid <= 1'b0;
     end
   end
@@ -294,16 +312,16 @@ module afu_sa_table
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       cmd_starts <= '0;
-    end else if (!cmd_pending) begin
+    end else if (cmd_state != CMD_CLAIM) begin
       cmd_starts <= '0;
     end else if (desc_pop & (cmd_starts != 2'd2)) begin
       cmd_starts <= cmd_starts + 2'd1;
     end
   end
 
-  assign cmd_claim = cmd_state != CMD_IDLE;
-  assign cmd_read_now = (cmd_state == CMD_READ) & phase;
-  assign cmd_write_now = (cmd_state == CMD_WRITE) & ~phase & ~pending_valid;
+  assign cmd_read_now = (cmd_state == CMD_CLAIM) & phase & ~lookup_valid;
+  assign cmd_read_back = (cmd_state == CMD_WAIT) & (read_kind_2 == READ_COMMAND);
+  assign cmd_update = cmd_read_back & sa_cmd_write;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
@@ -313,37 +331,47 @@ module afu_sa_table
     end else begin
       case (cmd_state)
         CMD_IDLE:
-          if (cmd_pending & ((cmd_starts == 2'd2) | ~desc_valid) & ~desc_pop) cmd_state <= CMD_CLAIM;
+          if (cmd_pending) cmd_state <= CMD_CLAIM;
         CMD_CLAIM:
-          if (!lookup_pending & !writeback_valid & !pending_valid) begin
-            cmd_state <= (sa_cmd_write & ~sa_cmd_keep_seq) ? CMD_WRITE : CMD_READ;
-          end
-        CMD_READ:
-          if (phase) cmd_state <= CMD_WAIT;
+          if (cmd_read_now) cmd_state <= CMD_WAIT;
         CMD_WAIT:
-          if (read_kind_2 == READ_COMMAND) cmd_state <= sa_cmd_write ? CMD_WRITE : CMD_DONE;
+          if (cmd_read_back) cmd_state <= sa_cmd_write ? CMD_WRITE : CMD_DONE;
         CMD_WRITE:
-          if (cmd_write_now) cmd_state <= CMD_DONE;
+          if (!phase) cmd_state <= CMD_DONE;
         default:
           cmd_state <= CMD_IDLE;
       endcase
     end
   end
 
-  assign command_index = sa_cmd_index;
+  // new entry, with the live sequence number for KEEP_SEQ
+  always_comb begin
+    command_entry = sa_cmd_data;
+    if (sa_cmd_keep_seq) command_entry.seq = read_entry.seq;
+  end
 
   always_ff @(posedge ctrl_clk) begin
-    if ((cmd_state == CMD_CLAIM) & ~(sa_cmd_write & sa_cmd_keep_seq)) begin
-      command_data <= sa_cmd_data;
-    end else if ((cmd_state == CMD_WAIT) & (read_kind_2 == READ_COMMAND)) begin
-      command_data <= sa_cmd_keep_seq ? {read_entry.seq, sa_cmd_data[63:0]} : sa_cmd_data;
-      sa_cmd_rdata <= read_entry;
-    end
+    if (cmd_read_back) sa_cmd_rdata <= read_entry;
   end
 
   assign sa_cmd_done = cmd_state == CMD_DONE;
 
   assign busy = sa_cmd_valid | cmd_served | cmd_claim | pending_valid | peek_request | (read_kind_1 != READ_NONE)
               | (read_kind_2 != READ_NONE);
+
+  // access bound, counted from the first cycle of sa_cmd_valid to sa_cmd_done
+  logic [4:0] cmd_age;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n | !cmd_pending) cmd_age <= '0;
+    else if (cmd_age != 5'd31) cmd_age <= cmd_age + 5'd1;
+  end
+
+  access_bound: assert property (@(posedge ctrl_clk) disable iff (!rst_n || mbist_active)
+                                 cmd_pending |-> cmd_age <= 5'd20);
+
+  // the command write and a write-back never share the pending register
+  update_alone: assert property (@(posedge ctrl_clk) disable iff (!rst_n)
+                                 !(cmd_update && writeback_valid));
 
 endmodule

@@ -103,6 +103,30 @@ module afu_shift_head
     logic [4:0]  header_word;
   } slot_t;
 
+  // fields the merge stage still needs
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic        crc_use;
+    logic        bypass;
+    logic        dir;
+    logic        ipv6;
+    logic [2:0]  format;
+    logic [8:0]  sa;
+    logic [63:0] seq;
+    logic [5:0]  trailer;
+    logic [6:0]  edge_a;
+    logic [6:0]  edge_a4;
+    logic [6:0]  edge_b;
+    logic [6:0]  edge_h;
+    logic [6:0]  edge_e;
+    logic [6:0]  edge_t;
+    logic [6:0]  edge_l;
+    logic [6:0]  edge_auth;
+    logic [5:0]  edge_l3;
+    logic [4:0]  header_word;
+  } merge_t;
+
   // B moves by -32 to +47 bytes, and the window reaches one beat either way
   localparam int MOVE_BACK = 32;
   localparam int MOVE_AHEAD = 15 + 32;
@@ -175,20 +199,25 @@ module afu_shift_head
 
   // shifted copies
   logic [1535:0] window;
+  logic [1663:0] window_padded;
   logic [511:0]  copy_a;
   logic [511:0]  copy_b;
 
   // Only payload and header bytes are taken from the next beat, so it enters
   // the window unpatched to keep the patch adders off the shifter paths.
   assign window = {beat_next, current_q, previous_q};
+
+  // Copy B and the sequence number are read through 16 zero bytes past the
+  // window. Real packets stay inside it, but the 7-bit offsets can reach further.
+  assign window_padded = {128'b0, window};
   assign copy_a = window[8 * (7'd64 - {3'b0, current.shift_a}) +: 512];
-  assign copy_b = window[8 * (8'd17 + {1'b0, current.shift_b}) +: 512];
+  assign copy_b = window_padded[8 * (8'd17 + {1'b0, current.shift_b}) +: 512];
 
   // receive sequence number, from input bytes ins+4 on
   logic [63:0] seq_bytes;
   logic [63:0] rx_seq;
 
-  assign seq_bytes = window[512 + 8 * current.seq_offset +: 64];
+  assign seq_bytes = window_padded[512 + 8 * current.seq_offset +: 64];
 
   always_comb begin
     if (current.format == 3'd1) begin
@@ -202,7 +231,7 @@ module afu_shift_head
   // shift stage
   logic [511:0] shift_a_q;
   logic [511:0] shift_b_q;
-  slot_t        shifted;
+  merge_t       shifted;
   logic         shift_valid;
   logic [127:0] tag_window;
   logic [63:0]  shift_seq;
@@ -228,7 +257,26 @@ module afu_shift_head
 
   always_ff @(posedge ctrl_clk) begin
     if (take) begin
-      shifted <= current;
+      shifted.first <= current.first;
+      shifted.last <= current.last;
+      shifted.crc_use <= current.crc_use;
+      shifted.bypass <= current.bypass;
+      shifted.dir <= current.dir;
+      shifted.ipv6 <= current.ipv6;
+      shifted.format <= current.format;
+      shifted.sa <= current.sa;
+      shifted.seq <= current.seq;
+      shifted.trailer <= current.trailer;
+      shifted.edge_a <= current.edge_a;
+      shifted.edge_a4 <= current.edge_a4;
+      shifted.edge_b <= current.edge_b;
+      shifted.edge_h <= current.edge_h;
+      shifted.edge_e <= current.edge_e;
+      shifted.edge_t <= current.edge_t;
+      shifted.edge_l <= current.edge_l;
+      shifted.edge_auth <= current.edge_auth;
+      shifted.edge_l3 <= current.edge_l3;
+      shifted.header_word <= current.header_word;
       shift_seq <= (current.bypass | ~current.dir) ? current.seq : rx_seq;
       shift_tag <= (current.last & current.dir & ~current.bypass) ? tag_window : 128'd0;
       shift_error <= current.last & (current.bypass | current.error | (slot_valid & slot_error & ~current.last_slot));

@@ -10,7 +10,12 @@ module afu_shift_tail (
 );
 
   // input bytes len-20 to len-5, wherever they sit in the three-beat window
-  assign tag = window[8*tag_offset +: 128];
+  logic [2175:0] window_padded;
+
+  // Offsets past byte 176 only come with transmit or bypassed packets, whose
+  // tag is dropped. They read zeros instead of running off the window.
+  assign window_padded = {640'b0, window};
+  assign tag = window_padded[8*tag_offset +: 128];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
