@@ -65,14 +65,13 @@ module afu
   // Control register groups, chosen to even out the flop count of the scan groups.
   // The back end takes one group for all its control registers (about 4,250 flops), so group 2
   // carries about twice as many flops as each of the others.
-  localparam int INGRESS_GROUP = 0;
-  localparam int PARSER_GROUP = 3;
+  localparam int INGRESS_GROUP = 2;
+  localparam int PARSER_GROUP = 0;
   localparam int FIFO_GROUP = 1;
-  localparam int DESC_GROUP = 0;
-  localparam int BACK_END_GROUP = 2;
+  localparam int DESC_GROUP = 3;
   localparam int BRIDGE_GROUP = 0;
   localparam int REGS_GROUP = 1;
-  localparam int MBIST_GROUP = 3;
+  localparam int MBIST_GROUP = 2;
   localparam int TOP_GROUP = 0;
 
   logic [3:0]   clk_grp;
@@ -321,7 +320,7 @@ module afu
     .mbist_fail           (mbist_fail[10])
   );
 
-  afu_back_end #(.CTRL_GROUP(BACK_END_GROUP)) u_back_end (
+  afu_back_end u_back_end (
     .clk_back             (clk_back),
     .clk_fifo             (clk_fifo),
     .rst_n                (rst_n),

@@ -2,14 +2,13 @@
 module afu_back_end
   import afu_pkg::*;
 #(
-  // CTRL_GROUP is still accepted from the top but places nothing
-  parameter int CTRL_GROUP = 0,
   parameter int SETUP_GROUP = 0,
+  parameter logic [7:0] SETUP_QUEUE_GROUPS = 8'b11_01_00_00,
   parameter int SA_GROUP = 1,
   parameter int EGRESS_GROUP = 2,
   parameter int CRC_GROUP = 2,
   parameter int SHIFT_GROUP = 3,
-  parameter int PATCH_GROUP = 3
+  parameter int PATCH_GROUP = 2
 ) (
   input  logic [3:0]    clk_back,
   input  logic [3:0]    clk_fifo,
@@ -133,7 +132,7 @@ module afu_back_end
   logic [5:0]   edge_l3;
   logic [4:0]   header_word;
 
-  afu_packet_setup #(.CTRL_GROUP(SETUP_GROUP)) u_setup (
+  afu_packet_setup #(.CTRL_GROUP(SETUP_GROUP), .QUEUE_GROUPS(SETUP_QUEUE_GROUPS)) u_setup (
     .clk                   (clk_back),
     .rst_n                 (rst_n),
     .phase                 (phase),

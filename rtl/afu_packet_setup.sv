@@ -6,7 +6,9 @@
 module afu_packet_setup
   import afu_pkg::*;
 #(
-  parameter int CTRL_GROUP = 0
+  parameter int CTRL_GROUP = 0,
+  // scan group of each parameter queue entry, two bits per entry
+  parameter logic [7:0] QUEUE_GROUPS = 8'b00_00_00_00
 ) (
   input  logic [3:0]   clk,
   input  logic         rst_n,
@@ -302,8 +304,11 @@ module afu_packet_setup
 
   assign queue_read_next = queue_read + {1'b0, queue_pop};
 
-  always_ff @(posedge ctrl_clk) begin
-    if (stage_f) queue[queue_write] <= next_params;
+  // The queue entries are spread over the scan groups to even out their flop counts
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    always_ff @(posedge clk[QUEUE_GROUPS[2 * entry +: 2]]) begin
+      if (stage_f & (queue_write == 2'(entry))) queue[entry] <= next_params;
+    end
   end
 
   always_ff @(posedge ctrl_clk) begin
