@@ -1,0 +1,70 @@
+include = "signoff/afu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/afu/synth.v"
+def = "build/afu/final.def"
+gds = "build/afu/final.gds"
+
+# FIFO, SA banks and descriptor queue
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.v"]
+
+[power]
+workload = "test=workload"
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Port driver and load as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan pins outside test, half a clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Functional pins under the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.clock]]
+name = "clk_test*"
+modes = ["shift", "capture"]
+uncertainty_ns = [0.008, 0.1]
