@@ -18,3 +18,5 @@ docs-check:
 	done
 
 ci: tools-check docs-check function ci-place
+
+include flow/targets.mk

@@ -1,0 +1,131 @@
+# Project checks of the afu layout that sign-off does not make
+
+CHECK_DB ?= $(OUT_DIR)/placed.odb
+CHECK_NETLIST ?= $(OUT_DIR)/placed.v
+SCAN_CHAINS ?= $(OUT_DIR)/scan_chains.json
+CHECK_LOGS ?= $(OUT_DIR)
+
+HOLD_PATTERN ?= hold*
+HOLD_AREA_MAX ?= 0.08
+CLOCK_SLEW_MAX ?= 60
+IDLE_POWER_MAX ?= 0.15
+SHIFT_IR_MAX ?= 3.0
+
+.PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run \
+    shift-ir shift-ir-run scan-flush check-scripts-fail
+
+project-checks: scan-chains cell-usage clock-tree scan-flush
+
+# require(file, label)
+define require
+	@test -f $(1) || { echo "$(2): FAIL, $(1) is missing"; exit 1; }
+	@mkdir -p $(CHECK_LOGS)
+endef
+
+# run_check(script, log, label): prints the script's own lines and keeps its status
+define run_check
+	$(LAYOUT) $(1) > $(2) 2>&1; status=$$?; grep -h '^$(3)' $(2) | grep -v ' ps at '; \
+	    [ $$status -eq 0 ] || echo "$(3): FAIL, exit status $$status, log $(2)"; exit $$status
+endef
+
+# Scan chain definitions
+scan-chains:
+	$(call require,$(CHECK_DB),scan chains)
+	DB=$(CHECK_DB) CHAINS=$(SCAN_CHAINS) $(call run_check,scripts/scan_chains.tcl,$(CHECK_LOGS)/scan_chains.log,scan chains)
+	$(MAKE) --no-print-directory scan-chains-check
+
+scan-chains-check:
+	python3 scripts/check_scan_chains.py $(SCAN_CHAINS)
+
+# SLVT share, hold buffers and utilization
+cell-usage:
+	$(call require,$(CHECK_DB),cell usage)
+	DB=$(CHECK_DB) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
+	    SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	    $(call run_check,scripts/cell_usage.tcl,$(CHECK_LOGS)/cell_usage.log,cell usage)
+
+# Clock tree in every mode at both corners
+# Parasitics are estimated from the placement, with clock wires on the tree's layer, unless
+# CLOCK_SPEF names a file, in which CORNER stands for SS or FF. CLOCK_SDC replaces the mode's own
+# constraints.
+CLOCK_MODES ?= $(MODES)
+CLOCK_CORNERS ?= SS FF
+CLOCK_SPEF ?=
+CLOCK_WIRE_LAYER ?= M5
+CLOCK_SDC ?=
+clock-tree:
+	$(call require,$(CHECK_DB),clock tree)
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        log=$(CHECK_LOGS)/clock_tree_$${mode}_$$corner.log; \
+	        DB=$(CHECK_DB) MODE=$$mode CORNER=$$corner CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	            SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) $(if $(CLOCK_SDC),MODE_SDC=$(CLOCK_SDC)) \
+	            $(LAYOUT) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	        grep -h '^clock tree' $$log | grep -v ' ps at ' || echo "clock tree: $$mode $$corner: FAIL, log $$log"; \
+	    done; \
+	done; \
+	exit $$status
+
+# Idle power and shift IR, from sign-off's power runs
+# The variant runs need [vars] workload and power_mode in the sign-off configuration.
+SIGNOFF_REPORTS ?= build/signoff
+WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
+IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
+SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
+
+idle-power-run:
+	signoff run signoff/$(DESIGN).toml --only power -D workload=test=idle --out $(dir $(IDLE_REPORT))
+
+shift-ir-run:
+	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=test=shift -D power_mode=shift \
+	    --out $(dir $(SHIFT_REPORT))
+
+idle-power:
+	python3 scripts/check_power.py idle $(WORKLOAD_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)
+
+shift-ir:
+	python3 scripts/check_power.py shift-ir $(SHIFT_REPORT) --limit $(SHIFT_IR_MAX)
+
+# Scan flush on the netlist
+# Cell models are read from the PDK in place. Only wrappers for the LVT and SLVT names and the
+# empty tap cells are written into the build folder.
+SCAN_FLUSH_DIR ?= $(OUT_DIR)/scan_flush
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+MACRO_MODELS = $(wildcard tb/sram/fakeram*.v tb/sram/fakeram*.sv)
+scan-flush:
+	$(call require,$(CHECK_NETLIST),scan flush)
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	python3 scripts/netlist_chains.py $(CHECK_NETLIST) $(SCAN_FLUSH_DIR)/chains.svh > $(SCAN_FLUSH_DIR)/chains.log \
+	    || { cat $(SCAN_FLUSH_DIR)/chains.log; exit 1; }
+	python3 scripts/cell_wrappers.py $(CHECK_NETLIST) $(SCAN_FLUSH_DIR)/cells.v $(CELL_MODELS)
+	printf '%s\n' +incdir+$(SCAN_FLUSH_DIR) $(CELL_MODELS) $(SCAN_FLUSH_DIR)/cells.v $(MACRO_MODELS) \
+	    $(CHECK_NETLIST) tests/scan_flush/scan_flush_tb.sv > $(SCAN_FLUSH_DIR)/files.f
+	@$(call simulate_netlist,$(SCAN_FLUSH_DIR)/files.f,scan_flush_tb,$(SCAN_FLUSH_DIR)/sim.log); \
+	    status=$$?; grep -h '^scan flush' $(SCAN_FLUSH_DIR)/sim.log | grep -v 'after shift'; \
+	    [ $$status -eq 0 ] || { tail -5 $(SCAN_FLUSH_DIR)/sim.log; echo "scan flush: FAIL, exit status $$status"; }; \
+	    exit $$status
+
+# Every check on its bad input
+# Each case must end non-zero with a FAIL line. The power readers must also pass their good
+# reports, so that a failure comes from the figure and not from the reader.
+# expect(outcome, label, make arguments)
+define expect
+	@if $(MAKE) --no-print-directory $(3) CHECK_LOGS=$(OUT_DIR)/cases > $(OUT_DIR)/cases/$(2).log 2>&1; then outcome=pass; else outcome=fail; fi; \
+	if [ $$outcome = fail ] && ! grep -q FAIL $(OUT_DIR)/cases/$(2).log; then outcome="fail without a FAIL line"; fi; \
+	if [ "$$outcome" = $(1) ]; then echo "check-scripts-fail: $(2): $(1), as expected"; \
+	else echo "check-scripts-fail: $(2): FAIL, $$outcome, log $(OUT_DIR)/cases/$(2).log"; touch $(OUT_DIR)/cases/failed; fi
+endef
+check-scripts-fail:
+	@rm -rf $(OUT_DIR)/cases && mkdir -p $(OUT_DIR)/cases
+	$(call expect,fail,scan-chains,scan-chains-check SCAN_CHAINS=tests/cases/scan_chains_bad.json)
+	$(call expect,fail,cell-usage,cell-usage CHECK_DB=tests/cases/cell_usage_bad.def)
+	$(call expect,fail,clock-tree,clock-tree CHECK_DB=tests/cases/clock_tree_bad.def CLOCK_MODES=shift CLOCK_CORNERS=SS CLOCK_SDC=tests/cases/clock_tree_bad.sdc)
+	$(call expect,pass,idle-power-fixture,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_good.json)
+	$(call expect,fail,idle-power,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_high.json)
+	$(call expect,fail,idle-power-not-run,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_not_run.json)
+	$(call expect,pass,shift-ir-fixture,shift-ir SHIFT_REPORT=tests/cases/power_shift_good.json)
+	$(call expect,fail,shift-ir,shift-ir SHIFT_REPORT=tests/cases/power_shift_high.json)
+	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
+	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
+	@echo "check-scripts-fail: PASS, every check fails on its bad input"
