@@ -59,3 +59,10 @@ tools-check:
 	@for tool in $(REQUIRED_TOOLS); do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Gate-level simulation
+# simulate_netlist(file_list, top, log): four-state, with the cells' specify blocks off. The
+# simulator exits 1 on $error, so the caller keeps its status.
+define simulate_netlist
+	$(SIMULATOR) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1
+endef
