@@ -5,7 +5,8 @@
 // the row is written straight from it and the incoming beat. Reads go out on
 // phase 1. The first half of a returning row is the head beat in that cycle,
 // and the second half waits in another beat register for the next one. A row
-// that returns while the head is not taken is dropped and read again.
+// that returns while the head is not taken is dropped and read again at once,
+// so it is back two cycles later.
 module afu_fifo
   import afu_pkg::*;
 #(
@@ -53,6 +54,7 @@ module afu_fifo
   logic [7:0]    write_row;
 
   logic [7:0]    read_row;
+  logic [7:0]    next_row;
   logic [7:0]    used_rows;
   logic          arriving;
   logic          arrival_ready;
@@ -94,14 +96,15 @@ module afu_fifo
   end
 
   // Read side. The target is the head row, or the row after it when the
-  // head row is returning this cycle.
+  // head row is returning and taken this cycle.
   assign arriving = phase & in_flight & flight_row == read_row[6:0];
   assign arrival_ready = arriving & ~second_valid;
-  assign target_row = read_row + {7'd0, arrival_ready};
-  assign row_read = phase & target_row != write_row;
-
   assign take_arrival = arrival_ready & rd_take;
   assign take_second = second_valid & rd_take;
+
+  assign next_row = read_row + 8'd1;
+  assign target_row = take_arrival ? next_row : read_row;
+  assign row_read = phase & (take_arrival ? next_row != write_row : read_row != write_row);
 
   always_ff @(posedge clk[CTRL_GROUP]) begin
     if (!rst_n) begin
@@ -143,13 +146,20 @@ module afu_fifo
     assign second_half[128*lane +: 128] = second_lane;
   end
 
-  // Macros, 0 to 3 in bank 0 and 4 to 7 in bank 1
+  // Macros, 0 to 3 in bank 0 and 4 to 7 in bank 1. The head row and the row
+  // after it always sit in different banks. Each bank's read address is
+  // therefore set by read_row alone, and the late rd_take only reaches the
+  // enables.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic       bank_ce;
     logic [5:0] bank_addr;
+    logic       head_here;
+    logic [5:0] read_addr;
 
-    assign bank_ce = phase ? row_read & target_row[0] == bank[0] : row_write & write_row[0] == bank[0];
-    assign bank_addr = phase ? target_row[6:1] : write_row[6:1];
+    assign head_here = read_row[0] == bank[0];
+    assign read_addr = head_here ? read_row[6:1] : next_row[6:1];
+    assign bank_ce = phase ? row_read & (head_here ^ take_arrival) : row_write & write_row[0] == bank[0];
+    assign bank_addr = phase ? read_addr : write_row[6:1];
 
     for (genvar column = 0; column < 4; column++) begin : gen_column
       afu_sram_64x256 u_sram (

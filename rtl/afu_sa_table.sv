@@ -367,11 +367,11 @@ module afu_sa_table
     else if (cmd_age != 5'd31) cmd_age <= cmd_age + 5'd1;
   end
 
-  access_bound: assert property (@(posedge ctrl_clk) disable iff (!rst_n || mbist_active)
+  access_bound: assert property (@(posedge ctrl_clk) disable iff (rst_n !== 1'b1 || mbist_active)
                                  cmd_pending |-> cmd_age <= 5'd20);
 
   // the command write and a write-back never share the pending register
-  update_alone: assert property (@(posedge ctrl_clk) disable iff (!rst_n)
+  update_alone: assert property (@(posedge ctrl_clk) disable iff (rst_n !== 1'b1)
                                  !(cmd_update && writeback_valid));
 
 endmodule
