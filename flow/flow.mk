@@ -34,8 +34,21 @@ export PLACE_DENSITY ?= 0.62
 export UTILIZATION_MAX ?= 0.60
 export SLVT_SHARE_MAX ?= 0.28
 
+# Clock trees, routing and the final files
+export CLOCK_SLEW ?= 50
+export CLOCK_SKEW ?= 30
+export HOLD_MARGIN ?= 10
+export MACRO_CLOCK_LEAD ?= 90
+CLOCK_SETTINGS = CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
+    MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD)
+export ROUTE_ADJUSTMENT ?= 0.25
+# From the clock tree on, every stage times the three modes that hold all paths at both corners.
+# The functional mode is the memory test mode less the MBIST paths, so it needs no scenes of its own.
+ROUTED_TIMING = CORNERS="slow fast" TIMING_MODES="mbist shift capture"
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
+.PHONY: cts route final gds sources final-image signoff-timing
 
 all: placed
 synth: $(OUT_DIR)/synth.v
@@ -44,6 +57,11 @@ pdn: $(OUT_DIR)/pdn.odb
 scan: $(OUT_DIR)/scan.odb
 place: $(OUT_DIR)/global.odb
 placed: $(OUT_DIR)/placed.def
+cts: $(OUT_DIR)/cts.odb
+route: $(OUT_DIR)/route.odb
+final: $(OUT_DIR)/final.def
+gds: $(OUT_DIR)/final.gds
+sources: signoff/power_sources.toml
 
 # Content stamps
 # A stage depends on the hash of its inputs and settings, not on their dates. STAGE.inputs is
@@ -105,6 +123,48 @@ $(OUT_DIR)/placed.inputs: $(OUT_DIR)/global.odb flow/repair.tcl $(LAYOUT_COMMON)
 
 $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 	$(call run_stage,flow/repair.tcl,$(OUT_DIR)/placed.log)
+
+$(OUT_DIR)/placed.odb: $(OUT_DIR)/placed.def ;
+
+# Clock trees, setup and hold repair
+$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,$(CLOCK_SETTINGS))
+
+$(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs
+	$(ROUTED_TIMING) $(call run_stage,flow/cts.tcl,$(OUT_DIR)/cts.log)
+	grep -E '^(scene|macro clock)' $(OUT_DIR)/cts.log
+
+# Global and detailed routing, fill
+$(OUT_DIR)/route.inputs: $(OUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN))
+
+$(OUT_DIR)/route.odb: $(OUT_DIR)/route.inputs
+	$(ROUTED_TIMING) $(call run_stage,flow/route.tcl,$(OUT_DIR)/route.log)
+	grep -E '^scene|GRT-0(096|101|103|115)|DRT-0(199|267)|Total wire' $(OUT_DIR)/route.log
+
+# Final files and timing on extracted wires
+$(OUT_DIR)/final.inputs: $(OUT_DIR)/route.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,)
+
+$(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
+	$(ROUTED_TIMING) $(call run_stage,flow/final.tcl,$(OUT_DIR)/final.log)
+	grep -E '^(scene|final)' $(OUT_DIR)/final.log
+
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/stream.py
+	$(STREAM) -r flow/stream.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN) \
+	    > $(OUT_DIR)/stream.log 2>&1 || { tail -20 $(OUT_DIR)/stream.log; exit 1; }
+	grep '^stream' $(OUT_DIR)/stream.log
+
+# Supply feed points of the bumps, for the [power] table of signoff/$(DESIGN).toml
+signoff/power_sources.toml: $(OUT_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+final-image: $(OUT_DIR)/final.def
+	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/final.png $(VIEWER) flow/image.tcl
+
+# Sign-off timing of the final layout
+signoff-timing: $(OUT_DIR)/final.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
 # Checks for CI
 # The timer only warns of a constraint whose object is missing or whose path list is empty.

@@ -1,4 +1,4 @@
-# Picture of the placed design
+# Picture of the placed design, or of the DEF in IMAGE_DEF
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +8,9 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
     read_lef $platform/lef/$macro.lef
 }
-read_def $::env(OUT_DIR)/placed.def
+set def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$::env(OUT_DIR)/placed.def"}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$::env(OUT_DIR)/placed.png"}]
+read_def $def
 # Supply straps hidden, so that the cells and macros show
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(OUT_DIR)/placed.png
+    $image

@@ -12,14 +12,26 @@ foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+# Timing corners
+# Placement times the slow corner alone. From the clock tree on, CORNERS is "slow fast", and every
+# mode in TIMING_MODES is timed at both. The fakerams have only a typical view, which serves both corners.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+array set corner_tag {slow SS fast FF}
+foreach corner $corners {
+    set library_files($corner) {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend library_files($corner) [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_2*.lib.gz]] 0]
+        }
+        lappend library_files($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_$corner_tag($corner)_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach file $library_files($corner) {
+        read_liberty $file
+    }
 }
-foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+set macro_library_files [lmap macro $macro_masters { string cat $platform/lib/NLDM/$macro.lib }]
+foreach file $macro_library_files {
+    read_liberty $file
 }
 
 # Cells kept out of every stage, SLVT too until timing repair
@@ -39,8 +51,37 @@ proc macros_of {master} {
 
 proc load_stage {odb} {
     read_db $odb
-    read_sdc $::env(SDC)
+    read_constraints
     source $::platform/setRC.tcl
+}
+
+# Constraints of one mode, or of every mode in TIMING_MODES with a scene at each corner. A second call
+# reads the files again into the same scenes.
+proc read_constraints {} {
+    if {![info exists ::env(TIMING_MODES)]} {
+        read_sdc $::env(SDC)
+        return
+    }
+    foreach mode $::env(TIMING_MODES) {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    if {[info exists ::scenes]} return
+    foreach mode $::env(TIMING_MODES) {
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [concat $::library_files($corner) $::macro_library_files]
+            lappend ::scenes ${mode}_$corner
+        }
+    }
+}
+
+# Setup and hold of every scene
+proc report_scenes {} {
+    foreach scene [expr {[info exists ::scenes] ? $::scenes : [list ""]}] {
+        set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+        puts [format "scene %-14s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $scene \
+            [worst_slack -max {*}$options] [total_negative_slack -max {*}$options] \
+            [worst_slack -min {*}$options] [total_negative_slack -min {*}$options]]
+    }
 }
 
 proc save_stage {name} {
