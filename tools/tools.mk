@@ -9,6 +9,7 @@ LAYOUT := laypnr -exit
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+STREAM := klayout -zz
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
 LAYOUT_TOOL_FILES := tools/tools.mk $(SYNTHESIS_SCRIPT)
@@ -53,7 +54,7 @@ define prove_equivalence
 endef
 
 # Tools the flow needs; a missing one stops the build
-REQUIRED_TOOLS := $(SYNTHESIS) laypnr $(EQUIVALENCE) $(SIMULATOR) openroad verilator signoff
+REQUIRED_TOOLS := $(SYNTHESIS) laypnr $(EQUIVALENCE) $(SIMULATOR) openroad verilator signoff klayout
 .PHONY: tools-check
 tools-check:
 	@for tool in $(REQUIRED_TOOLS); do \
