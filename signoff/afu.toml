@@ -1,4 +1,4 @@
-include = "signoff/afu.limits.toml"
+include = ["signoff/afu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
