@@ -1,6 +1,13 @@
 // Self-checking top-level testbench of afu
 `timescale 1ns/1ps
 
+// In capture mode the core and csr logic run on clk_test0 and clk_test3 while clk_core and
+// clk_csr stay low, so every bench process waits on either clock of its domain.
+`define CORE_RISE posedge clk_core or posedge clk_test0
+`define CORE_FALL negedge clk_core or negedge clk_test0
+`define CSR_RISE posedge clk_csr or posedge clk_test3
+`define CSR_FALL negedge clk_csr or negedge clk_test3
+
 module afu_tb;
   import afu_model_pkg::*;
   import afu_tb_pkg::*;
@@ -113,7 +120,7 @@ module afu_tb;
   end
 
   longint cycle = 0;
-  always @(posedge clk_core) cycle <= cycle + 1;
+  always @(`CORE_RISE) cycle <= cycle + 1;
 
   // Reset bookkeeping: checks act only once the first reset has been applied
 
@@ -140,6 +147,9 @@ module afu_tb;
     int        gap_pct;
     bit        junk_tuser;
     bit        collision;
+    int        pause_after;
+    int        pause_cycles;
+    int        beats_taken;
     longint    accept_cycle;
     realtime   accept_time;
     bit        block_empty;
@@ -166,7 +176,8 @@ module afu_tb;
 
   int tx_left = 0, rx_left = 0, err_left = 0;
   int max_extra = 0, max_latency = -1;
-  bit check_extra = 0;
+  bit check_extra = 0, check_latency = 0;
+  bit egress_hold = 0;
   int lost_tx[512];
   int packet_starts = 0, w_starts = 0;
   int background = 0;
@@ -178,7 +189,7 @@ module afu_tb;
   bit      ing_handshake = 0;
   realtime ing_handshake_time;
 
-  always @(posedge clk_core) begin
+  always @(`CORE_RISE) begin
     ing_handshake <= rst_core_n && ing_tvalid && ing_tready === 1'b1;
     ing_handshake_time <= $realtime;
   end
@@ -198,6 +209,9 @@ module afu_tb;
     it.gap_pct = 0;
     it.junk_tuser = 0;
     it.collision = 0;
+    it.pause_after = 0;
+    it.pause_cycles = 0;
+    it.beats_taken = 0;
     return it;
   endfunction
 
@@ -233,14 +247,21 @@ module afu_tb;
     int b = 0;
     source_busy = 1;
     while (b < beats) begin
+      if (b > 0 && b == it.pause_after && it.pause_cycles > 0) begin
+        ing_tvalid <= 0;
+        ing_tlast <= 0;
+        for (int i = 0; i < it.pause_cycles && rst_core_n; i++) @(`CORE_FALL);
+        it.pause_cycles = 0;
+        if (!rst_core_n) break;
+      end
       if (b > 0 && it.gap_pct > 0 && $urandom_range(99) < it.gap_pct) begin
         ing_tvalid <= 0;
-        @(negedge clk_core);
+        @(`CORE_FALL);
         if (!rst_core_n) break;
         continue;
       end
       drive_beat(it, b);
-      do @(negedge clk_core); while (rst_core_n && !ing_handshake);
+      do @(`CORE_FALL); while (rst_core_n && !ing_handshake);
       if (!rst_core_n) break;
       if (b == 0) begin
         if (refuse_starts) fail($sformatf("packet %0d accepted while the ingress is closed", it.id));
@@ -251,6 +272,7 @@ module afu_tb;
         inflight.push_back(it);
       end
       b++;
+      it.beats_taken = b;
     end
     source_busy = 0;
   endtask
@@ -261,7 +283,7 @@ module afu_tb;
       if (send_queue.size() == 0 || !rst_core_n) begin
         ing_tvalid <= 0;
         ing_tlast <= 0;
-        @(negedge clk_core or posedge rst_core_n);
+        @(`CORE_FALL or posedge rst_core_n);
       end else begin
         send_packet(send_queue.pop_front());
       end
@@ -277,8 +299,8 @@ module afu_tb;
 
   // Every input changes at a falling edge. Verilator can evaluate the design's gated clocks after
   // the bench's nonblocking updates of the same rising edge, so an input driven there is seen early.
-  always @(negedge clk_core)
-    egr_tready <= core_ready && (ready_pct >= 100 || $urandom_range(99) < ready_pct);
+  always @(`CORE_FALL)
+    egr_tready <= core_ready && !egress_hold && (ready_pct >= 100 || $urandom_range(99) < ready_pct);
 
   afu_output expected;
   int        beat_index;
@@ -357,7 +379,7 @@ module afu_tb;
     if (error) err_left++;
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(`CORE_RISE) begin
     if (rst_core_n && core_ready) begin
       if ($isunknown(egr_tvalid)) fail("egr_tvalid is X");
       if ($isunknown(ing_tready)) fail("ing_tready is X");
@@ -376,6 +398,10 @@ module afu_tb;
             stalled = 0;
             if (current.block_empty && first_cycle - current.accept_cycle > max_latency)
               max_latency = first_cycle - current.accept_cycle;
+            if (check_latency && current.block_empty && first_cycle - current.accept_cycle > 16)
+              fail($sformatf("packet %0d (%s sa %0d) entered an empty block and its first beat left after %0d cycles",
+                             current.id, current.in.dir ? "rx" : "tx", current.in.sa,
+                             first_cycle - current.accept_cycle));
             if (capture_on) begin
               capture = new();
               capture.item = current;
@@ -450,7 +476,7 @@ module afu_tb;
   logic [14:0]  held_user;
   bit           held = 0;
 
-  always @(posedge clk_core) begin
+  always @(`CORE_RISE) begin
     if (!rst_core_n || !core_ready) begin
       held <= 0;
     end else begin
@@ -470,7 +496,7 @@ module afu_tb;
 
   // Reset behaviour
 
-  always @(posedge clk_core)
+  always @(`CORE_RISE)
     if (!rst_core_n && core_ready) begin
       if (ing_tready !== 1'b0) fail("ing_tready not low during the core reset");
       if (egr_tvalid !== 1'b0) fail("egr_tvalid not low during the core reset");
@@ -485,7 +511,7 @@ module afu_tb;
         fail("ing_tready or egr_tvalid did not fall when the core reset was asserted");
     end
 
-  always @(posedge clk_csr)
+  always @(`CSR_RISE)
     if (!rst_csr_n && csr_ready) begin
       if ({csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid} !== 5'b0)
         fail("a csr ready or valid output is not low during the csr reset");
@@ -519,7 +545,7 @@ module afu_tb;
   logic [31:0] r_data;
   bit          aw_taken = 0, w_taken = 0, ar_taken = 0;
 
-  always @(posedge clk_csr) begin
+  always @(`CSR_RISE) begin
     bit aw, w, ar;
     aw = rst_csr_n && csr_awvalid && csr_awready === 1'b1;
     w = rst_csr_n && csr_wvalid && csr_wready === 1'b1;
@@ -552,17 +578,110 @@ module afu_tb;
     end
   end
 
+  // One access at a time
+
+  bit write_address_open = 0, write_data_open = 0, read_open = 0;
+
+  always @(`CSR_RISE) begin
+    bit aw, w, ar, b, r;
+    if (!rst_csr_n || !csr_ready) begin
+      write_address_open <= 0;
+      write_data_open <= 0;
+      read_open <= 0;
+    end else begin
+      aw = csr_awvalid && csr_awready === 1'b1;
+      w = csr_wvalid && csr_wready === 1'b1;
+      ar = csr_arvalid && csr_arready === 1'b1;
+      b = csr_bvalid === 1'b1 && csr_bready;
+      r = csr_rvalid === 1'b1 && csr_rready;
+      if ((write_address_open || read_open) && csr_awready !== 1'b0)
+        fail($sformatf("awready high while a %s is in progress", read_open ? "read" : "write"));
+      if ((write_data_open || read_open) && csr_wready !== 1'b0)
+        fail($sformatf("wready high while a %s is in progress", read_open ? "read" : "write"));
+      if ((write_address_open || read_open) && csr_arready !== 1'b0)
+        fail($sformatf("arready high while a %s is in progress", read_open ? "read" : "write"));
+      if (aw && ar) fail("write and read addresses accepted in the same cycle");
+      if (b && !(write_address_open || aw)) fail("write response with no write address accepted");
+      if (r && !(read_open || ar)) fail("read response with no read address accepted");
+      if (b) begin
+        write_address_open <= 0;
+        write_data_open <= 0;
+      end else begin
+        if (aw) write_address_open <= 1;
+        if (w) write_data_open <= 1;
+      end
+      if (r) read_open <= 0;
+      else if (ar) read_open <= 1;
+    end
+  end
+
+  // Register mirror for overlapped accesses, updated in the order the slave accepts them
+
+  typedef struct {
+    bit [1:0]  resp;
+    bit [31:0] data;
+  } response_t;
+
+  bit          overlap_on = 0;
+  bit [31:0]   mirror_staging[4];
+  bit          mirror_close = 0;
+  bit          overlap_aw = 0, overlap_w = 0;
+  bit [15:0]   overlap_addr;
+  bit [31:0]   overlap_data;
+  bit [3:0]    overlap_strb;
+  response_t   expect_b[$], expect_r[$];
+
+  function automatic bit is_staging(bit [15:0] addr);
+    return addr[15:4] == SA_DATA[15:4];
+  endfunction
+
+  always @(`CSR_RISE)
+    if (overlap_on && rst_csr_n) begin
+      response_t e;
+      if (csr_awvalid && csr_awready === 1'b1) begin
+        overlap_addr = csr_awaddr;
+        overlap_aw = 1;
+      end
+      if (csr_wvalid && csr_wready === 1'b1) begin
+        overlap_data = csr_wdata;
+        overlap_strb = csr_wstrb;
+        overlap_w = 1;
+      end
+      if (overlap_aw && overlap_w) begin
+        e = '{OKAY, 0};
+        if (is_staging(overlap_addr)) begin
+          for (int i = 0; i < 4; i++)
+            if (overlap_strb[i]) mirror_staging[overlap_addr[3:2]][8*i +: 8] = overlap_data[8*i +: 8];
+        end else if (overlap_addr[15:2] == CONTROL[15:2]) begin
+          if (overlap_strb[0]) mirror_close = overlap_data[0];
+        end else begin
+          e.resp = SLVERR;
+        end
+        expect_b.push_back(e);
+        overlap_aw = 0;
+        overlap_w = 0;
+      end
+      if (csr_arvalid && csr_arready === 1'b1) begin
+        if (is_staging(csr_araddr)) e = '{OKAY, mirror_staging[csr_araddr[3:2]]};
+        else if (csr_araddr[15:2] == CONTROL[15:2]) e = '{OKAY, {31'd0, mirror_close}};
+        else if (csr_araddr[15:2] == ID[15:2]) e = '{OKAY, 32'h4146_5501};
+        else e = '{SLVERR, 0};
+        expect_r.push_back(e);
+      end
+    end
+
   // Stalled egress cycles while an SA access waits, for the failure message
   int sa_wait_stalls = 0;
-  always @(posedge clk_core)
+  always @(`CORE_RISE)
     if (!sa_command_open) begin
       sa_wait_stalls <= 0;
     end else begin
       if (egr_tvalid === 1'b1 && !egr_tready) sa_wait_stalls <= sa_wait_stalls + 1;
     end
 
+  // The bound holds at the functional clock frequencies only
   always @(posedge csr_bvalid)
-    if (sa_command_open && rst_csr_n && rst_core_n) begin
+    if (sa_command_open && rst_csr_n && rst_core_n && !scan_mode) begin
       if ($realtime - w_time > 40 * period_ns + 0.001)
         fail($sformatf("SA access took %0.1f clk_core cycles from the write data to bvalid (%0d packet starts, %0d stalled egress cycles meanwhile)",
                        ($realtime - w_time) / period_ns, packet_starts - w_starts, sa_wait_stalls));
@@ -570,7 +689,7 @@ module afu_tb;
     end
 
   task automatic csr_lock();
-    while (csr_busy) @(posedge clk_csr);
+    while (csr_busy) @(`CSR_RISE);
     csr_busy = 1;
   endtask
 
@@ -581,7 +700,7 @@ module afu_tb;
     int waited = 0;
     int resets = csr_resets + core_resets;
     csr_lock();
-    if (!at_once) @(negedge clk_csr);
+    if (!at_once) @(`CSR_FALL);
     aw_taken = 0;
     w_taken = 0;
     csr_awaddr <= addr;
@@ -593,7 +712,7 @@ module afu_tb;
     lost = 0;
     resp = 2'b11;
     forever begin
-      @(negedge clk_csr);
+      @(`CSR_FALL);
       if (!rst_csr_n) begin
         lost = 1;
         break;
@@ -631,7 +750,7 @@ module afu_tb;
     int waited = 0;
     int resets = csr_resets + core_resets;
     csr_lock();
-    if (!at_once) @(negedge clk_csr);
+    if (!at_once) @(`CSR_FALL);
     ar_taken = 0;
     csr_araddr <= addr;
     csr_arvalid <= 1;
@@ -640,7 +759,7 @@ module afu_tb;
     resp = 2'b11;
     data = '0;
     forever begin
-      @(negedge clk_csr);
+      @(`CSR_FALL);
       if (!rst_csr_n) begin
         lost = 1;
         break;
@@ -690,6 +809,110 @@ module afu_tb;
     if (data !== value) fail($sformatf("register %h reads %h, expected %h", addr, data, value));
   endtask
 
+  // Overlapped accesses: each channel offers its next transfer as soon as the last one is taken,
+  // so addresses and data wait while the previous response is still pending
+  task automatic csr_overlap(int count);
+    bit [15:0] write_addr[$], read_addr[$];
+    bit [31:0] write_data[$];
+    bit [3:0]  write_strb[$];
+    bit [31:0] word;
+    int        writes_done = 0, reads_done = 0, waited = 0;
+    int        writes, reads;
+    bit        stuck = 0;
+
+    for (int i = 0; i < 4; i++) begin
+      csr_read(SA_DATA + 4 * i, word);
+      mirror_staging[i] = word;
+    end
+    csr_read(CONTROL, word);
+    mirror_close = word[0];
+
+    for (int i = 0; i < count; i++) begin
+      int pick = $urandom_range(9);
+      write_addr.push_back(pick < 7 ? SA_DATA + 4 * $urandom_range(3) : pick < 9 ? CONTROL : 16'h050);
+      write_data.push_back(pick < 7 ? $urandom() : 32'd0);
+      write_strb.push_back($urandom_range(3) == 0 ? 4'($urandom()) : 4'hF);
+      pick = $urandom_range(9);
+      read_addr.push_back(pick < 6 ? SA_DATA + 4 * $urandom_range(3) : pick < 7 ? CONTROL : pick < 9 ? ID : 16'h014);
+    end
+    writes = write_addr.size();
+    reads = read_addr.size();
+
+    csr_lock();
+    expect_b.delete();
+    expect_r.delete();
+    overlap_aw = 0;
+    overlap_w = 0;
+    overlap_on = 1;
+    @(`CSR_FALL);
+    fork
+      foreach (write_addr[i]) begin
+        repeat ($urandom_range(3) == 0 ? $urandom_range(4) : 0) @(`CSR_FALL);
+        csr_awaddr <= write_addr[i];
+        csr_awvalid <= 1;
+        do @(`CSR_FALL); while (!aw_handshake && !stuck);
+        csr_awvalid <= 0;
+      end
+      foreach (write_data[i]) begin
+        repeat ($urandom_range(3) == 0 ? $urandom_range(4) : 0) @(`CSR_FALL);
+        csr_wdata <= write_data[i];
+        csr_wstrb <= write_strb[i];
+        csr_wvalid <= 1;
+        do @(`CSR_FALL); while (!w_handshake && !stuck);
+        csr_wvalid <= 0;
+      end
+      foreach (read_addr[i]) begin
+        repeat ($urandom_range(3) == 0 ? $urandom_range(4) : 0) @(`CSR_FALL);
+        csr_araddr <= read_addr[i];
+        csr_arvalid <= 1;
+        do @(`CSR_FALL); while (!ar_handshake && !stuck);
+        csr_arvalid <= 0;
+      end
+      while (writes_done < writes || reads_done < reads) begin
+        csr_bready <= $urandom_range(3) != 0;
+        csr_rready <= $urandom_range(3) != 0;
+        @(`CSR_FALL);
+        if (b_handshake) begin
+          if (expect_b.size() == 0) begin
+            fail("write response before the write was accepted");
+          end else begin
+            response_t e = expect_b.pop_front();
+            if (b_resp !== e.resp)
+              fail($sformatf("overlapped write %0d answered %b, expected %b", writes_done, b_resp, e.resp));
+          end
+          writes_done++;
+        end
+        if (r_handshake) begin
+          if (expect_r.size() == 0) begin
+            fail("read response before the read was accepted");
+          end else begin
+            response_t e = expect_r.pop_front();
+            if (r_resp !== e.resp || r_data !== e.data)
+              fail($sformatf("overlapped read %0d answered %b %h, expected %b %h", reads_done, r_resp, r_data,
+                             e.resp, e.data));
+          end
+          reads_done++;
+        end
+        if (++waited > 40 * count + 400) begin
+          fail($sformatf("overlapped accesses stuck: %0d of %0d writes and %0d of %0d reads answered",
+                         writes_done, writes, reads_done, reads));
+          stuck = 1;
+          break;
+        end
+      end
+    join
+    overlap_on = 0;
+    csr_bready <= 0;
+    csr_rready <= 0;
+    csr_awvalid <= 0;
+    csr_wvalid <= 0;
+    csr_arvalid <= 0;
+    csr_busy = 0;
+
+    for (int i = 0; i < 4; i++) csr_expect(SA_DATA + 4 * i, mirror_staging[i]);
+    csr_expect(CONTROL, {31'd0, mirror_close});
+  endtask
+
   // SA table access through the staging register
 
   task automatic sa_stage(bit [127:0] entry);
@@ -725,13 +948,13 @@ module afu_tb;
   // Common steps
 
   task automatic wait_core(int n);
-    repeat (n) @(posedge clk_core);
+    repeat (n) @(`CORE_RISE);
   endtask
 
   task automatic drain(int limit = 40000);
     int waited = 0;
     while (send_queue.size() > 0 || source_busy || inflight.size() > 0 || egress_busy) begin
-      @(posedge clk_core);
+      @(`CORE_RISE);
       if (++waited > limit) begin
         fail($sformatf("packets still inside after %0d cycles: %0d queued, %0d accepted and not out",
                        limit, send_queue.size(), inflight.size()));
@@ -811,9 +1034,41 @@ module afu_tb;
 
   // Tests
 
+  // Isolated packets on every traffic SA, plain and right after an SA write or read
+  task automatic isolated_packets();
+    bit [127:0] entry, want;
+    bit [31:0] word;
+    foreach (traffic_sa[k])
+      for (int dir = 0; dir < 2; dir++)
+        for (int step = 0; step < 4; step++) begin
+          int sa = traffic_sa[k];
+          int other = traffic_sa[7 - k];
+          case (step)
+            1: sa_write(sa, make_entry(model.table_entries[sa][2:0], {$urandom(), $urandom()}));
+            2: csr_write(SA_COMMAND, {23'd0, 9'(sa)});
+            3: csr_write(SA_COMMAND, {23'd0, 9'(other)});
+          endcase
+          want = model.table_entries[step == 3 ? other : sa];
+          repeat ((k + dir) % 3 * 2) @(`CORE_FALL);
+          queue_packet(random_packet(dir, sa));
+          drain();
+          if (step >= 2) begin
+            for (int w = 0; w < 4; w++) begin
+              csr_read(SA_DATA + 4 * w, word);
+              entry[32*w +: 32] = word;
+            end
+            if (entry !== want)
+              fail($sformatf("SA %0d read next to a packet gives %h, expected %h", step == 3 ? other : sa, entry, want));
+          end
+          wait_core(20);
+        end
+  endtask
+
   task automatic test_workload();
     longint start;
     src_item it;
+    check_latency = 1;
+    check_extra = 1;
     for (int i = 0; i < 4; i++) begin
       it = smallest_packet(i % 2, traffic_sa[i]);
       if (i >= 2) begin
@@ -825,6 +1080,7 @@ module afu_tb;
       drain();
       wait_core(20);
     end
+    isolated_packets();
 
     start = cycle;
     for (int i = 0; i < 800; i++) queue_packet(smallest_packet(i % 2, traffic_sa[(i / 2) % 4]));
@@ -833,6 +1089,8 @@ module afu_tb;
     $display("FIGURE first_beat_latency %0d", max_latency);
     $display("FIGURE cycles %0d", cycle - start);
     check_counters();
+    check_latency = 0;
+    check_extra = 0;
   endtask
 
   task automatic csr_traffic(int rounds);
@@ -878,6 +1136,7 @@ module afu_tb;
     captured_packet rx[$];
     src_item it;
     check_extra = 1;
+    check_latency = 1;
     capture_on = 1;
     ready_pct = 100;
     for (int fmt = 1; fmt <= 4; fmt++)
@@ -1008,6 +1267,17 @@ module afu_tb;
     end
     if (rx.size() != tx.size()) fail("loopback lost packets");
     capture_on = 0;
+
+    // Jumbo packets reaching past byte 8,192, every format in both directions
+    for (int fmt = 1; fmt <= 4; fmt++)
+      for (int dir = 0; dir < 2; dir++) begin
+        shape_t s = shape_on(dir, traffic_sa[fmt - 1 + 4 * dir]);
+        s.len = $urandom_range(MAX_LEN, 8200);
+        if (fmt == 4) s.len = dir ? MAX_LEN : 8200;
+        queue_packet(make_packet(s));
+      end
+    drain();
+    check_latency = 0;
     check_extra = 0;
     check_counters();
   endtask
@@ -1151,6 +1421,20 @@ module afu_tb;
     queue_packet(make_packet(s));
     good_pair();
 
+    // Bypassed jumbo packets ending past byte 8,192, off the beat boundary
+    for (int k = 0; k < 4; k++) begin
+      s = random_shape(k % 2, 20 + k, 2);
+      s.len = 8193 + 64 * $urandom_range(15) + $urandom_range(62);
+      queue_packet(make_packet(s));
+      s = shape_on(k % 2, traffic_sa[k + 2]);
+      s.len = 8193 + 64 * $urandom_range(15) + $urandom_range(62);
+      it = make_packet(s);
+      it.in.bytes[12] = 8'h08;
+      it.in.bytes[13] = 8'h06;
+      queue_packet(it);
+    end
+    good_pair();
+
     drain(100000);
     ready_pct = 100;
     check_counters();
@@ -1187,7 +1471,7 @@ module afu_tb;
           burst[i] = make_packet(s);
           burst[i].collision = 1;
         end
-        @(posedge clk_core);
+        @(`CORE_RISE);
         fork
           begin
             wait_core(offset);
@@ -1227,6 +1511,7 @@ module afu_tb;
     csr_write(CONTROL, 32'h1, OKAY, 4'b0000);
     csr_expect(CONTROL, 0);
     csr_expect(16'h018, 0, SLVERR);
+    csr_overlap(80);
 
     for (int i = 0; i < 1200; i++) queue_packet(smallest_packet(i % 2, traffic_sa[i % 8]));
     wait_core(20);
@@ -1253,6 +1538,7 @@ module afu_tb;
       sa_read(unused, entry);
       if (entry !== e) fail($sformatf("SA %0d reads %h, written %h", unused, entry, e));
     end
+    csr_overlap(60);
     drain();
     check_counters();
   endtask
@@ -1283,6 +1569,28 @@ module afu_tb;
     csr_read(STATUS, word);
     if (word[1] !== 1'b0) fail("MBIST busy after a refused start");
     drain();
+
+    // Not quiet while closed with packets held at the egress. A single one-beat packet leaves
+    // nothing behind it in the FIFO, so only the egress side holds the block busy.
+    for (int count = 1; count <= 4; count++) begin
+      egress_hold = 1;
+      for (int i = 0; i < count; i++) queue_packet(smallest_packet(count > 2 ? i % 2 : 0, traffic_sa[i]));
+      while (send_queue.size() > 0 || source_busy) @(`CORE_FALL);
+      wait_core(40);
+      csr_write(CONTROL, 1);
+      csr_read(STATUS, word);
+      if (word[0] !== 1'b0) fail($sformatf("STATUS %h shows QUIET with %0d packets inside", word, inflight.size()));
+      csr_write(MBIST_CONTROL, 1, SLVERR);
+      wait_core(200);
+      csr_read(STATUS, word);
+      if (word[1:0] !== 2'b00)
+        fail($sformatf("STATUS %h with %0d packets held inside, expected neither QUIET nor MBIST_BUSY", word,
+                       inflight.size()));
+      egress_hold = 0;
+      drain();
+      poll_status(0, 1, 50);
+      csr_write(CONTROL, 0);
+    end
 
     csr_write(CONTROL, 1);
     csr_expect(CONTROL, 1);
@@ -1365,6 +1673,32 @@ module afu_tb;
       csr_expect(CONTROL, 0);
       resync_sequences();
     end
+
+    // Reset while a packet waits after its third beat. The block is idle by then, so its clock
+    // gates are closed, and the reset must still clear the partial packet.
+    for (int round = 0; round < 4; round++) begin
+      src_item partial, fresh;
+      shape_t s = shape_on(round % 2, traffic_sa[round]);
+      s.len = 64 * 6 + $urandom_range(40);
+      partial = make_packet(s);
+      partial.pause_after = 3;
+      partial.pause_cycles = 100000;
+      queue_packet(partial);
+      while (partial.beats_taken < 3) @(`CORE_FALL);
+      wait_core(50 + 10 * round);
+      #(period_ns * 0.2);
+      assert_core_reset();
+      #(16 * period_ns);
+      rst_core_n = 1;
+      s = shape_on(round / 2, traffic_sa[round + 4]);
+      s.len = 64 * (2 + round) + $urandom_range(60);
+      fresh = make_packet(s);
+      queue_packet(fresh);
+      drain();
+      if (fresh.beats_taken != ceil_beats(s.len)) fail("packet after the reset not fully accepted");
+      resync_sequences();
+    end
+
     for (int i = 0; i < 40; i++) queue_packet(mixed_packet());
     drain();
     check_counters();
@@ -1390,7 +1724,7 @@ module afu_tb;
           else csr_write_full(SA_COMMAND, {14'd0, 1'b0, 1'b1, 7'd0, 9'(idx)}, 4'hF, resp, lost);
         end
         begin
-          repeat (1 + round) @(posedge clk_csr);
+          repeat (1 + round) @(`CSR_RISE);
           #(csr_period_ns * 0.3);
           assert_csr_reset();
           #(8 * csr_period_ns);
@@ -1460,7 +1794,7 @@ module afu_tb;
       new_value = make_entry(4, {$urandom(), $urandom()});
       sa_write(idx, old_value);
       sa_stage(new_value);
-      @(posedge clk_csr);
+      @(`CSR_RISE);
       fork
         csr_write_full(SA_COMMAND, {14'd0, 1'b0, 1'b1, 7'd0, 9'(idx)}, 4'hF, resp, lost, 1);
         begin
@@ -1492,26 +1826,44 @@ module afu_tb;
     wait_core(100);
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     for (int i = 0; i < 2000; i++) begin
-      @(posedge clk_core);
+      @(`CORE_RISE);
       if (egr_tvalid !== 1'b0) fail("egress beat with no traffic");
     end
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     check_counters();
   endtask
 
-  // Scan shift on the test clocks; only X on scan_out is judged
+  bit shift_clocks_on = 0, capture_clocks_on = 0;
+
+  initial begin
+    wait (capture_clocks_on);
+    forever begin
+      #5;
+      clk_test0 = ~clk_test0;
+      clk_test1 = clk_test0;
+      clk_test2 = clk_test0;
+      clk_test3 = clk_test0;
+    end
+  end
+
+  // Scan shift on skewed test clocks, where only X on scan_out is judged, then a capture-mode
+  // phase with the test clocks in phase running the functional logic
   task automatic test_shift();
     int flush = 1300;
+    bit [127:0] entry;
     core_clock_on = 0;
     csr_clock_on = 0;
+    core_ready = 0;
+    csr_ready = 0;
     #5;
     scan_mode = 1;
     scan_en = 1;
+    shift_clocks_on = 1;
     fork
-      forever begin #5 clk_test0 = ~clk_test0; end
-      begin #2.5; forever begin #5 clk_test1 = ~clk_test1; end end
-      begin #5.0; forever begin #5 clk_test2 = ~clk_test2; end end
-      begin #7.5; forever begin #5 clk_test3 = ~clk_test3; end end
+      while (shift_clocks_on) begin #5 clk_test0 = ~clk_test0; end
+      begin #2.5; while (shift_clocks_on) begin #5 clk_test1 = ~clk_test1; end end
+      begin #5.0; while (shift_clocks_on) begin #5 clk_test2 = ~clk_test2; end end
+      begin #7.5; while (shift_clocks_on) begin #5 clk_test3 = ~clk_test3; end end
     join_none
     for (int i = 0; i < 1400; i++) begin
       @(posedge clk_test0);
@@ -1519,6 +1871,44 @@ module afu_tb;
       if (i >= flush && $isunknown(scan_out)) fail($sformatf("scan_out %b after %0d shift cycles", scan_out, i));
       scan_in <= $urandom();
     end
+
+    // capture mode
+    shift_clocks_on = 0;
+    #20;
+    {clk_test0, clk_test1, clk_test2, clk_test3} = '0;
+    scan_en = 0;
+    period_ns = 10.0;
+    #5;
+    capture_clocks_on = 1;
+    repeat (2) @(negedge clk_test0);
+    #2.5;
+    assert_core_reset();
+    assert_csr_reset();
+    repeat (16) @(negedge clk_test0);
+    #2.5;
+    rst_core_n = 1;
+    rst_csr_n = 1;
+    core_ready = 1;
+    csr_ready = 1;
+    wait_core(4);
+
+    csr_expect(ID, 32'h4146_5501);
+    csr_expect(CONTROL, 0);
+    csr_write(CONTROL, 1);
+    csr_expect(CONTROL, 1);
+    csr_write(CONTROL, 0);
+    csr_expect(CONTROL, 0);
+    sa_write(traffic_sa[1], make_entry(2, {$urandom(), $urandom()}));
+    sa_write(traffic_sa[6], make_entry(3, {$urandom(), $urandom()}));
+    queue_packet(random_packet(0, traffic_sa[1]));
+    queue_packet(random_packet(1, traffic_sa[6]));
+    drain();
+    sa_read(traffic_sa[1], entry);
+    if (entry !== model.table_entries[traffic_sa[1]])
+      fail($sformatf("SA %0d reads %h in capture mode, expected %h", traffic_sa[1], entry,
+                     model.table_entries[traffic_sa[1]]));
+    if (tx_left + rx_left != 2) fail($sformatf("%0d packets left in capture mode, expected 2", tx_left + rx_left));
+    check_counters();
   endtask
 
   // Main sequence
