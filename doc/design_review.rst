@@ -158,8 +158,13 @@ and *Interface of smaltite-afu*.
      - serious
      - Fixed. Every functional gate is forced open during a core reset by a
        registered copy of the synchronized reset on the ungated clock.
-     - +test=reset_core and +test=reset_both reset the block while a packet
-       is paused with the gates closed.
+     - +test=reset_core resets the block while a packet waits after its
+       third beat and then checks the next packet. The run also passes on a
+       copy of the RTL without the forced-open gates, because in this design
+       no gated register holds a partial packet when its gate closes (the
+       ingress framing is on the free-running clock, and the FIFO and back
+       end keep their gates open while they hold a packet). So the run does
+       not prove the fix, and the gate opening is covered only by reading.
    * - 16
      - The implementation patches the length fields and the IPv4 checksum in
        input byte positions, ahead of the head shifter, instead of after

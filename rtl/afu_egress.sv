@@ -133,9 +133,9 @@ module afu_egress #(
   end
 
   // beats
-  logic [511:0] skid_data [2];
-  logic [63:0]  skid_keep [2];
-  logic [127:0] skid_mask [2];
+  logic [1:0][511:0] skid_data;
+  logic [1:0][63:0]  skid_keep;
+  logic [1:0][127:0] skid_mask;
   side_t        skid_side [2];
   side_t        out_side;
 

@@ -294,7 +294,7 @@ module afu_packet_setup
   end
 
   // parameter queue, with its head kept in a register
-  params_t     queue [QUEUE_DEPTH];
+  params_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [1:0]  queue_read_next;

@@ -1,10 +1,14 @@
 include = ["signoff/afu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Layout under judgement; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/afu"
+
 [files]
-synth = "build/afu/synth.v"
-def = "build/afu/final.def"
-gds = "build/afu/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # FIFO, SA banks and descriptor queue
 [[macro]]
@@ -68,3 +72,14 @@ output_ns = [0.0, 4.0]
 name = "clk_test*"
 modes = ["shift", "capture"]
 uncertainty_ns = [0.008, 0.1]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of a response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_tkeep", "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "the declared length frames each packet, so tkeep is not used; registers are 32-bit words, so the two low address bits are ignored"
