@@ -20,3 +20,5 @@ docs-check:
 ci: tools-check docs-check function ci-place
 
 include flow/targets.mk
+
+include flow/handoff.mk

@@ -97,9 +97,9 @@ run in ``build/signoff/afu`` and a run on ``test=idle`` in
 ``build/signoff/afu.idle``. The shift IR check reads ``ir_drop_pct`` of a
 run on ``test=shift`` in shift mode (``build/signoff/afu.shift``). The
 variant runs are started by ``make idle-power-run`` and ``make shift-ir-run``,
-which pass ``-D workload=...`` and ``-D power_mode=...``. The sign-off
-configuration therefore needs ``workload`` and ``power_mode`` under
-``[vars]``, used by ``[power]``.
+which pass ``-D workload=...`` and ``-D power_mode=...``. ``signoff/afu.toml``
+sets both under ``[vars]`` (``test=workload`` and ``func``), and ``[power]``
+reads its ``workload`` and ``mode`` from them.
 
 Scan flush
 ----------
@@ -114,6 +114,33 @@ into every ``scan_in`` on each falling edge of its group's clock. After
 rising edge n, ``scan_out`` of a chain of L flops must show the bit driven
 before edge n - L + 1, inverted once for every inversion on the chain. Every
 chain is checked for 200 shifts beyond the longest chain.
+
+Sign-off
+--------
+
+``make signoff`` builds the layout from the sources to ``final.gds`` and
+writes the bump feed points again from ``final.def``. It then runs the steps
+below in this order on the final files. A step that fails does not stop the
+ones after it, and the last line names every step that failed. The full run
+takes about an hour with four jobs, and the variant runs, the power checks and
+the hand-off read its results.
+
+================== ==============================================================
+Step               Runs
+================== ==============================================================
+signoff-full       ``signoff run signoff/afu.toml -j 4`` into ``build/signoff/afu``
+idle-power-run     the power check on ``test=idle`` into ``build/signoff/afu.idle``
+shift-ir-run       power and IR on ``test=shift`` in shift mode, into
+                   ``build/signoff/afu.shift``
+handoff            the views for the top level (*Integration of smaltite-afu*)
+scan-chains        on ``final.odb``
+cell-usage         on ``final.odb``
+clock-tree         on ``final.odb``, with the hand-off's SPEF files
+scan-flush         on ``final.v``
+idle-power         the full run against the idle run
+shift-ir           the shift run
+floorplan-check    ``scripts/check_floorplan.tcl`` on ``final.odb``
+================== ==============================================================
 
 Bad inputs
 ----------

@@ -99,19 +99,59 @@ joined with those of another at the top level.
 Hand-off views
 --------------
 
-The paths below build/ are entered in this table when the hand-off target of
-the Makefile writes them.
+``make handoff`` writes the views for the top level into ``build/afu/handoff/``
+from the final database. The layout views are copies of the final files, so a
+later run of the flow leaves a hand-off unchanged until it is made again.
 
-================================== ============ ================================
-View                               Format       Path
-================================== ============ ================================
-Routed database                    ODB
-Layout                             GDS
-Physical abstract                  LEF
-Scan-inserted netlist              Verilog
-Parasitics, SS and FF corners      SPEF
-Timing abstract                    Liberty
-Constraints, one file per mode     SDC
-Chain and group definitions        text
-IR maps, full load and shift       report
-================================== ============ ================================
+================================== ============ =============================================
+View                               Format       Path below ``build/afu/handoff/``
+================================== ============ =============================================
+Routed database                    ODB, DEF     ``afu.odb``, ``afu.def``
+Layout                             GDS          ``afu.gds``
+Physical abstract                  LEF          ``afu.lef``
+Scan-inserted netlist              Verilog      ``afu.v``
+Parasitics, SS and FF corners      SPEF         ``afu_SS.spef``, ``afu_FF.spef``
+Timing abstract, SS and FF corners Liberty      ``afu_SS.lib``, ``afu_FF.lib``
+Constraints, one file per mode     SDC          ``afu_func.sdc``, ``afu_shift.sdc``,
+                                                ``afu_capture.sdc``, ``afu_mbist.sdc``
+Chain and group definitions        JSON         ``afu_scan_chains.json``
+IR maps, full load and shift       PNG, CSV     ``ir/afu_full_NET.png``, ``ir/afu_shift_NET.png``,
+                                                each with its ``NET.voltage.csv``
+================================== ============ =============================================
+
+The abstract blocks M1 to M9 over the whole block
+(``write_abstract_lef -bloat_occupied_layers``), so the top level cannot route
+across it. The supply pins are the block's M9 straps, which the bumps or the
+top level's grid must land on.
+
+The Liberty models describe cell ``afu`` in the functional mode. Each corner is
+written in a session of its own, with only that corner's libraries loaded,
+because with both loaded the fast model would get the slow clock-to-output and
+hide hold misses at the top level. The models are written from
+``constraints/func.sdc`` less its ``set_driving_cell`` line. The SDC is derived
+at build time by ``scripts/model_sdc.py`` into ``build/afu/handoff_work/``.
+With the driver left in, every arc would carry the clock port's BUFx4 (about
+25 ps on ASAP7), and the top level would read hold that much too good. The
+timer leaves exceptions with ``-to`` out of a model, so the arcs from the
+resets to the handshake outputs are held to the clock budget instead of the
+longer ``set_max_delay``.
+
+The parasitics are sign-off's own extraction (``parasitics/SS.spef`` and
+``FF.spef`` of the full run in ``build/signoff/afu``) when that run is newer
+than the final DEF, and the flow's extraction otherwise. The target prints
+which one it took. ASAP7's extraction rules hold a single model, so the two
+files carry the same wires either way. The timing models are timed on these
+files.
+
+The SDC files are the constraints as the timer read them on the final
+database, with the port budgets written against the reference register that
+``at_mean_arrival`` picked. The chain file is described in *Project checks of
+afu*, section "Scan chain definitions". It is checked as it is written.
+
+Each IR map shows the static drop on one supply net, from sign-off's
+``ir/NET.voltage.csv``: the full load from the full run and shift from the
+``test=shift`` run in ``build/signoff/afu.shift``. A pixel is 0.5 um and shows
+the worst pin inside it. The colour runs from blue at no drop to red at 21 mV
+(3% of the 0.7 V supply), as on the bar along the foot, and the macros stay dark
+grey. A voltage file older than the final DEF fails the target, since it belongs
+to another layout.

@@ -2,8 +2,11 @@ include = ["signoff/afu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Layout under judgement; -D layout=FOLDER judges a saved copy
+# The power runs take their bench run and mode from -D workload=... and -D power_mode=...
 [vars]
 layout = "build/afu"
+workload = "test=workload"
+power_mode = "func"
 
 [files]
 synth = "$layout/synth.v"
@@ -24,7 +27,9 @@ name = "fakeram7_128x64"
 model = ["tb/sram/fakeram7_128x64.v"]
 
 [power]
-workload = "test=workload"
+workload = "$workload"
+mode = "$power_mode"
+
 # Modes, each with its own SDC
 [[mode]]
 name = "func"
@@ -83,3 +88,10 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of a 
 what = "unread_input"
 names = ["ing_tkeep", "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
 reason = "the declared length frames each packet, so tkeep is not used; registers are 32-bit words, so the two low address bits are ignored"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
