@@ -95,3 +95,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_bridge.request", "u_csr_bridge.acknowledge"]
+reason = "four-phase request and acknowledge between clk_csr and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.request_addr", "u_csr_bridge.request_write", "u_csr_bridge.request_wdata", "u_csr_bridge.request_wstrb"]
+reason = "held while the request is up; the core side captures them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.response_rdata", "u_csr_bridge.response_error"]
+reason = "held while the acknowledge is up; the csr side captures them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_active"]
+reason = "the core-in-reset flag, a level that lasts as long as the core reset, into a two-flop synchronizer on clk_csr"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.reset_stage1", "u_reset_sync_core.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "core reset pin into its synchronizer, asserted asynchronously and released on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_reset_sync_csr.reset_stage1", "u_reset_sync_csr.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "csr reset pin into its synchronizer, asserted asynchronously and released on clk_csr"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_csr_n"]
+reason = "the synchronizers assert at once, so the flops that take their output as a synchronous reset see the assertion at any time; each reaches its reset value at the next edge, well inside the minimum reset length, and the release is synchronous. In capture mode the synchronizers are bypassed and the tester drives the resets"
