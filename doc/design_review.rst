@@ -24,13 +24,16 @@ and *Interface of smaltite-afu*.
        that takes each lane as one AES block gets the ciphertext and tag
        wrong on every secured packet.
      - serious
-     - Up to 15 leading null bytes move the first encrypted byte to a lane
-       boundary. Growth stays within 15 + 32 + 16 = 63 bytes, so *n* + 1
-       holds. The receive tag leaves as one aligned 128-bit block.
-     - The scoreboard checks the lane of the first encrypted byte in every
-       run. +test=formats sends the largest null-byte count (14, since P is
-       always even) with a 32-byte header and a length that is a multiple
-       of 64, and +test=workload reports extra_cycles.
+     - Up to 14 leading null bytes (P is always even) move the first
+       encrypted byte to a lane boundary. Growth stays within 14 + 32 + 16 =
+       62 bytes, so *n* + 1 holds. The receive tag leaves as one aligned
+       128-bit block.
+     - The scoreboard compares every egress beat with the reference model in
+       every run. +test=formats also checks that the first encrypted byte
+       starts a lane on both sides of its loopback, sends 14 null bytes with
+       a 32-byte header on lengths that are multiples of 64, and fails any
+       packet that takes more than *n* + 1 egress cycles. +test=workload
+       reports extra_cycles.
    * - 2
      - A packet declares 1,500 bytes but ends on beat 19. With no end mark in
        the FIFO, the back end takes the next packet's first beats as this
@@ -40,8 +43,8 @@ and *Interface of smaltite-afu*.
        a short packet and drops beats past the end. Length errors go to the
        last beat's egr_tuser_error through an end-status queue. Only parse
        failures make the mask all-bypass.
-     - +test=errors: early tlast, late tlast and a length over 9,216, each
-       followed by good packets that must leave intact.
+     - +test=errors: early tlast, late tlast and declared lengths over 9,216
+       and under 64, each followed by good packets that must leave intact.
    * - 3
      - A transmit packet reads SA 6, a CSR write to SA 6 lands in the next
        free slot, and the packet's write-back then rewrites the whole entry.
@@ -50,8 +53,11 @@ and *Interface of smaltite-afu*.
      - The CSR writes a whole entry from the 128-bit staging register in one
        macro write, which cancels the entry's pending write-back and forward.
        It installs a new sequence number or keeps the live one.
-     - +test=sa_collision: a CSR write to the entry in use at every cycle
-       offset around a packet's read and write-back.
+     - +test=sa_collision: a CSR write, with and without KEEP_SEQ, to the
+       entry of a burst of three transmit packets, with the burst moved one
+       clk_core cycle at a time over 72 cycles around the write. Every packet
+       must see the old or the new entry in the allowed order, with no
+       sequence number repeated or skipped.
    * - 4
      - Back-to-back 64-byte transmit packets on one even SA take every slot
        of bank 0, and a CSR access to that bank waits as long as the traffic
@@ -60,8 +66,12 @@ and *Interface of smaltite-afu*.
      - A forward hit skips the macro read. A CSR request that has waited
        through two packet starts takes the next slot, and the back end skips
        one start (two cycles, absorbed by the FIFO).
-     - +test=csr_latency: CSR reads and writes to the busy bank under peak
-       traffic, with an assertion on the response time.
+     - +test=csr_latency: SA reads, KEEP_SEQ writes and writes to unused
+       entries in both banks during 1,200 back-to-back minimum-size packets,
+       transmit on even entries (bank 0) and receive on odd ones. Every run
+       fails an SA access that takes more than 40 clk_core cycles from the
+       write data to csr_bvalid. No run sends transmit packets alone on one
+       entry, as in the failing case.
    * - 5
      - MBIST started in mid-traffic overwrites FIFO rows and descriptors in
        flight and zeroes the SA table, so sequence numbers restart at 0
@@ -70,9 +80,11 @@ and *Interface of smaltite-afu*.
      - MBIST starts only with the ingress closed and the block empty, else
        SLVERR. Pointers reset afterwards, and every entry reads as format 0,
        so its packets are bypassed and flagged until it is rewritten.
-     - +test=mbist: start in traffic (refused), start when quiet (passes),
-       traffic afterwards (flagged). The same run is the gate-level MBIST
-       check.
+     - +test=mbist: start in traffic and start while closed with packets
+       held at the egress (both refused), start when quiet (passes, with no
+       packet accepted during the run), traffic afterwards (flagged).
+       Sign-off's gate simulation runs it on the synthesized and the final
+       netlist.
    * - 6
      - rst_core_n falls in mid-traffic while ing_tready and egr_tvalid come
        from synchronous-reset flops. They stay high until the next edge, so
@@ -80,16 +92,26 @@ and *Interface of smaltite-afu*.
      - serious
      - The handshake outputs are forced low directly by the asynchronously
        asserted reset. The neighbours are reset with rst_core_n.
-     - +test=reset_core, +test=reset_csr and +test=reset_both: reset in
-       each cycle of a transfer, and an access in the first cycle after.
+     - Every run checks at each reset that ing_tready, egr_tvalid and the
+       csr\_ ready and valid outputs fall at once and that no transfer
+       completes during it. +test=reset_core asserts the core reset at
+       random points in traffic, expects SLVERR for a CSR access made during
+       it, and offers a packet from the first cycle after the release.
+       +test=reset_csr asserts the csr reset in each of the first 12 clk_csr
+       cycles of an access, and +test=reset_both moves both resets through
+       an SA write one clk_core cycle at a time. Both start a read at once
+       after the release.
    * - 7
      - The length and CRC logic needs about 16 levels. At SS with RVT that is
        about 760 ps against about 710 ps left in one stage.
      - serious
-     - Two pipeline stages. The early SA read keeps the 16-cycle latency
-       with margin.
+     - The CRC is pipelined over three register stages (aligned beat, lane
+       partials, state), and the beats wait in a three-stage delay line. The
+       early SA read keeps the first beat at 15 cycles.
      - Placed timing and sign-off timing at SS on the CRC paths, and
-       first_beat_latency in +test=workload.
+       first_beat_latency in +test=workload. +test=workload and
+       +test=formats fail a packet that enters an empty block and needs
+       more than 16 cycles.
    * - 8
      - A gate enable sampled near the clock root, about 400 ps of tree above
        the leaves, from a port with 376 ps of input delay, misses setup by
@@ -98,8 +120,10 @@ and *Interface of smaltite-afu*.
      - Each gate sits at the root of its own domain's subtree beside the
        registers that make its enable. Enables come from registered state
        only.
-     - Clock-gating checks in placed and sign-off timing, and +test=idle
-       (single packets after long idle gaps).
+     - Clock-gating checks in placed and sign-off timing. +test=workload
+       sends single packets, each after the block has drained, and checks
+       every one. +test=idle only checks that no beat leaves during 2,000
+       idle cycles.
    * - 9
      - The PDK's fakeram_256x128 model ORs each write into the old word and
        reads X while idle. March C- fails after its first pass, and a
@@ -107,14 +131,19 @@ and *Interface of smaltite-afu*.
      - serious
      - We write our own models of all three macros.
      - The SRAM model test in ``tests/cases/``, which fails on an ORing
-       write, and +test=mbist on RTL and the final netlist.
+       write but is run only by hand, and +test=mbist on the RTL and in gate
+       simulation.
    * - 10
      - At a reach of 32, a 64-byte transmit packet with a 32-byte header
        needs a second shifter pass and takes three cycles.
      - minor
-     - The reach is set after the first synthesis. Below 64 the miss is
-       listed for the moves beyond the reach.
-     - bench_extra_cycles from +test=workload in every sign-off run.
+     - SHIFT_REACH stays at 64. The head shifter makes every move of -32 to
+       +47 bytes in one pass from a three-beat window, so no packet takes a
+       second pass.
+     - bench_extra_cycles from +test=workload in every sign-off run, which
+       includes 64-byte transmit packets with a 32-byte header in
+       back-to-back traffic. +test=formats fails any packet over *n* + 1
+       egress cycles.
    * - 11
      - The plan said egr_tready loads a few flops. The output register and
        the skid entries put about 1,800 enables behind it.

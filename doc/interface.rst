@@ -185,6 +185,11 @@ A packet is bypassed when any of these holds:
   or header byte 0 or the header's SA index disagrees with the entry's format
   or the sideband index.
 
+The smallest secured receive packet is therefore ins + H + 20 bytes, which is
+70 for Ethernet, IPv4 without options and UDP with an 8-byte header. The
+64-byte minimum length is the smallest secured size on transmit only, where
+the same layers need just ins + 4 = 46 bytes.
+
 A bypassed packet leaves exactly as it came in (the first *len* bytes, CRC
 included, no null bytes), with every mask code 00, egr_tuser_format 0,
 egr_tuser_seq 0, egr_tuser_tag 0 and egr_tuser_error set on its last beat. It
@@ -199,6 +204,9 @@ a 16-byte lane:
 
 * transmit: P = (16 - (ins + H) mod 16) mod 16
 * receive: P = (16 - ins mod 16) mod 16
+
+Because ins is even and H is a multiple of 8, P is even and lies between 0
+and 14.
 
 Transmit layout, by egress byte position:
 
@@ -232,8 +240,9 @@ bits [7:0]. The received header's sequence number (bits [31:0] only for format
 1) leaves on egr_tuser_seq.
 
 The egress packet has ceil(L / 64) beats. A transmit packet grows by at most
-15 + 32 + 16 = 63 bytes, so it has at most one beat more than it came in with,
-and a receive packet never has more.
+14 + 32 + 16 = 62 bytes, so it has at most one beat more than it came in with.
+A receive packet shrinks by at least 16 + 8 - 14 = 10 bytes and never has
+more.
 
 Length patching
 ~~~~~~~~~~~~~~~
@@ -322,7 +331,7 @@ Address     Name           Type  Description
 0x004       CONTROL        RW    bit 0 INGRESS_CLOSE: no new packet is accepted; reset 0
 0x008       STATUS         RO    bit 0 QUIET, bit 1 MBIST_BUSY, bit 2 MBIST_DONE,
                                  bit 3 MBIST_PASS
-0x00C       MBIST_CONTROL  WO    bit 0: start a run; reads as 0
+0x00C       MBIST_CONTROL  WO    bit 0: start a run
 0x010       MBIST_FAIL     RO    bits [10:0]: macro failed in the last run
 0x020-0x02C SA_DATA0..3    RW    staging register, SA_DATA0 holds bits [31:0]
 0x030       SA_COMMAND     WO    bits [8:0] index, bit 16 WRITE, bit 17 KEEP_SEQ
@@ -331,10 +340,22 @@ Address     Name           Type  Description
 0x048       ERROR_PACKETS  RO    packets that left with egr_tuser_error set
 =========== ============== ===== =========================================================
 
-QUIET is set while INGRESS_CLOSE is set and no packet is inside the block. The
-MBIST_FAIL bits are 0 to 7 for the FIFO macros, 8 and 9 for SA banks 0 and 1,
-and 10 for the descriptor macro. MBIST_PASS is set when the last run found no
-fault. The counters count on the handshake of a packet's last egress beat.
+A write to an RO register is answered with OKAY and changes nothing. The WO
+registers MBIST_CONTROL and SA_COMMAND read as 0 with OKAY.
+
+Setting INGRESS_CLOSE stops new packet starts from the clk_core cycle after the
+write has reached the core, which is before its write response. A packet whose
+first beat was accepted earlier is still taken in full. QUIET reads 1 while
+INGRESS_CLOSE is set, but only once every packet inside the block has left,
+that is, after the handshake of its last egress beat.
+
+The MBIST_FAIL bits are 0 to 7 for the FIFO macros, 8 and 9 for SA banks 0 and
+1, and 10 for the descriptor macro. MBIST_PASS is set when the last run found
+no fault. MBIST_FAIL and MBIST_PASS read 0 until a run has completed, so they
+are 0 after a core reset and while a run is busy.
+
+The counters count on the handshake of a packet's last egress beat. They are
+on the core side, so they keep counting through a clk_csr reset.
 
 SA table access
 ~~~~~~~~~~~~~~~
@@ -367,11 +388,12 @@ MBIST
 
 Writing 1 to MBIST_CONTROL bit 0 starts a March C- run over all eleven macros.
 It is accepted (OKAY) only while QUIET is set and no run is busy. Otherwise the
-write returns SLVERR and nothing starts. A run takes about 2,600 clk_core
-cycles. Ingress stays closed while it is busy, and SA_COMMAND returns SLVERR.
-At the end every macro holds zeros, so every SA entry reads as format 0 and
-its packets are bypassed and flagged until the entry is written again. The FIFO
-and descriptor queue start empty.
+write returns SLVERR and nothing starts. A write with bit 0 clear does nothing
+and returns OKAY. A run takes about 2,600 clk_core cycles. Ingress stays closed
+while it is busy, and SA_COMMAND returns SLVERR. At the end every macro holds
+zeros, so every SA entry reads as format 0 and its packets are bypassed and
+flagged until the entry is written again. The FIFO and descriptor queue start
+empty.
 
 Resets
 ------
@@ -388,13 +410,22 @@ rst_core_n asserted     ing_tready and egr_tvalid fall at once, with no clock ed
                         Packets inside the block are lost. Registers return to their
                         reset values. The SA table keeps its contents. A CSR access
                         that is waiting, or that starts during the reset, returns
-                        SLVERR.
+                        SLVERR, except near the release (see below).
 rst_csr_n asserted      The csr\_ ready and valid outputs fall at once. An access in
                         progress is lost. Packets keep flowing with the last
                         configuration, and an SA access that had already reached the
-                        core completes there.
+                        core completes there. The registers keep their values.
 Both asserted           As both rows above.
 ======================= ==================================================================
+
+The csr side learns of a core reset through a synchronizer, two to four
+clk_csr cycles late, so an access that finds the core in reset waits six
+clk_csr cycles for it to end before it is refused. An access during a core
+reset is therefore answered with SLVERR (a read returns 0) at most 10 clk_csr
+cycles after its address handshake or after rst_core_n falls, whichever is
+later, unless the reset ends within that wait. An access that starts in the
+last few clk_csr cycles of a reset can so be served normally after the
+release, and either outcome is correct there.
 
 The neighbours of the block are reset with rst_core_n: the adjacent packet
 pipeline and the engine drop their partial packets together with it. After

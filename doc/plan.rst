@@ -10,9 +10,10 @@ rewrites the invariant CRC and sends every beat to the engine with a two-bit
 mask per byte. What is seen at the ports and registers is specified in
 *Interface of smaltite-afu*, and this page describes the hardware behind it.
 
-The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 48,000
-placed cells and 11 SRAM macros. It runs at one 64-byte beat per cycle, and a
-packet of *n* input beats leaves within *n* + 1 cycles.
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps) with 11 SRAM
+macros. The plan put it at about 48,000 cells, and the first synthesis of the
+full RTL gave 83,295 (see `Size`_). It runs at one 64-byte beat per cycle, and
+a packet of *n* input beats leaves within *n* + 1 cycles.
 
 Data flow
 ---------
@@ -39,8 +40,8 @@ Units
 -----
 
 Each module is in its own file under ``rtl/``. The clock domain is the one the
-unit's registers use (see `Clocks`_). Sizes are estimates until the first
-synthesis.
+unit's registers use (see `Clocks`_). The register counts are those of the
+first synthesis of the full RTL, which has 18,725 registers in all.
 
 .. list-table::
    :header-rows: 1
@@ -49,28 +50,28 @@ synthesis.
    * - Module
      - Domain
      - Function
-     - Size
+     - Registers
    * - afu_ingress
      - ungated
      - Input register, framing by the declared length (padding and dropping),
        ing_tready
-     - 600 flops
+     - 555
    * - afu_parser
      - front
      - Ethernet, VLAN, IPv4 or IPv6 and UDP within the first two beats.
        Finds the insertion point, and on receive reads the header's format
        and SA index. Pushes the descriptor.
-     - 3k cells
+     - 397
    * - afu_desc_queue
      - fifo
      - Descriptor queue in the 128x64 macro with a bypass register when
        empty, and a small flop queue of end status (length errors)
-     - 1 macro
+     - 324 and 1 macro
    * - afu_fifo
      - fifo
      - Pairs beats into 1024-bit rows, writes and reads the eight FIFO
        macros, unpacks, tracks free rows
-     - 8 macros, 2.5k flops
+     - 3,124 and 8 macros
    * - afu_back_end
      - back, fifo
      - Contains the units below, from packet set-up to the egress register
@@ -79,59 +80,66 @@ synthesis.
      - back
      - Descriptor pop, SA read and write-back requests, every per-packet
        offset (P, H, shifts, field positions)
-     -
+     - 1,758
    * - afu_sa_table
      - fifo
      - 512 x 128-bit SA table in two banks by index bit 0, one-cycle
        sequence forward, CSR access with its starvation rule
-     - 2 macros
+     - 843 and 2 macros
    * - afu_len_patch
      - back
      - Length fields and IPv4 checksum, patched in input byte positions
-     - in afu_len_crc's estimate
+     - 560
    * - afu_shift_head
      - back
-     - First shifter, moves the payload by the header and the null bytes
-     - SHIFT_REACH
+     - The only shifter. From a window of three input beats it moves the
+       head by P and the payload by P + H (transmit) or P - H (receive),
+       and its merge stage puts together each output beat with its header,
+       mask, keep and trailer marks. The output beat count is set here.
+     - 3,581
    * - afu_header_build
      - back
-     - Transmit security header from the SA entry
-     - 1k cells
+     - Transmit security header from the SA entry, in the merge stage
+     - in afu_shift_head
    * - afu_mask
      - back
-     - Two-bit code per byte
-     - 2k cells
+     - Two-bit code per byte, including the tag slot, in the merge stage
+     - in afu_shift_head
    * - afu_shift_tail
      - back
-     - Second shifter, opens the tag slot on transmit and moves the CRC
-       trailer
-     - SHIFT_REACH
+     - Moves no data. Takes the receive tag from its input byte positions
+       in the window into one aligned 128-bit block, and marks the CRC
+       trailer positions of each output beat.
+     - in afu_shift_head
    * - afu_len_crc
      - back
-     - Invariant CRC over the egress bytes, including a partial last beat,
-       in two pipeline stages
-     - 12k cells
+     - Invariant CRC-32 in its init-zero form over the covered bytes,
+       right-aligned to end on a beat boundary. Each beat goes through one
+       512-bit XOR matrix, summed from one 32-bit partial per lane. A
+       three-stage delay line holds the beats until the CRC can be written
+       into the trailer.
+     - 4,134
    * - afu_egress
      - back
      - Output register and two-entry skid buffer, egr_tready
-     - 1.8k flops
+     - 2,814
    * - afu_csr
      - csr
      - AXI4-Lite slave, one access at a time, write before read
-     - 1.5k cells
+     - 12
    * - afu_csr_bridge
      - csr, ungated
      - Four-phase request and acknowledge between clk_csr and clk_core, data
        held while the request is up
-     -
+     - 180
    * - afu_csr_regs
      - ungated
      - CONTROL, SA staging register, counters, SA command port, MBIST start
-     -
+     - 276
    * - afu_mbist
      - ungated
      - March C- controller for the eleven macros, per-macro fail bits
-     - 2k cells
+     - 36
    * - wrappers
      -
      - afu_sram_64x256, afu_sram_256x128 and afu_sram_128x64 (each with its
@@ -157,6 +165,18 @@ The implementation differs from the first plan in these places:
   lane boundary (P + ins is a multiple of 16), so its sequence number comes
   from a fixed place in the lane. The tag is input bytes len-20 to len-5, and
   it is taken in input byte positions as those beats pass.
+* There is no second shifter. The head shifter already builds every output
+  beat, tag slot and trailer included, so nothing moves after it and the beat
+  count is set there. afu_shift_tail kept its name but only picks up the
+  receive tag and marks the trailer, and it sits with afu_header_build and
+  afu_mask in the head shifter's merge stage.
+* The CRC runs in its init-zero form. The first four covered bytes are the
+  Ethernet destination, which enter as 0xFF, so folding the 0xFFFFFFFF start
+  value into them gives zeros. Leading zero bytes leave the state at zero, so
+  the covered bytes can be moved up to end on a beat boundary and every beat
+  takes the same 512-bit step. The CRC needs three register stages (aligned
+  beat, lane partials, state) instead of the two planned, and the beats wait
+  for it in a three-stage delay line.
 
 Framing rules that size the hardware
 ------------------------------------
@@ -174,29 +194,25 @@ front of the packet.
 
 The insertion point is ins = l4 + 8. It is always even, because l3 is 14, 18
 or 22 and both IP header lengths are multiples of 4, and the header length H
-is a multiple of 8. So P, which tops up ins + H (transmit) or ins (receive) to
-a multiple of 16, is even and at most 14. The hardware is still sized for the
-general bound of 15.
+is a multiple of 8. P tops up ins + H (transmit) or ins (receive) to a
+multiple of 16, so P is even as well and at most 14. For example a 42-byte
+header with an 8-byte security header gets 14 null bytes on transmit and 6 on
+receive. The hardware carries P in four bits and would take 15.
 
-A transmit packet grows by at most 15 + 32 + 16 = 63 bytes (null bytes,
-largest header, tag). Since 63 is less than one beat, a packet of *n* input
+A transmit packet grows by at most 14 + 32 + 16 = 62 bytes (null bytes,
+largest header, tag). Since 62 is less than one beat, a packet of *n* input
 beats leaves in at most *n* + 1 beats. A receive packet loses its header (at
-least 8 bytes) and its tag (16) and gains at most 15 null bytes, so it shrinks
-by at least 16 + 8 - 15 = 9 bytes and never has more beats than it came in
+least 8 bytes) and its tag (16) and gains at most 14 null bytes, so it shrinks
+by at least 16 + 8 - 14 = 10 bytes and never has more beats than it came in
 with.
 
-Each shifter moves bytes by up to SHIFT_REACH bytes (``afu_pkg``, 32 to 64,
-planned 64). The head shifter moves the payload by P + H on transmit (at most
-15 + 32 = 47 bytes) and by P - H on receive (down to -32). The tail shifter
-moves the CRC trailer by P + H + 16 on transmit, at most 63 bytes, and back
-by H + 16 - P on receive, at most 48 bytes. At a reach of 64 no packet needs
-two passes. At a reach of 32 every move of more than 32 bytes, in either
-direction, takes a second pass and one more cycle, which breaks the *n* + 1
-rule for that packet. For example a 64-byte transmit packet with a 32-byte header then takes
-three cycles instead of two.
-
-The SHIFT_REACH chosen after the first synthesis, with the packets that miss
-the throughput rule at that reach, will be recorded in this section.
+The head shifter moves the payload by P + H on transmit (at most 14 + 32 = 46
+bytes) and by P - H on receive (down to -32). It builds that move in one pass
+from a window of three input beats (previous, current and next), sized for
+-32 to +47 bytes. SHIFT_REACH (``afu_pkg``) stays at 64. It only bounds the
+move in an assertion, so a reach of 32 gives the same netlist. A reach below
+47 bytes would need the two-pass mode, which is not built, so the reach
+cannot bring the cell count down. No packet takes a second pass.
 
 Packets are 64 to 9,216 bytes, so the largest has 9,216 / 64 = 144 beats. A
 packet that fails to parse is known within its first two beats and leaves
@@ -277,38 +293,45 @@ First-beat latency
 ------------------
 
 With the block empty, the first beat of a packet must leave within 16 cycles
-of its acceptance. The budget below is to be confirmed by the bench figure
-first_beat_latency.
+of its acceptance, which is the specification's limit. The plan budgeted 13
+pipeline cycles and three cycles of allowance for a late read slot and
+margin. The bench measures 15 cycles (``FIGURE first_beat_latency`` of
++test=workload), and a cycle trace of one packet gives the steps below,
+counted from the cycle in which the first beat is accepted (run record
+*First-beat latency*).
 
-======== ===================================== ======================
-Cycle    Step                                  Unit
-======== ===================================== ======================
-1        ingress register                      afu_ingress
-2 to 5   parsing, descriptor push              afu_parser
-6        packet set-up                         afu_packet_setup
-7 to 8   head shifter                          afu_shift_head
-9        mask                                  afu_mask
-10       tail shifter                          afu_shift_tail
-11 to 12 length and CRC                        afu_len_crc
-13       egress register                       afu_egress
-14       read-slot wait
-15 to 16 margin
-======== ===================================== ======================
+======== ============================================== ======================
+Cycle    Step                                           Unit
+======== ============================================== ======================
+0        first beat accepted, on an even cycle          afu_ingress
+1        ingress register, early SA read issued         afu_ingress,
+                                                        afu_sa_table
+2        parser stage 1, FIFO row written               afu_parser, afu_fifo
+3        parser stage 2, FIFO row read                  afu_parser, afu_fifo
+4        descriptor pushed, early SA entry valid        afu_desc_queue,
+                                                        afu_sa_table
+5        descriptor popped, SA hit, FIFO row returns    afu_packet_setup,
+         before set-up can take it and is read again    afu_fifo
+6        set-up offset stage                            afu_packet_setup
+7        parameters valid, row back, slot 0 issued      afu_packet_setup
+8        slot registers                                 afu_shift_head
+9        shifter window                                 afu_shift_head
+10       shift                                          afu_shift_head
+11       merge                                          afu_shift_head
+12 to 14 CRC delay line                                 afu_len_crc
+15       egress register, egr_tvalid                    afu_egress
+======== ============================================== ======================
 
-The last three rows are allowances rather than pipeline stages. The FIFO
-and the SA table do not appear in the sum because they run beside the
-parser. The first beat is written with its pair by cycle 3, read by cycle 4
-and registered by cycle 6, in time for the set-up. When the back end is idle,
-the SA read starts from the first beat's sideband index while the parser
-works, and its data is registered before the set-up needs it. The read-slot
-cycle covers an SA read that has to wait for its phase.
+When the back end is idle, the SA read starts from the first beat's sideband
+index while the parser works, so the entry is there when the descriptor is
+popped. A FIFO row that comes back before the set-up can take it is read
+again in the next read slot. The head row and the row after it always sit in
+different banks, so only the bank enables depend on the late take signal.
 
-afu_len_patch works on the first two beats between set-up and head shifter,
-and afu_packet_setup works out the offsets in two register stages. Where
-either needs a cycle beyond the budget above, that cycle comes out of the
-margin. A
-SHIFT_REACH below 64 can take a second margin cycle on packets that need two
-passes.
+One case is known to exceed the limit. A packet whose early SA read is lost
+to a CSR command or MBIST in the same cycle waits for a normal lookup and
+leaves after 17 cycles. The bench figure covers only packets that enter an
+empty block with no SA access under way.
 
 Clocks
 ------
@@ -434,17 +457,59 @@ read data comes 218 ps after the clock, or 240 ps with the 10% derate for a
 typical-only view, and every input needs 50 ps of setup and hold. Timing
 figures on macro paths rest on these typical-only views and are estimates.
 
+Size
+----
+
+The first synthesis of the full RTL (commit c944f91, run record *First
+synthesis and the shifter reach*) gave 83,295 cells and 18,725 registers,
+against the 48,000 cells of the plan. Its standard cells take 12,184 um2,
+against the 7,500 um2 estimated.
+
+The registers explain most of it. The back-end units hold 13,690 of them (see
+`Units`_), because the head shifter's three-beat window, its merge stage, the
+CRC's aligned beat and three-stage delay line, the egress register and its two
+skid entries are each a full beat of about 700 bits with tkeep, mask and
+sideband. The CRC's 512-bit XOR matrix adds about 8,000 XOR gates. The shifter
+reach does not change the netlist (see `Framing rules that size the
+hardware`_), so it cannot bring the count nearer 48,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f79fa83. A later change to the RTL needs a reason
+from a report, a review or a failing test.
+
+The outline is derived from the synthesis of f79fa83. Every DFFHQN becomes an
+SDFH in the scan swap, which adds 0.0729 um2 a flop, and the macros are
+counted by their LEF outlines.
+
+=================================================== ==============
+Figure                                              Area (um2)
+=================================================== ==============
+Synthesis, cells and macros                         27,391.8
+Macros (Liberty)                                    15,235.0
+Standard cells                                      12,156.8
+Scan swap, 18,598 x 0.0729                          1,355.8
+Standard cells after the swap                       13,512.6
+Macros (LEF)                                        15,619.7
+Cells and macros                                    29,132.3
+Core at 50% utilization                             58,264.6
+=================================================== ==============
+
+At an aspect ratio of 1.6 the height is sqrt(58,264.6 / 1.6) = 190.83 um and
+the width 305.33 um. Rounded up to whole rows (0.27 um) and sites (0.054 um),
+the core is 707 rows high (190.89 um) and 5,655 sites wide (305.37 um), and
+its utilization is 49.98%. The design is laid out on this outline.
+
 Floorplan
 ---------
 
-The first estimate is 7,500 um2 of cells and 15,620 um2 of macros. At 50%
-utilization the core needs (7,500 + 15,620) / 0.5 = 46,240 um2. At an aspect
-ratio of 1.6 the height is the square root of 46,240 / 1.6 = 28,900, which
-gives about 272 x 170 um. The outline is fixed at RTL freeze from the measured
-area.
-
-The cell count of the first synthesis and the outline fixed at RTL freeze will
-be recorded in this section.
+The first estimate was 7,500 um2 of cells and 15,620 um2 of macros. At 50%
+utilization the core needed (7,500 + 15,620) / 0.5 = 46,240 um2, and at an
+aspect ratio of 1.6 that gave about 272 x 170 um. The cells came out much
+larger (see `Size`_), and the outline was fixed at RTL freeze from the
+measured area. The core is 305.37 x 190.89 um (see `RTL freeze`_), and the
+figures below are for that outline.
 
 ===== ================================= ====== =================
 Edge  Ports                             Pins   Layers
@@ -457,30 +522,31 @@ South csr\_, scan\_, clocks, resets     156    M5
 ===== ================================= ====== =================
 
 The west and east pins use the two horizontal layers. On the east edge 913
-pins over 170 um give about 457 pins per layer, one every 0.37 um, against
+pins over 190.9 um give about 457 pins per layer, one every 0.42 um, against
 track pitches of 0.048 um (M4) and 0.064 um (M6). The south pins use the
 vertical layer M5 and keep clear of the bank 1 macros along that edge.
 
 The FIFO macros sit in two rows of four, bank 0 along the north edge and bank
 1 along the south edge, centered in x. Every fakeram pin is on the macro's
 west edge on M4. Each row is therefore built of two mirrored pairs whose pin
-edges face a channel of about 10 um. A pair is 2 x 33.25 + 10 = 76.5 um wide,
-so a row is 153 um and leaves about 59 um free at each end. Signals leave the
-pins on M5 and M7 over the macros, which block only M1 to M4. Each pair brings
-about 1,040 signals (two macros of 521), and the 76.5 um of the pair offers
-about 1,590 M5 and 1,190 M7 tracks.
+edges face a channel of 10 um. A pair is 2 x 33.25 + 10 = 76.5 um wide, and
+the two pairs of a row stand 4 um apart, so a row is 157 um and leaves about
+74 um free at each end. Signals leave the pins on M5 and M7 over the macros,
+which block only M1 to M4. Each pair brings about 1,040 signals (two macros of
+521), and the 76.5 um of the pair offers about 1,590 M5 and 1,190 M7 tracks.
 
-The band between the rows is 170 - 2 x 46.8 = 76.4 um high and carries the
+The band between the rows is 190.89 - 2 x 46.8 = 97.3 um high and carries the
 datapath from west to east. The ingress register and parser are on the west,
 the FIFO write register on the west half of the band, the read register and
 the back end on the east half, and the egress register along the east edge.
 
-The descriptor macro sits at the west end of the north row, between the parser
-and the back end's set-up logic. The two SA macros stand upright at the east
-end of the north row beside afu_packet_setup, as a mirrored pair with a channel
-like the FIFO pairs (43.4 um wide). They are 84 um tall and reach about 37 um
-below the north row into the band, which leaves about 16 um between them and
-the east edge for the north end of the egress register.
+The descriptor macro sits at the west end of the north row, 12 um inside the
+core, between the parser and the back end's set-up logic. The two SA macros
+stand upright at the east end of the north row beside afu_packet_setup, as a
+mirrored pair with a channel like the FIFO pairs (43.4 um wide), 12 um inside
+the east edge. They are 84 um tall and reach about 37 um below the north row
+into the band, and the 12 um strip beside them takes the north end of the
+egress register.
 
 Power
 -----
@@ -530,9 +596,10 @@ skid has room" signal (adv), so egr_tready never reaches into the pipeline.
 When egr_tready falls, the beats already on their way are caught by the skid
 entries, and the pipeline stops on registered state. The cost is that
 egr_tready itself drives the enables of the output register and the skid
-entries, about 1,800 flops by the first estimate. A buffer tree for that load
-takes five levels at a fan-out of four to five and leaves about 100 ps of the
-487 ps. If placed timing shows that to be too little, the skid entries can
+entries. The first estimate put about 1,800 flops there, for which a buffer
+tree takes five levels at a fan-out of four to five and leaves about 100 ps of
+the 487 ps. afu_egress came out at 2,814 flops, which can take one level
+more. If placed timing shows that to be too little, the skid entries can
 load on registered state alone whenever they are free, which leaves only the
 output register behind egr_tready.
 
@@ -548,8 +615,8 @@ Sign-off targets
    * - Setup and hold in the func, shift, capture and mbist modes at SS
        (0.63 V, 100 C), hold also at FF, with the port budgets above
      - Sign-off timing with extracted parasitics and 5% OCV
-   * - About 48,000 placed cells, reach set after the first synthesis
-     - Sign-off placement figure placed_cells
+   * - Cell count, planned at about 48,000 (83,295 at the first synthesis)
+     - Sign-off placement figure placed_cells, against a ceiling of 96,000
    * - *n* input beats leave within *n* + 1 cycles
      - Bench line ``FIGURE extra_cycles`` in +test=workload, goal
        bench_extra_cycles at most 1
