@@ -424,7 +424,7 @@ clk_csr cycles for it to end before it is refused. An access during a core
 reset is therefore answered with SLVERR (a read returns 0) at most 10 clk_csr
 cycles after its address handshake or after rst_core_n falls, whichever is
 later, unless the reset ends within that wait. An access that starts in the
-last few clk_csr cycles of a reset can so be served normally after the
+last few clk_csr cycles of a reset may then be served normally after the
 release, and either outcome is correct there.
 
 The neighbours of the block are reset with rst_core_n: the adjacent packet
