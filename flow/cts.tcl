@@ -141,8 +141,16 @@ repair_design
 unset_dont_use *_SL
 set_dont_use $never_used
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use [concat $never_used {*_SL}]
+
+# Limits after hold repair
+# A hold buffer that takes some loads of a long net can leave the rest of the net on a weak driver
+# past its slew limit. The limits are repaired again, and hold after them. The second hold pass has
+# a margin just under zero, because with a margin of zero or more a pass on global routes pads again
+# every end that meets hold narrowly.
+repair_design
+repair_timing -hold -hold_margin -1 -setup_margin $::env(HOLD_SETUP_MARGIN)
 
 detailed_placement
 optimize_mirroring

@@ -18,10 +18,17 @@ write_verilog $::env(OUT_DIR)/final.v
 # Timing on extracted wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+# Port budgets against the mean arrival on the extracted wires, as sign-off reads them
+read_constraints
 report_scenes
 report_clock_skew
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Sign-off checks the limits on the scan_en tree too, which case analysis hides here.
+unset_case_analysis [get_ports scan_en]
+puts "limits with scan_en free"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+read_constraints
 foreach scene $scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
     report_checks -path_delay min -scenes $scene -group_path_count 3 -format end

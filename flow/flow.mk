@@ -18,8 +18,8 @@ EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_
 MACRO_LIBS = $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 
 # Floorplan, derived in flow/README.rst
-export CORE_WIDTH ?= 306.18
-export CORE_HEIGHT ?= 191.43
+export CORE_WIDTH ?= 305.37
+export CORE_HEIGHT ?= 190.89
 export CORE_MARGIN ?= 5.13
 export MACRO_CHANNEL ?= 10.0
 export MACRO_PAIR_GAP ?= 4.0
@@ -38,13 +38,16 @@ export SLVT_SHARE_MAX ?= 0.28
 export CLOCK_SLEW ?= 50
 export CLOCK_SKEW ?= 30
 export HOLD_MARGIN ?= 10
+export HOLD_SETUP_MARGIN ?= 30
 export MACRO_CLOCK_LEAD ?= 90
 CLOCK_SETTINGS = CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
-    MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD)
+    HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD)
 export ROUTE_ADJUSTMENT ?= 0.25
 # From the clock tree on, every stage times the three modes that hold all paths at both corners.
 # The functional mode is the memory test mode less the MBIST paths, so it needs no scenes of its own.
 ROUTED_TIMING = CORNERS="slow fast" TIMING_MODES="mbist shift capture"
+# The final report adds the functional mode, which sign-off times apart from the memory test mode.
+FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
@@ -136,7 +139,7 @@ $(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs
 
 # Global and detailed routing, fill
 $(OUT_DIR)/route.inputs: $(OUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN))
+	$(call hash_inputs,ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN))
 
 $(OUT_DIR)/route.odb: $(OUT_DIR)/route.inputs
 	$(ROUTED_TIMING) $(call run_stage,flow/route.tcl,$(OUT_DIR)/route.log)
@@ -147,7 +150,7 @@ $(OUT_DIR)/final.inputs: $(OUT_DIR)/route.odb flow/final.tcl $(LAYOUT_COMMON) FO
 	$(call hash_inputs,)
 
 $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
-	$(ROUTED_TIMING) $(call run_stage,flow/final.tcl,$(OUT_DIR)/final.log)
+	$(FINAL_TIMING) $(call run_stage,flow/final.tcl,$(OUT_DIR)/final.log)
 	grep -E '^(scene|final)' $(OUT_DIR)/final.log
 
 $(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/stream.py

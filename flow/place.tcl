@@ -44,6 +44,31 @@ foreach inst [$block getInsts] {
     dict lappend flops $group [list $inst $x $y]
 }
 
+# A chain that starts or ends on a clk_csr flop would tie a scan port, whose budget counts from
+# clk_core, to the crossing bound between the clocks. A clk_core flop is moved to each end instead.
+proc on_csr_clock {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match u_clock_mux_csr* [[$iterm getInst] getName]]
+        }
+    }
+    return 0
+}
+
+proc core_ends {links} {
+    set csr [lmap flop $links { on_csr_clock $flop }]
+    if {[lindex $csr 0]} {
+        set first [lsearch $csr 0]
+        set links [linsert [lreplace $links $first $first] 0 [lindex $links $first]]
+        set csr [linsert [lreplace $csr $first $first] 0 0]
+    }
+    if {[lindex $csr end]} {
+        set last [lindex [lsearch -all $csr 0] end]
+        set links [concat [lreplace $links $last $last] [list [lindex $links $last]]]
+    }
+    return $links
+}
+
 # Chains
 # Each group's flops are walked in a snake over bands of rows, and the walk is cut into the group's
 # four chains. QN feeds the next SI, so every second flop shifts the complement.
@@ -61,6 +86,7 @@ foreach group [lsort [dict keys $flops]] {
     for {set chain 0} {$chain < 4} {incr chain} {
         set index [expr {4 * $group + $chain}]
         set links [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set links [core_ends $links]
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
         foreach flop $links {
             [$flop findITerm SI] connect $previous

@@ -3,8 +3,19 @@
 source flow/setup.tcl
 load_stage $::env(OUT_DIR)/global.odb
 
+# Port buffers
+# Sign-off wants a buffer at every port. On an input it also gives hold repair a place on the
+# port's own branch, where the padding for the port's zero hold budget leaves the other paths into
+# the same gate alone.
+buffer_ports -inputs -outputs
+
+# Limits
+# scan_en is held by case analysis in every mode, so repair_design would pass its tree by, while
+# sign-off checks slew on it all the same. It is set free for this call only.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # SLVT from here on, for timing only
 unset_dont_use *_SL
