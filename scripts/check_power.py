@@ -25,9 +25,13 @@ def figure(report, path, check, name):
     figures = report["checks"][check].get("figures", {})
     if name not in figures:
         figures = report.get("figures", {})
-    if name not in figures or figures[name] is None:
+    value = figures.get(name)
+    # A check's own figures carry their value in a table, the run's figures are bare numbers
+    if isinstance(value, dict):
+        value = value.get("value")
+    if value is None:
         raise Missing(f"{path}: no figure {name} from the check {check}")
-    return float(figures[name])
+    return float(value)
 
 
 def cell_power(path):
