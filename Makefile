@@ -5,10 +5,10 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff
 
-# Function checks on the RTL: lock, design, bench and mutants
+# Function checks on the RTL: lock, design, bench, coverage and mutants
 .PHONY: ci function docs-check
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Every document must parse as reStructuredText
 docs-check:
