@@ -133,6 +133,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Scan chain ends
+# place.tcl chose each chain's ends by location, before any tree existed, and some fell on late
+# gated branches. A port register must lie within 5% of the period of the mean arrival at sign-off,
+# so the ends are chosen again by their arrival before repair times the new links.
+source flow/chain_ends.tcl
+
 report_clock_skew
 report_clock_skew -hold
 

@@ -130,7 +130,7 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 $(OUT_DIR)/placed.odb: $(OUT_DIR)/placed.def ;
 
 # Clock trees, setup and hold repair
-$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl flow/chain_ends.tcl $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,$(CLOCK_SETTINGS))
 
 $(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs
