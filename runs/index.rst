@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at the slow
+corner for setup and the worst corner for hold, in the functional or memory
+test mode unless a mode is named. Overflow is the global router's, in tracks
+over its 25% reserve, with no gcell edge short of real tracks in any routed
+run. DRC counts the router's violations. Cell area leaves out the macros.
+
+===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
+Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS  Overflow  DRC   Cells    Cell area
+===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
+1     synth_c944f91    c944f91 synthesis              -40 est.  n/a     n/a       n/a       n/a   83,295   12,184 um2
+2     afu_lead         23e576a detailed placement,    +52.7     0       -18.1     n/a       n/a   n/a      14,485 um2
+                               ideal clocks                             (capture)
+3     fb1, fb2         23e576a bench only             n/a       n/a     n/a       n/a       n/a   n/a      n/a
+4     mut1             23e576a coverage and mutants   n/a       n/a     n/a       n/a       n/a   n/a      n/a
+5     snap1, full1     d2fbd47 routed, GDS, sign-off  -76.8     -78.7   +0.5      3,851     0     99,318   n/a
+                               (stopped at 67 min)    (scan_in)         (capture)
+6     afu (flow)       working routed, GDS            see 06    0       see 06    see 06    0     n/a      n/a
+7     afu_snap2        working routed, sign-off       -5.1      n/a     n/a       see 07    0     n/a      n/a
+                               timing
+8     afu_snap3,       working routed, sign-off       +25.1     0       +6.8      4,911     0     100,848  15,158 um2
+      timing_2                 timing
+9     afu_final, full2 82edeae routed, GDS, full      +12.7     0       +7.6      3,354     0     99,970   15,106 um2
+                               sign-off
+10    afu_chain        abc5d47 routed, GDS (flow      +32.4     0       +8.3      see 10    0     99,758   n/a
+                               timing only)
+===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
+
+Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
+holds their final form. Run 3's bench figures: extra cycles 1, first-beat
+latency 15 (17 before commit 23e576a). Run 4: 29 of 30 mutants caught over
+all modules and 20 of 20 in control logic, after the bench of commit 4c21295.
+Run 5's static drop was 4.0% on VDD and 4.2% on VSS; the grid of run 9 gives
+1.10% and 0.80% on the layout of record 05 (sign-off run ir_1).
+
+Records
+-------
+
+* ``01_first_synthesis.rst``: cell count and the shifter reach
+* ``02_scan_groups.rst``: scan group balance
+* ``03_first_beat_latency.rst``: FIFO row retry, 17 to 15 cycles
+* ``04_mutants.rst``: survivors and the tests that catch them
+* ``05_ir_drop.rst``: static drop, from 4.2% to 1.1%
+* ``06_scan_chain_ends.rst``: chains start and end on clk_core flops
+* ``07_port_buffers_hold.rst``: port buffers, hold repair that keeps setup
+* ``08_port_reference_scan_enable.rst``: port reference on real wires,
+  scan_en tree
+* ``09_full_signoff.rst``: the full sign-off of the final layout
+* ``10_chain_ends_by_arrival.rst``: chain ends chosen by clock arrival,
+  not yet judged by a full sign-off run
