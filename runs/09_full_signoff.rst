@@ -11,7 +11,9 @@ into ``build/signoff/full2``, and the two variant runs ``idle2``
 The flow took about 12 minutes from synthesis to GDS on 8 threads, and the
 full sign-off more than 75 minutes on 4. The first full run (run 5,
 ``full1``) was stopped by the kernel's memory limit after 67 minutes, with
-two other sign-off runs and a layout run beside it; this one ran alone.
+two other sign-off runs and a layout run beside it. This one shared the
+machine only with the two variant runs, one layout run and the landing
+check, and kept over 12 GB free.
 
 Verdict
 -------
