@@ -85,6 +85,21 @@ Shift IR                        PASS, 0.83% (limit 3%)
 Idle power                      FAIL, 40.7% of full load (limit 15%)
 =============================== ================================================
 
-Not run in this session: the clock-tree script's slew and skew audit on the
-final database, and a full sign-off of run 10's layout (chain ends by
-arrival, commit abc5d47).
+The clock-tree audit (``make clock-tree`` on the final database, estimated
+wires) fails on slew: 29 tree pins are over 60 ps at SS, the worst 119.7 ps
+at the input of the top-level buffer ``clkbuf_2_0_0__020972_``, and 15 at
+FF. Register skew and insertion at SS in the functional mode:
+
+======= ========= ========== ========== ==========
+Group   Registers Mean (ps)  Max (ps)   Skew (ps)
+======= ========= ========== ========== ==========
+0       4,658     434.9      439.7      15.1
+1       4,628     444.6      486.3      57.9
+2       4,652     437.4      442.4      13.5
+3       4,556     438.5      455.0      23.6
+3 (csr) 104       276.0      279.2      5.0
+======= ========= ========== ========== ==========
+
+Group 1 holds the SA table's gated branch, which is the late one. Not run in
+this session: a full sign-off of run 10's layout (chain ends by arrival,
+commit abc5d47).
