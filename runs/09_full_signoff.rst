@@ -20,10 +20,10 @@ Verdict
 
 Every check that finished passed: lock, size, design, structure,
 placement, equiv, lvs, crossings, coverage, grid, bench, power, gatesim,
-ir, parasitics, electrical, slack, corners, drc and mutants. The rtl,
-routing, macros, clocks, sdc, constrained, exceptions, goals, record and
-faults checks had not reported when this record was written, so the run
-has no verdict. The landing check's early run passes sdc, constrained and
+ir, parasitics, electrical, slack, corners, drc, mutants and routing
+(6 of 6, after 88 minutes). The rtl, macros, clocks, sdc, constrained,
+exceptions, goals, record and faults checks had not reported when this
+record was written, so the run has no verdict. The landing check's early run passes sdc, constrained and
 exceptions on the placed design of the same flow.
 
 Slack by mode and corner
