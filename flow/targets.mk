@@ -68,18 +68,23 @@ clock-tree:
 	exit $$status
 
 # Idle power and shift IR, from sign-off's power runs
-# The variant runs need [vars] workload and power_mode in the sign-off configuration.
+# The variant runs need [vars] workload, power_mode, power_from and power_to in the sign-off
+# configuration. Each run's power is taken over its own window: the idle run's 2,000 quiet cycles,
+# the shift run's 1,400 shift cycles, the workload's back-to-back packets. SIGNOFF_DEFINES adds
+# more, such as -D layout=FOLDER for a saved layout.
+SIGNOFF_DEFINES ?=
 SIGNOFF_REPORTS ?= build/signoff
 WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
 IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
 SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
 
 idle-power-run:
-	signoff run signoff/$(DESIGN).toml --only power -D workload=test=idle --out $(dir $(IDLE_REPORT))
+	signoff run signoff/$(DESIGN).toml --only power -D workload=test=idle \
+	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
 
 shift-ir-run:
 	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=test=shift -D power_mode=shift \
-	    --out $(dir $(SHIFT_REPORT))
+	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
 idle-power:
 	python3 scripts/check_power.py idle $(WORKLOAD_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)

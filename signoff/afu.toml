@@ -2,11 +2,15 @@ include = ["signoff/afu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Layout under judgement; -D layout=FOLDER judges a saved copy
-# The power runs take their bench run and mode from -D workload=... and -D power_mode=...
+# The power runs take their bench run, mode and window from -D workload=..., -D power_mode=...,
+# -D power_from=... and -D power_to=...; the window's ends are FIGUREs that the run prints. The
+# full-load window is the workload run's 800 back-to-back packets, after reset and SA set-up.
 [vars]
 layout = "build/afu"
 workload = "test=workload"
 power_mode = "func"
+power_from = "load_start_ns"
+power_to = "load_end_ns"
 
 [files]
 synth = "$layout/synth.v"
@@ -29,6 +33,8 @@ model = ["tb/sram/fakeram7_128x64.v"]
 [power]
 workload = "$workload"
 mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Modes, each with its own SDC
 [[mode]]

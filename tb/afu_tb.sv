@@ -1083,8 +1083,10 @@ module afu_tb;
     isolated_packets();
 
     start = cycle;
+    $display("FIGURE load_start_ns %0d", int'($realtime));
     for (int i = 0; i < 800; i++) queue_packet(smallest_packet(i % 2, traffic_sa[(i / 2) % 4]));
     drain();
+    $display("FIGURE load_end_ns %0d", int'($realtime));
     $display("FIGURE extra_cycles %0d", max_extra);
     $display("FIGURE first_beat_latency %0d", max_latency);
     $display("FIGURE cycles %0d", cycle - start);
@@ -1865,12 +1867,14 @@ module afu_tb;
       begin #5.0; while (shift_clocks_on) begin #5 clk_test2 = ~clk_test2; end end
       begin #7.5; while (shift_clocks_on) begin #5 clk_test3 = ~clk_test3; end end
     join_none
+    $display("FIGURE shift_start_ns %0d", int'($realtime));
     for (int i = 0; i < 1400; i++) begin
       @(posedge clk_test0);
       @(negedge clk_test0);
       if (i >= flush && $isunknown(scan_out)) fail($sformatf("scan_out %b after %0d shift cycles", scan_out, i));
       scan_in <= $urandom();
     end
+    $display("FIGURE shift_end_ns %0d", int'($realtime));
 
     // capture mode
     shift_clocks_on = 0;
