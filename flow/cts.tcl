@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 # One tree for clk_core through the four group muxes and the twelve gates, and one for clk_csr
 # through its mux. The test clocks come in at the muxes, so they share the group trees below them.
 set tree_buffers [lmap size {4f 6f 8 12f 16f} { string cat BUFx${size}_ASAP7_75t_L }]
+# A wire of M4 or M5 longer than about 100 um (20 ohm and 0.18 fF a micron) alone gives over 60 ps
+# of slew at the slow corner, and the builder's -max_slew aims only at the registers' pins, so the
+# upper levels get a limit on the distance between tree cells as well.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -max_slew $::env(CLOCK_SLEW) -max_skew $::env(CLOCK_SKEW) -apply_ndr none
+    -max_slew $::env(CLOCK_SLEW) -max_skew $::env(CLOCK_SKEW) -apply_ndr none \
+    -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
 
 # Macro clock pins back on the tree
 # Each macro gets a buffer of its own beside its clock pin (the pin takes 25 fF), fed from the net of
@@ -63,11 +67,28 @@ proc tree_nets {net} {
 
 set macro_buffer BUFx12f_ASAP7_75t_L
 set lead $::env(MACRO_CLOCK_LEAD)
-# Delay of the macro's buffer and of a micron of wire to it, at the slow corner. A long wire also
-# slows the rest of the net, so far nets pay for their distance.
+# Delay of a macro buffer and of a micron of wire, at the slow corner. The buffers go along the way
+# from the chosen net to the macro, one at the net's nearest pin and one every hop after it, so the
+# tree's own nets gain no long wire (a net of the upper tree that also ran to the macros had 120 ps
+# of slew at its far pins in run 9). Far nets pay for their distance.
 set buffer_delay 25.0
 set wire_delay 0.15
 set distance_cost 0.5
+set hop $::env(MACRO_CLOCK_HOP)
+
+# Nearest pin of a net to a point, in microns
+proc nearest_pin {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} continue
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $px $py] }
+    }
+    return $best
+}
+
 foreach entry $macro_clocks {
     lassign $entry macro root
     set pin [$macro findITerm clk]
@@ -96,27 +117,42 @@ foreach entry $macro_clocks {
     set best ""
     foreach candidate $nets {
         lassign $candidate net driver
-        lassign [$driver getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        lassign [nearest_pin $net $pin_x $pin_y] dbu near_x near_y
+        set distance [ord::dbu_to_microns $dbu]
+        set buffers [expr {1 + int(floor($distance / $hop))}]
         set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set estimate [expr {[late_arrival $driver_pin] + $buffer_delay + $wire_delay * $distance}]
+        set estimate [expr {[late_arrival $driver_pin] + $buffers * $buffer_delay + $wire_delay * $distance}]
         set error [expr {abs($estimate - $target) + $distance_cost * $distance}]
         if {$best eq "" || $error < $best_error} {
             set best $net
             set best_error $error
             set best_estimate $estimate
+            set best_near [list $near_x $near_y $distance $buffers]
         }
     }
 
     $pin connect $best
+    lassign $best_near near_x near_y distance buffers
     set box [$macro getBBox]
     set side [expr {$pin_x < [$box xCenter] ? -1 : 1}]
-    set location [list [expr {[ord::dbu_to_microns $pin_x] + 3.0 * $side}] [ord::dbu_to_microns $pin_y]]
+    # The last stop lies 3 um outside the macro's pin edge
+    set end_x [expr {[ord::dbu_to_microns $pin_x] + 3.0 * $side}]
+    set end_y [ord::dbu_to_microns $pin_y]
+    set start_x [ord::dbu_to_microns $near_x]
+    set start_y [ord::dbu_to_microns $near_y]
     set name [string map {. _ \\ "" \[ _ \] _} [$macro getName]]
-    insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins [$macro getName]/clk] \
-        -location $location -buffer_name clock_$name -net_name clock_$name
-    puts [format "macro clock: %s from %s, aimed at %.1f ps, expected %.1f ps" [$macro getName] \
-        [$best getName] $target $best_estimate]
+    # Each insert_buffer on the macro's pin goes between the pin and the buffer before it, so the
+    # buffers are placed from the net's end towards the macro.
+    for {set k 0} {$k < $buffers} {incr k} {
+        set fraction [expr {$buffers == 1 ? 1.0 : double($k) / ($buffers - 1)}]
+        set x [expr {$start_x + ($end_x - $start_x) * $fraction}]
+        set y [expr {$start_y + ($end_y - $start_y) * $fraction}]
+        set suffix [expr {$k == $buffers - 1 ? "" : "_$k"}]
+        insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins [$macro getName]/clk] \
+            -location [list $x $y] -buffer_name clock_$name$suffix -net_name clock_$name$suffix
+    }
+    puts [format "macro clock: %s from %s, aimed at %.1f ps, expected %.1f ps, %d buffers over %.0f um" \
+        [$macro getName] [$best getName] $target $best_estimate $buffers $distance]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -125,6 +161,10 @@ foreach entry $macro_clocks {
     puts [format "macro clock: %s arrives at %.1f ps" [$macro getName] \
         [late_arrival [get_pins [$macro getName]/clk]]]
 }
+
+# Slew inside the trees
+source flow/clock_slew.tcl
+repair_tree_slew $::env(CLOCK_TREE_SLEW) $tree_buffers
 
 # Constraints against the built trees
 # Port budgets count from the mean arrival at the registers, which the SDC reads once the trees

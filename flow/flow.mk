@@ -40,8 +40,13 @@ export CLOCK_SKEW ?= 30
 export HOLD_MARGIN ?= 10
 export HOLD_SETUP_MARGIN ?= 30
 export MACRO_CLOCK_LEAD ?= 90
+export CLOCK_BUFFER_DISTANCE ?= 60
+export MACRO_CLOCK_HOP ?= 50
+export CLOCK_TREE_SLEW ?= 50
 CLOCK_SETTINGS = CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
-    HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD)
+    HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+    CLOCK_BUFFER_DISTANCE=$(CLOCK_BUFFER_DISTANCE) MACRO_CLOCK_HOP=$(MACRO_CLOCK_HOP) \
+    CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)
 export ROUTE_ADJUSTMENT ?= 0.25
 # From the clock tree on, every stage times the three modes that hold all paths at both corners.
 # The functional mode is the memory test mode less the MBIST paths, so it needs no scenes of its own.
@@ -68,10 +73,11 @@ sources: signoff/power_sources.toml
 
 # Content stamps
 # A stage depends on the hash of its inputs and settings, not on their dates. STAGE.inputs is
-# rewritten only when that hash changes, so a stage is redone only for a real change.
+# rewritten only when that hash changes, so a stage is redone only for a real change. The output
+# folder's own name is left out, so that a copy of a folder goes on from where the copy stood.
 define hash_inputs
 	@mkdir -p $(OUT_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(OUT_DIR)/| OUT_DIR/|'; printf '%s\n' $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -130,7 +136,7 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 $(OUT_DIR)/placed.odb: $(OUT_DIR)/placed.def ;
 
 # Clock trees, setup and hold repair
-$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl flow/chain_ends.tcl $(LAYOUT_COMMON) FORCE
+$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl flow/clock_slew.tcl flow/chain_ends.tcl $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,$(CLOCK_SETTINGS))
 
 $(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs

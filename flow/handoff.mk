@@ -94,7 +94,7 @@ SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains ce
     idle-power shift-ir floorplan-check
 
 signoff-full:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(FULL_RUN)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)
 
 signoff: $(OUT_DIR)/final.gds signoff/power_sources.toml
 	@failed=; \
