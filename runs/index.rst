@@ -24,8 +24,12 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
       timing_2                 timing
 9     afu_final, full2 82edeae routed, GDS, full      +12.7     0       +7.6      3,354     0     99,970   15,106 um2
                                sign-off
-10    afu_chain        abc5d47 routed, GDS (flow      +32.4     0       +8.3      see 10    0     99,758   n/a
-                               timing only)
+10    afu_chain, full3 abc5d47 routed, GDS, full      +32.4     0       +8.3      see 10    0     99,758   n/a
+                               sign-off               (flow)            (flow)
+11    load3, idle3,    8e390f8 power and IR of run    n/a       n/a     n/a       n/a       n/a   n/a      n/a
+      ir3                      10's layout
+12    afu_ct4,         f9d412d routed, GDS, sign-off  +28.3     0       +8.7      see 12    0     99,582   15,039 um2
+      timing_ct4               timing                 (flow)            (flow)
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -48,5 +52,8 @@ Records
 * ``08_port_reference_scan_enable.rst``: port reference on real wires,
   scan_en tree
 * ``09_full_signoff.rst``: the full sign-off of the final layout
-* ``10_chain_ends_by_arrival.rst``: chain ends chosen by clock arrival,
-  not yet judged by a full sign-off run
+* ``10_chain_ends_by_arrival.rst``: chain ends chosen by clock arrival
+* ``11_power_windows.rst``: power over each run's busy or quiet phase,
+  idle from 40.7% to 3.7% of full load
+* ``12_clock_tree_slew.rst``: slew inside the clock trees, from 146.5 ps
+  to 55.6 ps at SS
