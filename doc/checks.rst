@@ -32,6 +32,8 @@ clock-tree         slew at every clock tree pin, in each    ``set_max_transition
 idle-power         standard-cell power with no traffic      15% of the workload's
 shift-ir           static drop of the shift power run       3% of the supply
 scan-flush         a flush through all 16 chains            no mismatch
+sram-models        write, overwrite, hold and a write with  no mismatch
+                   ``ce_in`` low, on the three macro models
 ================== ======================================== =================================
 
 Standard cells exclude macros, taps, fill and decap. The SLVT share is
@@ -101,6 +103,15 @@ which pass ``-D workload=...`` and ``-D power_mode=...``. ``signoff/afu.toml``
 sets both under ``[vars]`` (``test=workload`` and ``func``), and ``[power]``
 reads its ``workload`` and ``mode`` from them.
 
+Each run is measured over its own window, whose ends are figures that the
+bench prints. The workload window is the 800 back-to-back packets
+(``load_start_ns`` to ``load_end_ns``), the idle window the 2,000 quiet
+cycles (``idle_start_ns`` to ``idle_end_ns``) and the shift window the 1,400
+shift cycles (``shift_start_ns`` to ``shift_end_ns``). They reach
+``[power] from_ns`` and ``to_ns`` through the vars ``power_from`` and
+``power_to``. Averaged over the whole runs, reset and SA set-up diluted the
+full load to under a third of its peak (run 11).
+
 Scan flush
 ----------
 
@@ -128,7 +139,7 @@ the hand-off read its results.
 ================== ==============================================================
 Step               Runs
 ================== ==============================================================
-signoff-full       ``signoff run signoff/afu.toml -j 4`` into ``build/signoff/afu``
+signoff-full       ``signoff run signoff/afu.toml -j 4 --record`` into ``build/signoff/afu``
 idle-power-run     the power check on ``test=idle`` into ``build/signoff/afu.idle``
 shift-ir-run       power and IR on ``test=shift`` in shift mode, into
                    ``build/signoff/afu.shift``
@@ -161,4 +172,6 @@ Case                              Fault
 ``power_idle_not_run.json``       power and IR not run
 ``power_shift_high.json``         3.4% drop in shift
 ``scan_flush_bad.v``              a flop of chain 6 on the clock of group 2
+``sram_model_or_write.v``         a fakeram_256x128 model that ORs each write
+                                  into the old word, as the kit's model does
 ================================= ============================================

@@ -11,7 +11,7 @@ CLOCK_SLEW_MAX ?= 60
 IDLE_POWER_MAX ?= 0.15
 SHIFT_IR_MAX ?= 3.0
 
-.PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run \
+.PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run sram-models \
     shift-ir shift-ir-run scan-flush check-scripts-fail
 
 project-checks: scan-chains cell-usage clock-tree scan-flush
@@ -92,6 +92,17 @@ idle-power:
 shift-ir:
 	python3 scripts/check_power.py shift-ir $(SHIFT_REPORT) --limit $(SHIFT_IR_MAX)
 
+# Macro models
+# Write, overwrite and hold on each of the three models in tb/sram. SRAM_MODELS swaps in others.
+SRAM_MODELS ?= $(sort $(wildcard tb/sram/*.v))
+SRAM_TEST_DIR ?= $(OUT_DIR)/sram_models
+sram-models:
+	@mkdir -p $(SRAM_TEST_DIR)
+	cd $(SRAM_TEST_DIR) && $(SIMULATOR) sim $(abspath tests/cases/sram_model_test.sv $(SRAM_MODELS)) \
+	    --top sram_model_test > run.log 2>&1 || { cat run.log; echo "sram models: FAIL"; exit 1; }
+	@grep -q '^BENCH PASS' $(SRAM_TEST_DIR)/run.log || { cat $(SRAM_TEST_DIR)/run.log; echo "sram models: FAIL"; exit 1; }
+	@echo "sram models: PASS"
+
 # Scan flush on the netlist
 # Cell models are read from the PDK in place. Only wrappers for the LVT and SLVT names and the
 # empty tap cells are written into the build folder.
@@ -132,5 +143,6 @@ check-scripts-fail:
 	$(call expect,pass,shift-ir-fixture,shift-ir SHIFT_REPORT=tests/cases/power_shift_good.json)
 	$(call expect,fail,shift-ir,shift-ir SHIFT_REPORT=tests/cases/power_shift_high.json)
 	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
+	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"

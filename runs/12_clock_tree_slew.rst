@@ -49,19 +49,19 @@ first, and otherwise the farther half of the loads.
 
 Trials on the way:
 
-===== =================================================== ===========================
-Build Change                                              Result (estimated wires)
-===== =================================================== ===========================
-ct1   ``repair_clock_nets -max_wire_length 60`` after the  25 pins over, worst 129.7 ps;
-      macro hook-up                                       it used BUFx2 and BUFx3 RVT,
-                                                          and the macros' clocks came
-                                                          up to 280 ps late. Dropped.
-ct2   buffer distance, macro chains, buffer growth, root  8 nets over 50 ps, worst
-      buffer moved beside its mux                         71 ps
-ct3   a buffer beside each mux, far-half splits           no pin over 60 ps; group 3
-                                                          skew 47.5 ps (79 in shift)
-ct4   splits take macro buffers first                     no pin over 60 ps
-===== =================================================== ===========================
+===== ======================================================= ==============================
+Build Change                                                  Result (estimated wires)
+===== ======================================================= ==============================
+ct1   ``repair_clock_nets -max_wire_length 60`` after the     25 pins over, worst 129.7 ps.
+      macro hook-up                                           It used BUFx2 and BUFx3 RVT,
+                                                              and the macros' clocks came
+                                                              up to 280 ps late. Dropped.
+ct2   buffer distance, macro chains, buffer growth, root      8 nets over 50 ps, worst
+      buffer moved beside its mux                             71 ps
+ct3   a buffer beside each mux, far-half splits               no pin over 60 ps, group 3
+                                                              skew 47.5 ps (79 in shift)
+ct4   splits take macro buffers first                         no pin over 60 ps
+===== ======================================================= ==============================
 
 Results
 -------

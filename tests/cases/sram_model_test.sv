@@ -41,7 +41,7 @@ module sram_model_test;
 
   task automatic expect_word(input logic [255:0] word, input string step);
     if (rd_wide !== word || rd_mid !== word[127:0] || rd_narrow !== word[63:0]) begin
-      $display("BENCH FAIL %s: read %h / %h / %h, expected %h", step, rd_wide, rd_mid, rd_narrow, word);
+      $error("BENCH FAIL %s: read %h / %h / %h, expected %h", step, rd_wide, rd_mid, rd_narrow, word);
       errors++;
     end
   endtask
