@@ -56,7 +56,7 @@ FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
-.PHONY: cts route final gds sources final-image signoff-timing
+.PHONY: cts route final gds sources final-image layout-picture signoff-timing
 
 all: placed
 synth: $(OUT_DIR)/synth.v
@@ -168,8 +168,15 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/stream.py
 signoff/power_sources.toml: $(OUT_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
+IMAGE_RESOLUTION ?= 0.2
 final-image: $(OUT_DIR)/final.def
-	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/final.png $(VIEWER) flow/image.tcl
+	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/final.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	    $(VIEWER) flow/image.tcl
+
+# The picture in runs/, at 0.55 um a pixel and 256 colours
+layout-picture: $(OUT_DIR)/final.def
+	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/layout.png IMAGE_RESOLUTION=0.55 $(VIEWER) flow/image.tcl
+	$(PICTURE) $(OUT_DIR)/layout.png -colors 256 runs/layout.png
 
 # Sign-off timing of the final layout
 signoff-timing: $(OUT_DIR)/final.def

@@ -12,5 +12,6 @@ set def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$::env(OUT_
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$::env(OUT_DIR)/placed.png"}]
 read_def $def
 # Supply straps hidden, so that the cells and macros show
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $image

@@ -10,6 +10,7 @@ EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 STREAM := klayout -zz
+PICTURE := convert
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
 LAYOUT_TOOL_FILES := tools/tools.mk $(SYNTHESIS_SCRIPT)
