@@ -174,4 +174,6 @@ Case                              Fault
 ``scan_flush_bad.v``              a flop of chain 6 on the clock of group 2
 ``sram_model_or_write.v``         a fakeram_256x128 model that ORs each write
                                   into the old word, as the kit's model does
+``ir_other_layout/report.json``   a sign-off run that read another DEF, for
+                                  the hand-off's IR maps
 ================================= ============================================

@@ -153,5 +153,6 @@ Each IR map shows the static drop on one supply net, from sign-off's
 ``test=shift`` run in ``build/signoff/afu.shift``. A pixel is 0.5 um and shows
 the worst pin inside it. The colour runs from blue at no drop to red at 21 mV
 (3% of the 0.7 V supply), as on the bar along the foot, and the macros stay dark
-grey. A voltage file older than the final DEF fails the target, since it belongs
-to another layout.
+grey. A run whose ``report.json`` gives another hash for the final DEF fails the
+target, since its voltages belong to another layout. Each map covers its run's
+window: the 800 back-to-back packets at full load and the 1,400 shift cycles.

@@ -59,17 +59,23 @@ $(VIEW)_scan_chains.json: $(OUT_DIR)/final.def scripts/scan_chains.tcl scripts/c
 	$(MAKE) --no-print-directory scan-chains CHECK_DB=$(FINAL_DB) SCAN_CHAINS=$@ CHECK_LOGS=$(HANDOFF_WORK)
 
 # IR maps at full load and in shift
-# Voltage files older than the final DEF belong to another layout and fail the hand-off.
+# A run whose report.json names another final DEF, by content, belongs to another layout and fails
+# the hand-off. The DEF as the run named it is IR_LAYOUT.
 IR_SUPPLY_VOLTS := 0.7
 IR_FULL_SCALE_MV := 21
+IR_LAYOUT ?= $(OUT_DIR)/final.def
 
 # ir_maps(run, folder)
 define ir_maps
 	@mkdir -p $(HANDOFF_DIR)/ir && rm -f $(HANDOFF_DIR)/ir/$(DESIGN)_$(1)_*
+	@layout=$$(sha256sum $(IR_LAYOUT) | cut -d' ' -f1); \
+	read=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("inputs", {}).get(sys.argv[2], "none"))' \
+	    $(2)report.json $(IR_LAYOUT)) || { echo "ir map: $(1): FAIL, cannot read $(2)report.json"; exit 1; }; \
+	[ -n "$$layout" ] && [ "$$read" = "$$layout" ] || \
+	    { echo "ir map: $(1): FAIL, $(2)report.json read $(IR_LAYOUT) as $$read, not $$layout"; exit 1; }
 	@set -- $(2)ir/*.voltage.csv; \
 	[ -f "$$1" ] || { echo "ir map: $(1): FAIL, no voltage files in $(2)ir"; exit 1; }; \
 	for csv; do \
-	    [ $$csv -nt $(OUT_DIR)/final.def ] || { echo "ir map: $(1): FAIL, $$csv is older than the final DEF"; exit 1; }; \
 	    net=$$(basename $$csv .voltage.csv); \
 	    cp $$csv $(HANDOFF_DIR)/ir/$(DESIGN)_$(1)_$$net.voltage.csv; \
 	    python3 scripts/ir_map.py $$csv $(HANDOFF_DIR)/ir/$(DESIGN)_$(1)_$$net.png --label "$(1) $$net" \
@@ -77,10 +83,10 @@ define ir_maps
 	done
 endef
 
-handoff-ir-full: $(OUT_DIR)/final.def
+handoff-ir-full: $(IR_LAYOUT)
 	$(call ir_maps,full,$(FULL_RUN))
 
-handoff-ir-shift: $(OUT_DIR)/final.def
+handoff-ir-shift: $(IR_LAYOUT)
 	$(call ir_maps,shift,$(SHIFT_RUN))
 
 # Sign-off from the sources

@@ -144,5 +144,6 @@ check-scripts-fail:
 	$(call expect,fail,shift-ir,shift-ir SHIFT_REPORT=tests/cases/power_shift_high.json)
 	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
 	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
+	$(call expect,fail,ir-maps,handoff-ir-full FULL_RUN=tests/cases/ir_other_layout/ IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"
