@@ -125,10 +125,22 @@ SLVT                        3,765 (3.8%)         2,688 (2.7%)
 Hold buffers                6,260, 518 um2       5,970, 498 um2
 =========================== ==================== ====================
 
+Full sign-off
+-------------
+
+A full run on this layout (``signoff run signoff/afu.toml -D
+layout=build/afu_chain -j 8 --record`` into ``build/signoff/full3``) passed
+lock, size, structure, design, equiv, bench, coverage, grid, rtl, gatesim,
+power, placement, crossings, lvs, drc, mutants, macros, ir, parasitics,
+electrical, corners and slack. After about 55 minutes the kernel's memory
+limit ended its main process, while the clocks check's four audits ran
+beside the full run of run 13 and its two power runs.
+The clocks, routing, sdc, constrained, exceptions, goals, faults and record
+checks did not report, so this layout has no verdict and wrote no record.
+Its SPEF served the clock-tree audit of run 12.
+
 Not checked
 -----------
 
-Sign-off's clocks check was not run on this layout, because a full
-sign-off run held the machine, so the figures above are the flow's own
-measurement and not sign-off's. The equivalence of the new netlist with the RTL and the IR drop
-were not checked either.
+Sign-off's clocks check did not finish on this layout, so the port figures
+above are the flow's own measurement and not sign-off's.

@@ -30,6 +30,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
       ir3                      10's layout
 12    afu_ct4,         f9d412d routed, GDS, sign-off  +28.3     0       +8.7      see 12    0     99,582   15,039 um2
       timing_ct4               timing                 (flow)            (flow)
+13    afu, afu.idle,   f9d412d routed, GDS, full      +36.8     0       +9.6      3,197     0     99,582   15,039 um2
+      afu.shift                sign-off, PASS
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -57,3 +59,9 @@ Records
   idle from 40.7% to 3.7% of full load
 * ``12_clock_tree_slew.rst``: slew inside the clock trees, from 146.5 ps
   to 55.6 ps at SS
+* ``13_full_signoff.rst``: the full sign-off of the layout of record,
+  SIGNOFF PASS
+
+``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
+``--record``. ``runs/layout.png`` is run 13's routed layout, made by ``make
+layout-picture``.
