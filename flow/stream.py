@@ -38,4 +38,7 @@ unexpected = [name for name in empty if not name.startswith("fakeram")]
 print(f"stream: {result.cells()} cells, empty: {', '.join(sorted(empty)) or 'none'}")
 if unexpected:
     raise SystemExit(f"stream: cells without a layout: {', '.join(unexpected)}")
-result.write(gds_file)
+# No dates in the records, so that the same layout always streams to the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
