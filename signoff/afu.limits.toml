@@ -70,3 +70,9 @@ max = 1
 [[goal]]
 figure = "bench_first_beat_latency"  # cycles from first beat in to first beat out, FIFO empty
 max = 16
+
+# Outline fixed at RTL freeze: 50% utilization, 1.6 times as wide as tall
+
+[[goal]]
+figure = "die_area_um2"        # die of record 63,489 um2 (core 305.37 x 190.89 um)
+max = 63500
