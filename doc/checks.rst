@@ -17,7 +17,7 @@ Checks
 Every check reads ``CHECK_DB`` (default ``build/afu/placed.odb``) or
 ``CHECK_NETLIST`` (default ``build/afu/placed.v``). Set them to the clock
 tree or final files as those stages land. ``make project-checks`` runs the
-four that need only the layout.
+five that need only the layout.
 
 ================== ======================================== =================================
 Target             Judges                                   Limit
@@ -32,6 +32,8 @@ clock-tree         slew at every clock tree pin, in each    ``set_max_transition
 idle-power         standard-cell power with no traffic      15% of the workload's
 shift-ir           static drop of the shift power run       3% of the supply
 scan-flush         a flush through all 16 chains            no mismatch
+placed-cells       standard cells, without macros, taps,    100,000 plus or minus 10%
+                   end caps, fill and decap
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
 ================== ======================================== =================================
@@ -89,6 +91,18 @@ buffers, inverters, muxes and clock gates to the clock pins of registers and
 macros. Parasitics are estimated from the placement with clock wires on M5
 unless ``CLOCK_SPEF`` names extracted files (``CORNER`` in the name stands for
 SS or FF). A database without a tree fails with its own message.
+
+Placed cells
+------------
+
+``make placed-cells`` counts the standard cells of a database or DEF by the
+LEF class of each master, leaving out macros, taps, end caps, fill and decap.
+On run 13 it gives 99,582, the same as sign-off's placed_cells. The plan and
+the band (``PLACED_CELLS_PLAN``, ``PLACED_CELLS_BAND``) are derived in *Plan of
+smaltite-afu*, "Planned size". The plan is for the routed layout, so the
+figure that counts is the one on ``final.odb`` or ``final.def``. A placed
+database has no clock trees or hold buffers yet, and in run 13 it held 92,611
+cells against 99,582 routed.
 
 Power and IR
 ------------
@@ -176,4 +190,7 @@ Case                              Fault
                                   into the old word, as the kit's model does
 ``ir_other_layout/report.json``   a sign-off run that read another DEF, for
                                   the hand-off's IR maps
+``placed_cells_bad.def``          8 standard cells among 15 components, run
+                                  against a plan of 15 cells, so a count that
+                                  took in its taps, fill or macro would pass
 ================================= ============================================

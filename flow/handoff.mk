@@ -96,7 +96,7 @@ handoff-ir-shift: $(IR_LAYOUT)
 # would count the fill as cells.
 SIGNOFF_JOBS := 4
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
-SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush \
+SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush placed-cells \
     idle-power shift-ir floorplan-check
 
 signoff-full:

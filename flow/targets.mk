@@ -10,11 +10,13 @@ HOLD_AREA_MAX ?= 0.08
 CLOCK_SLEW_MAX ?= 60
 IDLE_POWER_MAX ?= 0.15
 SHIFT_IR_MAX ?= 3.0
+PLACED_CELLS_PLAN ?= 100000
+PLACED_CELLS_BAND ?= 0.10
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run sram-models \
-    shift-ir shift-ir-run scan-flush check-scripts-fail
+    shift-ir shift-ir-run scan-flush placed-cells check-scripts-fail
 
-project-checks: scan-chains cell-usage clock-tree scan-flush
+project-checks: scan-chains cell-usage clock-tree scan-flush placed-cells
 
 # require(file, label)
 define require
@@ -43,6 +45,12 @@ cell-usage:
 	DB=$(CHECK_DB) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
 	    SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
 	    $(call run_check,scripts/cell_usage.tcl,$(CHECK_LOGS)/cell_usage.log,cell usage)
+
+# Placed cells against the planned size
+placed-cells:
+	$(call require,$(CHECK_DB),placed cells)
+	DB=$(CHECK_DB) PLACED_CELLS_PLAN=$(PLACED_CELLS_PLAN) PLACED_CELLS_BAND=$(PLACED_CELLS_BAND) \
+	    $(call run_check,scripts/placed_cells.tcl,$(CHECK_LOGS)/placed_cells.log,placed cells)
 
 # Clock tree in every mode at both corners
 # Parasitics are estimated from the placement, with clock wires on the tree's layer, unless
@@ -136,6 +144,7 @@ check-scripts-fail:
 	@rm -rf $(OUT_DIR)/cases && mkdir -p $(OUT_DIR)/cases
 	$(call expect,fail,scan-chains,scan-chains-check SCAN_CHAINS=tests/cases/scan_chains_bad.json)
 	$(call expect,fail,cell-usage,cell-usage CHECK_DB=tests/cases/cell_usage_bad.def)
+	$(call expect,fail,placed-cells,placed-cells CHECK_DB=tests/cases/placed_cells_bad.def PLACED_CELLS_PLAN=15)
 	$(call expect,fail,clock-tree,clock-tree CHECK_DB=tests/cases/clock_tree_bad.def CLOCK_MODES=shift CLOCK_CORNERS=SS CLOCK_SDC=tests/cases/clock_tree_bad.sdc)
 	$(call expect,pass,idle-power-fixture,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_good.json)
 	$(call expect,fail,idle-power,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_high.json)
