@@ -17,7 +17,7 @@ docs-check:
 	    /usr/bin/python3 -m docutils --halt=warning $$doc /dev/null || exit 1; \
 	done
 
-ci: tools-check docs-check sram-models check-scripts-fail function ci-place
+ci: tools-check docs-check sram-models reset-x-rtl reset-gates check-scripts-fail function ci-place
 
 include flow/targets.mk
 

@@ -17,7 +17,8 @@ Checks
 Every check reads ``CHECK_DB`` (default ``build/afu/placed.odb``) or
 ``CHECK_NETLIST`` (default ``build/afu/placed.v``). Set them to the clock
 tree or final files as those stages land. ``make project-checks`` runs the
-five that need only the layout.
+six that need only the layout. reset-x-rtl and reset-gates need only the
+sources and run in ``make ci``.
 
 ================== ======================================== =================================
 Target             Judges                                   Limit
@@ -34,6 +35,11 @@ shift-ir           static drop of the shift power run       3% of the supply
 scan-flush         a flush through all 16 chains            no mismatch
 placed-cells       standard cells, without macros, taps,    100,000 plus or minus 10%
                    end caps, fill and decap
+reset-x            control outputs and macro enables after  no X or Z
+                   reset, from an all-X start (netlist);
+                   ``reset-x-rtl`` runs it on the RTL
+reset-gates        root gate enables and gated registers    enables at 1, registers at zero
+                   in every core reset (RTL)
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
 ================== ======================================== =================================
@@ -140,6 +146,130 @@ rising edge n, ``scan_out`` of a chain of L flops must show the bit driven
 before edge n - L + 1, inverted once for every inversion on the chain. Every
 chain is checked for 200 shifts beyond the longest chain.
 
+Four-state reset
+----------------
+
+``make reset-x`` starts the netlist with every flop and macro output unknown
+and checks that the block leaves reset with defined control outputs. It uses
+the PDK's cell models and the wrappers of the scan flush. ``make
+reset-x-rtl`` runs the same testbench (``tests/reset_x/reset_x_tb.sv``) on
+the RTL, with the cell models for the gates and muxes that the RTL
+instantiates. Both clocks run from time zero. rst_core_n is held low for 16
+clk_core cycles and rst_csr_n for 8 clk_csr cycles, the specification's
+minimum lengths, and each is then released in mid-cycle. The inputs stay idle
+and defined, with scan_mode and scan_en at 0 and the egress and AXI4-Lite
+sinks ready.
+
+After its release, each domain is sampled on every falling edge of its clock
+for 3,000 clk_core or 1,500 clk_csr cycles, and any X or Z fails:
+
+========= ================================================================
+Clock     Signals
+========= ================================================================
+clk_core  ing_tready, egr_tvalid, egr_tlast, and ``ce_in`` and ``we_in``
+          of all 11 macros
+clk_csr   csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready,
+          csr_rvalid, csr_rresp
+========= ================================================================
+
+The macro pins are read by a probe bound into each fakeram model, so the same
+testbench serves both the RTL and the netlist. The run also fails if it finds
+fewer than 11 macros, or if egr_tdata is already defined before the first
+clock edge, which would mean that the simulation did not start from X.
+
+On the RTL of run 13 the check failed. Three outputs stayed unknown until the
+first transfer that loaded them: egr_tlast (``out_side.last`` of afu_egress,
+loaded with each egress beat) and csr_bresp and csr_rresp (``answer_error``
+of afu_csr_bridge, loaded with each answer). The specification gives the
+egress outputs no meaning while egr_tvalid is low, and AXI4-Lite reads a
+response only with its valid, but a neighbour simulated at gate level would
+still see the X. Both registers now have a reset. The runs below are at
+commit 4440930 (before the fix) and at the commit that added the resets:
+
+============================================= ============ =====================
+Run                                           RTL          Result
+============================================= ============ =====================
+``make reset-x-rtl``                          4440930      FAIL, egr_tlast,
+                                                           csr_bresp, csr_rresp
+                                                           unknown from cycle 1
+``make reset-x`` on ``final.v`` of run 13     4440930      FAIL, the same three
+``make reset-x-rtl``                          with resets  PASS, 0 of 32 signals
+                                                           unknown (0.4 s)
+The run-13 netlist with                       4440930      FAIL, csr_bvalid
+``tests/cases/reset_x_unreset_bvalid.sed``                 unknown from cycle 2
+============================================= ============ =====================
+
+The sed script ties the D pin of ``u_csr.bvalid`` to its own QN on a copy of
+the netlist, so that the flop keeps its start value. It needs a netlist of a
+full layout, so it is not one of the bad inputs below.
+
+Clock gates in a core reset
+---------------------------
+
+Every functional root gate is forced open during a core reset by
+``reset_active``, a register of the synchronized reset on the ungated clock.
+Without it a gate that is closed when the reset comes keeps the reset from
+the flops behind it. The main testbench passes with or without this term,
+because no gated register holds visible state when its gate closes
+(*Design review of smaltite-afu*, row 15). ``make reset-gates`` therefore
+runs the testbench on the RTL with the checkers of
+``tests/reset_gates/reset_gate_checks.sv`` bound into it. Sign-off refuses a
+bench that binds into the design, so these runs are not in ``design.json``.
+Each of the 20 checkers prints how many edges or releases it judged, and a
+run fails unless all 20 print a number above zero, so a bind that misses its
+target cannot pass unseen.
+
+The runs are reset_core, reset_both and shift, each of which also begins with
+the power-up reset. In every core reset the checkers require that:
+
+* the enable of each of the 12 root gates is 1 at every clock edge from the
+  second edge after rst_n falls up to the release edge (the first edge is
+  left out because ``reset_active`` is a register);
+* the control registers of the gated domains are zero 10 ps after rst_n
+  rises.
+
+================ ================ ===============================================
+Domain           Unit             Registers
+================ ================ ===============================================
+front            afu_parser       s1_valid, s2_valid, want_second, second_ready,
+                                  desc_push
+fifo             afu_fifo         first_valid, first_last, write_row, read_row,
+                                  in_flight, flight_row, second_valid, room
+fifo             afu_desc_queue   staged_valid, write_ptr, read_ptr, in_flight,
+                                  head_valid, next_valid, status_write_ptr,
+                                  status_read_ptr, room
+fifo             afu_sa_table     pending_valid, forward_valid, peek_request,
+                                  read_kind_1, read_kind_2, peek_dirty,
+                                  peek_entry_valid, cmd_served, cmd_starts,
+                                  cmd_state, cmd_age
+back             afu_packet_setup lookup_wait, lookup_data, outstanding, stage_f,
+                                  queue_write, queue_read, queue_count,
+                                  slot_next, slot_base, error_hold, slot_valid
+back             afu_shift_head   fresh, shift_valid, out_valid
+back             afu_len_crc      aligned_valid, partial_valid, delay_valid
+back             afu_egress       out_valid, skid_count, adv
+================ ================ ===============================================
+
+These are all the registers with a reset in the gated domains. At commit
+4440930 the three runs pass, in 2 s together. On a copy of the RTL without the
+forced-open term (``tests/cases/gates_not_forced_open.patch``) all three fail.
+A gate error is one edge of one gate. In each run 168 of them come from the
+power-up reset, where the enables of the copy are unknown, and the rest from
+the later core resets:
+
+=========== ============ ================
+Run         Gate errors  Register errors
+=========== ============ ================
+reset_core  1,120        0
+reset_both  9,620        253
+shift       348          4
+=========== ============ ================
+
+The register errors come from six of the eight units (all but afu_parser and
+afu_len_crc). Their pointers, room flags and flags such as ``fresh`` and
+``adv`` keep their idle values through a reset that finds their gates closed.
+reset_core alone finds none, as row 15 of the review predicts.
+
 Sign-off
 --------
 
@@ -172,6 +302,7 @@ Bad inputs
 
 ``make check-scripts-fail`` runs each check on a bad input from
 ``tests/cases`` and passes only if every one of them fails with a FAIL line.
+The two patches are applied to a copy of ``rtl/`` in the build folder.
 The power readers must also pass the good reports in ``tests/cases`` (``*_good.json``).
 
 ================================= ============================================
@@ -193,4 +324,9 @@ Case                              Fault
 ``placed_cells_bad.def``          8 standard cells among 15 components, run
                                   against a plan of 15 cells, so a count that
                                   took in its taps, fill or macro would pass
+``reset_x_bad.v``                 a cut-down netlist whose csr_bvalid flop has
+                                  no reset
+``reset_x_bvalid_unreset.patch``  the RTL with csr_bvalid out of the reset
+``gates_not_forced_open.patch``   the RTL without the forced-open term of the
+                                  root gate enables
 ================================= ============================================

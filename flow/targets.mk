@@ -14,9 +14,9 @@ PLACED_CELLS_PLAN ?= 100000
 PLACED_CELLS_BAND ?= 0.10
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run sram-models \
-    shift-ir shift-ir-run scan-flush placed-cells check-scripts-fail
+    shift-ir shift-ir-run scan-flush placed-cells reset-x reset-x-rtl reset-gates check-scripts-fail
 
-project-checks: scan-chains cell-usage clock-tree scan-flush placed-cells
+project-checks: scan-chains cell-usage clock-tree scan-flush placed-cells reset-x
 
 # require(file, label)
 define require
@@ -130,6 +130,56 @@ scan-flush:
 	    [ $$status -eq 0 ] || { tail -5 $(SCAN_FLUSH_DIR)/sim.log; echo "scan flush: FAIL, exit status $$status"; }; \
 	    exit $$status
 
+# Four-state reset on the RTL and on the netlist
+RESET_X_DIR ?= $(OUT_DIR)/reset_x
+
+# reset_x(folder, sources)
+define reset_x
+	@mkdir -p $(1)
+	printf '%s\n' $(CELL_MODELS) $(2) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv > $(1)/files.f
+	@$(call simulate_netlist,$(1)/files.f,reset_x_tb,$(1)/sim.log); \
+	    status=$$?; grep -h '^reset x' $(1)/sim.log; \
+	    grep -q '^reset x: PASS' $(1)/sim.log || status=1; \
+	    [ $$status -eq 0 ] || { tail -5 $(1)/sim.log; echo "reset x: FAIL, exit status $$status"; }; \
+	    exit $$status
+endef
+
+reset-x-rtl:
+	$(call reset_x,$(RESET_X_DIR)/rtl,$(RTL_FILES))
+
+reset-x:
+	$(call require,$(CHECK_NETLIST),reset x)
+	@mkdir -p $(RESET_X_DIR)/netlist
+	python3 scripts/cell_wrappers.py $(CHECK_NETLIST) $(RESET_X_DIR)/netlist/cells.v $(CELL_MODELS)
+	$(call reset_x,$(RESET_X_DIR)/netlist,$(RESET_X_DIR)/netlist/cells.v $(CHECK_NETLIST))
+
+# Clock gates in a core reset
+# The main testbench runs on the RTL with checkers bound into it. Sign-off's bench refuses binds
+# into the design, so these runs are ours. Each checker reports how often it judged, and a run
+# fails unless all 20 (12 root gates, 8 units) report and none judged nothing.
+RESET_GATES_DIR ?= $(OUT_DIR)/reset_gates
+RESET_GATES_TESTS ?= reset_core reset_both shift
+RESET_GATES_CHECKERS := 20
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+reset-gates:
+	@mkdir -p $(RESET_GATES_DIR)
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/reset_gates/reset_gate_checks.sv \
+	    > $(RESET_GATES_DIR)/files.f
+	@status=0; \
+	for test in $(RESET_GATES_TESTS); do \
+	    log=$(RESET_GATES_DIR)/$$test.log; \
+	    printf '%s\n' -f $(RESET_GATES_DIR)/files.f +test=$$test > $(RESET_GATES_DIR)/$$test.f; \
+	    $(call simulate_netlist,$(RESET_GATES_DIR)/$$test.f,afu_tb,$$log); result=$$?; \
+	    gates=$$(grep -c 'clock gate closed' $$log); registers=$$(grep -c 'at the core reset release' $$log); \
+	    checkers=$$(grep '^reset gates: afu_tb\.' $$log | grep -vc ': 0 '); \
+	    [ $$checkers -eq $(RESET_GATES_CHECKERS) ] || result=1; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || result=1; \
+	    if [ $$result -eq 0 ]; then echo "reset gates: $$test: PASS, $$checkers checkers"; \
+	    else echo "reset gates: $$test: FAIL, $$gates gate and $$registers register errors," \
+	        "$$checkers of $(RESET_GATES_CHECKERS) checkers judged, log $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Every check on its bad input
 # Each case must end non-zero with a FAIL line. The power readers must also pass their good
 # reports, so that a failure comes from the figure and not from the reader.
@@ -139,6 +189,13 @@ define expect
 	if [ $$outcome = fail ] && ! grep -q FAIL $(OUT_DIR)/cases/$(2).log; then outcome="fail without a FAIL line"; fi; \
 	if [ "$$outcome" = $(1) ]; then echo "check-scripts-fail: $(2): $(1), as expected"; \
 	else echo "check-scripts-fail: $(2): FAIL, $$outcome, log $(OUT_DIR)/cases/$(2).log"; touch $(OUT_DIR)/cases/failed; fi
+endef
+
+# patched_rtl(patch): a copy of rtl/ with tests/cases/PATCH.patch applied
+define patched_rtl
+	@mkdir -p $(OUT_DIR)/cases/$(1) && cp -r rtl $(OUT_DIR)/cases/$(1)/ && \
+	    patch -s -p1 -d $(OUT_DIR)/cases/$(1) < tests/cases/$(1).patch || \
+	    { echo "check-scripts-fail: FAIL, tests/cases/$(1).patch does not apply to rtl/"; exit 1; }
 endef
 check-scripts-fail:
 	@rm -rf $(OUT_DIR)/cases && mkdir -p $(OUT_DIR)/cases
@@ -154,5 +211,10 @@ check-scripts-fail:
 	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
 	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
 	$(call expect,fail,ir-maps,handoff-ir-full FULL_RUN=tests/cases/ir_other_layout/ IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
+	$(call expect,fail,reset-x,reset-x CHECK_NETLIST=tests/cases/reset_x_bad.v RESET_X_DIR=$(OUT_DIR)/cases/reset_x)
+	$(call patched_rtl,reset_x_bvalid_unreset)
+	$(call expect,fail,reset-x-rtl,reset-x-rtl RTL_DIR=$(OUT_DIR)/cases/reset_x_bvalid_unreset/rtl RESET_X_DIR=$(OUT_DIR)/cases/reset_x_rtl)
+	$(call patched_rtl,gates_not_forced_open)
+	$(call expect,fail,reset-gates,reset-gates RTL_DIR=$(OUT_DIR)/cases/gates_not_forced_open/rtl RESET_GATES_DIR=$(OUT_DIR)/cases/reset_gates)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"

@@ -98,11 +98,16 @@ module afu_csr_bridge #(
   always_ff @(posedge clk_csr) begin
     if (csr_cancel) begin
       answer_rdata <= '0;
-      answer_error <= 1'b1;
     end else if (answer_taken) begin
       answer_rdata <= response_rdata;
-      answer_error <= response_error;
     end
+  end
+
+  // The response code is reset, so that bresp and rresp are never unknown at the ports
+  always_ff @(posedge clk_csr) begin
+    if (!rst_csr_n) answer_error <= 1'b0;
+    else if (csr_cancel) answer_error <= 1'b1;
+    else if (answer_taken) answer_error <= response_error;
   end
 
   assign csr_rdata = answer_rdata;

@@ -159,6 +159,14 @@ module afu_egress #(
     end
   end
 
+  // tlast is reset apart from the rest of the side band, so that it is never unknown at the port
+  logic        out_last;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n) out_last <= 1'b0;
+    else if (load_out) out_last <= out_from_skid ? skid_side[0].last : side_in.last;
+  end
+
   always_ff @(posedge ctrl_clk) begin
     if (load_out) out_side <= out_from_skid ? skid_side[0] : side_in;
     if (load_skid0) skid_side[0] <= skid0_from_skid1 ? skid_side[1] : side_in;
@@ -167,7 +175,7 @@ module afu_egress #(
 
   // The valid falls with the reset at once, without waiting for a clock edge
   assign egr_tvalid = out_valid & rst_n;
-  assign egr_tlast = out_side.last;
+  assign egr_tlast = out_last;
   assign egr_tuser_sa = out_side.sa;
   assign egr_tuser_dir = out_side.dir;
   assign egr_tuser_seq = out_side.seq;
@@ -175,7 +183,7 @@ module afu_egress #(
   assign egr_tuser_tag = out_side.tag;
   assign egr_tuser_error = out_side.error;
 
-  assign pkt_done = egr_tvalid & egr_tready & out_side.last;
+  assign pkt_done = egr_tvalid & egr_tready & out_last;
   assign pkt_dir = out_side.dir;
   assign pkt_error = out_side.error;
 
