@@ -6,153 +6,425 @@ smaltite-afu is one flat hard block, placed four times in the NIC, once per
 its AES-GCM engine (egress, east edge), with the AXI4-Lite, test, clock and
 reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
-smaltite-afu*.
+smaltite-afu*. This page gives what the NIC top level needs on top of those.
+
+The figures below come from the layout of record, run 13 (commit f9d412d,
+flow build ``build/afu``, sign-off runs ``afu`` and ``afu.shift``), through
+the hand-off views that ``make handoff`` writes from its final database. The
+final layout will be rebuilt from new RTL, so every table here is printed
+from a build by ``scripts/handoff_tables.py`` (see `Regenerating the
+figures`_). A figure marked *est.* rests on the typical-only SRAM timing or on
+the specification's macro power estimates.
+
+Outline and keep-outs
+---------------------
+
+The block is 315.63 x 201.15 um. Its rows and macros stay 5.13 um inside
+that outline, and the pins sit on the outline itself, so the top level can
+place its own cells right up to the block without a halo.
+
+The LEF abstract blocks M1 to M9 over the whole outline. The top level must
+route around the block on those layers and reach it only at its pins. V9 and
+the Pad layer above M9 are left free. The only supply connections are the 24
+bump pads in `Power`_, so no other bump of the top level may land on the
+block.
+
+Pins
+----
+
+Every signal pin is a short stub on the outline. The stream pins alternate
+between M4 (84 x 24 nm) and M6 (70 x 32 nm), and the south pins are on M5
+(24 x 84 nm). The pins follow the placement of the registers behind
+them, not the bit order, so the neighbours must take each pin position from
+the LEF.
+
+===== ======= ===== ===== ===========================
+Edge  Ports   Layer Pins  Span along the edge (um)
+===== ======= ===== ===== ===========================
+West  ing\_   M4    302   5.2 to 195.9
+West  ing\_   M6    301   5.2 to 195.9
+East  egr\_   M4    457   24.3 to 137.2
+East  egr\_   M6    456   24.3 to 137.2
+South scan\_  M5    34    5.2 to 76.5
+South rst\_   M5    2     76.6 to 76.7
+South clk\_   M5    6     76.8 to 77.3
+South csr\_   M5    114   238.4 to 310.4
+===== ======= ===== ===== ===========================
+
+The engine should put its egr\_ pins within the same 113 um band of its own
+west edge, so that the 913 wires between the two blocks run straight across
+the channel.
+
+Power
+-----
+
+The block takes VDD and VSS from 24 bumps over its own area, in 6 columns
+(x = 32.63, 82.63, 132.63, 182.63, 232.63 and 282.63 um) and 4 rows
+(y = 25.575, 75.575, 125.575 and 175.575 um). The pitch is 50 um both ways,
+and VDD and VSS alternate like a chessboard with VDD at the lower left. Each
+pad is 16 um square.
+
+The LEF gives the supply pins only under these pads. Under each pad lie three
+M9 straps of the pad's net (1.4 um wide, running north to south) and three M8
+straps beneath them (east to west), and each of them is a pin shape 16 um
+long. That makes 36 shapes per net on each layer. The static drop was signed
+off with the supply fed at exactly these points, so a bump that moves, or a
+grid of the top level that feeds the straps elsewhere, needs a new IR run.
+The block routes signals on M1 to M7 only, and M8 and M9 carry only its own
+supply mesh.
+
+The specification allows 3% of static drop at 1.25 times full load and 3% in
+shift. At full load that is checked as 2.4%. The block's own drop takes the
+share below, and the package, the bumps and any grid of the top level have to
+fit in the rest. At 1.25 times full load the VDD drop inside the block is
+1.25 x 13.6 = 17.0 mV of the 21 mV limit, which leaves 4.0 mV for everything
+outside the block.
+
+========= === ============ ====== ===== ====================== =========
+Load      Net Drop         Limit  Share Worst point (um)       Run
+========= === ============ ====== ===== ====================== =========
+Full load VDD 1.94% (est.) 2.4%   81%   descriptor macro,      afu
+              13.6 mV                   (25.49, 185.14)
+Full load VSS 1.56% (est.) 2.4%   65%   clock buffer beside a  afu
+              10.9 mV                   FIFO bank 1 macro,
+                                        (116.05, 51.57)
+Shift     VDD 0.86% (est.) 3%     29%   descriptor macro,      afu.shift
+              6.0 mV                    (25.49, 185.14)
+Shift     VSS 0.57% (est.) 3%     19%   FIFO bank 0 macro,     afu.shift
+              4.0 mV                    (176.44, 172.22)
+========= === ============ ====== ===== ====================== =========
+
+The drop rests on the specification's macro power estimates of 3 mW per
+fakeram7_64x256, 5 mW per fakeram_256x128 and 2 mW per fakeram7_128x64,
+which sign-off takes from ``signoff/afu.limits.toml``. At full load the IR run
+drew 6.1 to 6.5 mW for each FIFO macro, 8.0 mW for each SA bank and 5.0 mW
+for the descriptor macro, and three of the four worst points lie at or beside
+a macro. Each run's power is taken over its own window, which is the 800
+back-to-back packets at full load and the 1,400 shift cycles in shift.
 
 Clocks
 ------
 
-============ ========== ============================================================
-Pin          Frequency  Source
-============ ========== ============================================================
-clk_core     1.0625 GHz NIC PLL on the core tree
-clk_csr      531.25 MHz The same PLL on the fabric's own tree. The block treats it
-                        as asynchronous to clk_core and needs no phase relation.
-clk_test0..3 100 MHz    Tester, asynchronous to both
-============ ========== ============================================================
+The block's clock trees are built and balanced from its clock pins, so the
+top level delivers each clock to its pin and balances its own registers
+against the insertion delay below. The Liberty models carry the same delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so
+the top level's tree builder can see it. The figures are the clock arrival
+at the registers, from the clock tree check of run 13 on the hand-off
+parasitics (``clock_tree_MODE_CORNER.log``).
 
-The block's tree is balanced from the clock pins, so the top level only
-needs to deliver each clock to its pin. In capture mode the four test clocks
-must arrive at their pins together, because any skew between them adds to the
-hold paths between scan groups. Driving all four from one source over matched
-routes is the simplest way.
+============ ============= ========= ====== ============== ===============
+Clock        Frequency     Source    Corner Mean (ps)      Range (ps)
+============ ============= ========= ====== ============== ===============
+clk_core     1.0625 GHz    NIC PLL,  SS     482.8          398.1 to 527.3
+                           core tree FF     286.4          234.1 to 311.2
+clk_csr      531.25 MHz    same PLL, SS     318.2          271.9 to 319.5
+                           fabric    FF     194.8          167.3 to 195.9
+                           tree
+clk_test0..3 100 MHz       tester    SS     451.0 to 488.6 376.7 to 524.4
+                                     FF     263.9 to 294.5 221.6 to 309.4
+============ ============= ========= ====== ============== ===============
+
+The mean is that of the late arrivals, and the range runs from the earliest
+early arrival to the latest late one. The eleven macros are left out. In the
+functional mode their clock pins see 356.9 to 498.4 ps at SS and 218.5 to
+301.9 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
+two need no phase relation at the top level.
+
+In capture all four test clocks pulse together, and a skew between their
+pins adds to the hold paths between scan groups. With each pin timed as a
+clock of its own, the worst hold slack from one group into another in capture
+is +18.4 ps at FF (clk_test0 into clk_test1) and +47.7 ps at SS. The four
+test clock pins must therefore arrive within 18 ps of each other at FF. One
+source and matched routes to the four pins are the simplest way to meet that.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released inside the
-block on their own clock. Each can be asserted alone at any time, with the
-outcome given in *Interface of smaltite-afu*, section "Resets". The clock of
-a domain must run while its reset is low, because the control flops reset
-synchronously. rst_core_n must stay low for at least 16 clk_core cycles and
-rst_csr_n for at least 8 clk_csr cycles.
+block on their own clock. The clock of a domain must run while its reset is
+low, because the control flops reset synchronously.
 
-At power-up, assert both resets, start both clocks, and release them in
-either order once the minimum lengths have passed. SA programming and MBIST
-need both domains out of reset. While the core is in reset, CSR accesses that
-need the core return SLVERR.
+========== ====================== =============================================
+Pin        Minimum length         What it clears
+========== ====================== =============================================
+rst_core_n 16 clk_core cycles     Every core-side control register, the packets
+                                  inside the block and the MBIST result.
+                                  ing_tready and egr_tvalid fall at once. The
+                                  SA table keeps its contents.
+rst_csr_n  8 clk_csr cycles       The AXI4-Lite slave and the access in
+                                  progress. The csr\_ ready and valid outputs
+                                  fall at once. The core-side registers keep
+                                  their values.
+========== ====================== =============================================
 
-The adjacent packet pipeline and the engine must be reset with rst_core_n, so
-that they drop their partial packets together with the block.
+At power-up, assert both resets, start both clocks and release the resets in
+either order once the minimum lengths have passed. The adjacent packet
+pipeline and the engine must be reset with rst_core_n, so that they drop
+their partial packets together with the block. The assertion reaches the
+synchronizers within one clk_core period of the pin (941 ps), and the
+handshake outputs follow it within one period plus their port budget. In scan
+mode the synchronizers are bypassed, and the tester drives both reset pins
+like any other input.
 
-Pins and budgets
-----------------
+Port budgets and margins
+------------------------
 
-Budgets are the outside share of the cycle, counted from the mean clock
-arrival at the block's registers, and hold for both directions of a stream.
+A budget is the outside share of the cycle, counted from the mean clock
+arrival at the block's registers (about the clock pin plus the mean insertion
+delay above), and it holds for both directions of a stream. The margin is the
+block's worst slack on the ports of each interface against its budget, with
+the hand-off SDC on the routed block and sign-off's parasitics.
 
-====== ================================= ================ =========================
-Edge   Ports                             Layers           Budget
-====== ================================= ================ =========================
-West   ing\_ (603 pins)                  M4 and M6        376 ps
-East   egr\_ (913 pins)                  M4 and M6        424 ps
-South  csr\_                             M5               940 ps of clk_csr
-South  scan\_                            M5               4 ns in shift and capture
-South  clocks, resets                    M5
-====== ================================= ================ =========================
+========== ========================= ============= ======== ======== ========
+Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
+========== ========================= ============= ======== ======== ========
+Stream in  ing\_                     376 ps        +38.3    +30.7    +15.3
+Stream out egr\_                     424 ps        +31.8    +61.3    +23.9
+AXI4-Lite  csr\_                     940 ps of     +316.3   +45.5    +14.4
+                                     clk_csr
+Scan       scan_in, scan_out         470 ps in     +39.3    +17.5    +12.3
+                                     func
+========== ========================= ============= ======== ======== ========
 
-Note that egr_tready is the tightest input. It drives about 1,800 flop enables
-inside the block, so the engine must meet its 424 ps budget.
+Slack is in ps, from ``make handoff-compare`` on the views of run 13. No port
+path behind these margins crosses a macro, so none rests on the typical-only
+SRAM timing. Note that egr_tready is the tightest input. It drives about
+1,800 flop enables inside the block, so the engine must meet its 424 ps
+budget. Hold at FF leaves 12 to 24 ps at the ports, and inside a top level a
+few picoseconds of that may be lost to the top's own parasitics.
 
-Power
+Timing models
+-------------
+
+The Liberty models ``afu_SS.lib`` and ``afu_FF.lib`` describe cell ``afu`` in
+the functional mode. Each is written in a session with only its own corner's
+libraries loaded. With both loaded, the FF model would get the SS
+clock-to-output delays and hide hold misses at the top level. They are
+written from ``constraints/func.sdc`` without its ``set_driving_cell`` line,
+which ``scripts/model_sdc.py`` drops at build time. With the driver left in,
+every arc would carry the clock port's BUFx4 (about 25 ps on ASAP7), and the
+top level would read hold that much too good.
+
+The top level must derate the model like any other cell, at 0.95 early and
+1.05 late. The model's setup and hold checks on its inputs already include
+the block's derate, but its clock-to-output arcs do not. Without the derate
+the outputs read 16 to 41 ps too good, on setup and on hold alike. The
+exceptions with ``-to`` are left out of the model, so the arcs from the resets
+to the handshake outputs are held to the clock budget instead of the longer
+``set_max_delay``. csr_bresp[0] and csr_rresp[0] are tied low and have no arcs.
+The models hold no test mode, so scan timing comes from the SDC alone.
+
+We compared the models with the routed block once, on sample ports of each
+interface (``make handoff-compare``). Both sides read the hand-off
+``afu_func.sdc`` with its port delays counted from the clock pin, which is how
+the top level sees the block. The routed side is ``final.odb`` with sign-off's
+parasitics, and the model side is a one-cell top made of ``afu.lef``,
+``afu_CORNER.lib`` and the same drivers and loads. Inputs read about one
+insertion delay short at hold in this frame, and outputs at setup, because
+the budgets' offset is left out on both sides.
+
+========== ============ ======= ======= ======= ======= ========== =========
+Interface  Port         Setup   Setup   Hold FF Hold FF Largest    Without
+                        SS      SS      routed  model   difference derate
+                        routed  model
+========== ============ ======= ======= ======= ======= ========== =========
+Stream in  ing_tvalid   +525.2  +525.2  -221.2  -221.4  -0.2       -0.2
+Stream in  ing_tdata[0] +702.0  +702.0  -201.2  -201.3  -0.1       -0.1
+Stream in  ing_tready   -341.4  -342.2  +342.5  +342.5  -0.8       +40.6
+Stream out egr_tready   +512.4  +512.5  -214.7  -214.9  -0.2       -0.2
+Stream out egr_tdata[0] -157.8  -158.4  +306.9  +306.7  -0.6       +29.7
+Stream out egr_tvalid   -341.2  -341.9  +340.3  +339.9  -0.7       +38.4
+AXI4-Lite  csr_awvalid  +865.5  +865.6  -133.3  -133.5  -0.3       -0.3
+AXI4-Lite  csr_wdata[0] +945.9  +942.7  -134.8  -132.1  -3.2       -3.2
+AXI4-Lite  csr_rdata[0] +229.8  +229.0  +298.2  +298.0  -0.8       +30.0
+AXI4-Lite  csr_bvalid   +171.9  +171.3  +274.4  +274.2  -0.6       +33.0
+Scan       scan_in[0]   +582.7  +582.8  -198.7  -198.9  -0.2       -0.2
+Scan       scan_in[15]  +708.6  +708.7  -235.5  -235.6  +0.2       +0.2
+Scan       scan_out[0]  -380.0  -380.8  +395.2  +395.0  -0.8       +38.0
+Scan       scan_out[15] -295.6  -296.3  +369.9  +369.7  -0.7       +34.0
+========== ============ ======= ======= ======= ======= ========== =========
+
+Slack is in ps. A difference is the model's slack less the routed one, the
+largest over setup and hold at SS and FF. With the derate, the model is within
+3.2 ps of the routed block on all 56 figures. It is optimistic on 11 of them,
+by 2.8 ps at most (csr_wdata[0] at hold), and on the others it errs on the
+safe side. None of the sample paths crosses a macro.
+
+Test
+----
+
+The block is tested through 16 scan chains in four groups. Group *g* holds
+chains 4\ *g* to 4\ *g* + 3 and is clocked by clk_test\ *g*. The chains of
+one group must not be joined with those of another at the top level. Every
+chain is inverting except those of group 0, as the chain file's count of
+inversions gives.
+
+===== ===== ========== =========== ============ =====
+Chain Group Test clock Scan in     Scan out     Flops
+===== ===== ========== =========== ============ =====
+0-3   0     clk_test0  scan_in[0]  scan_out[0]  1,164
+                       to [3]      to [3]
+4-7   1     clk_test1  scan_in[4]  scan_out[4]  1,157
+                       to [7]      to [7]
+8-11  2     clk_test2  scan_in[8]  scan_out[8]  1,163
+                       to [11]     to [11]
+12-15 3     clk_test3  scan_in[12] scan_out[12] 1,165, and 1,163
+                       to [15]     to [15]      on chain 15
+===== ===== ========== =========== ============ =====
+
+The tester enters test mode in this order:
+
+1. Hold clk_core and clk_csr low. The test modes are timed with both at 0.
+2. Set scan_mode to 1. The group muxes then select the test clocks, and the
+   reset synchronizers are bypassed.
+3. Set scan_en to 1 and shift. It takes 1,165 cycles to load every chain.
+4. Set scan_en to 0 and give one pulse on all four test clocks together to
+   capture.
+
+scan_en also opens every clock gate. It is held by case analysis in both test
+modes and not timed as a signal, so it must change only while the test
+clocks are low.
+
+============ ========================================= =========================
+Mode         Test clocks (10 ns period, high 5 ns)     Pins
+============ ========================================= =========================
+Shift        clk_test\ *g* rises at 2.5\ *g* ns         scan_mode 1, scan_en 1
+Capture      all four rise at 0 ns                     scan_mode 1, scan_en 0
+============ ========================================= =========================
+
+The shift stagger keeps each edge to about a quarter of the flops, which
+spreads the shift current. Timed from the rising edge of a chain's own test
+clock at its registers (the pin plus the insertion delay in `Clocks`_), the
+tester may change scan_in from 0 to 4 ns after the edge, and scan_out is valid
+from 6 ns after the edge until the next one. The other inputs and outputs
+have a budget of 1 ns against clk_test0 in shift and 4 ns in capture.
+``afu_scan_test.json`` gives these windows for each chain, read from the
+hand-off SDC.
+
+MBIST
 -----
 
-The block takes its supply from bumps on a 50 um grid over its own area, with
-VDD and VSS alternating, through its M9 straps under each bump. M8 and M9 are
-the block's power layers, and it routes signals on M1 to M7 only. The block's
-static IR drop is checked against the whole of the specification's limit (3%
-at 1.25 times full load, and 3% in shift). If the top level puts a grid of its
-own between the bumps and the block's M9, that limit must be shared between
-the two levels.
+MBIST runs March C- on all eleven macros at once, on clk_core, and is
+started and read through the CSRs:
 
-The macro power estimates used for IR are 3 mW per fakeram7_64x256, 5 mW per
-fakeram_256x128 and 2 mW per fakeram7_128x64.
+1. Set CONTROL.INGRESS_CLOSE (0x004, bit 0) and wait until STATUS.QUIET
+   (0x008, bit 0) reads 1.
+2. Write 1 to MBIST_CONTROL (0x00C). The write returns SLVERR and starts
+   nothing if the block is not quiet or a run is busy.
+3. Poll STATUS until MBIST_DONE (bit 2) is set. A run takes about 2,600
+   clk_core cycles (2.4 us), and MBIST_BUSY (bit 1) is set meanwhile.
+4. Read MBIST_PASS (STATUS bit 3) and, on a fail, MBIST_FAIL (0x010). Its bits
+   0 to 7 are the FIFO macros, 8 and 9 the SA banks and 10 the descriptor
+   macro.
+5. Write every SA entry that is in use again, since the run leaves all
+   macros at zero, and clear INGRESS_CLOSE.
 
-Test modes
-----------
-
-======= ========= ======= ==================================================
-Mode    scan_mode scan_en Clocks
-======= ========= ======= ==================================================
-func    0         0       clk_core and clk_csr
-shift   1         1       clk_test0..3 at 100 MHz, staggered by 0, 2.5, 5 and
-                          7.5 ns
-capture 1         0       clk_test0..3 pulsed together
-mbist   0         0       clk_core and clk_csr, run started by a write to
-                          MBIST_CONTROL
-======= ========= ======= ==================================================
-
-In scan mode the reset synchronizers are bypassed, so the reset pins act
-directly and are driven by the tester. Chain *4g* to *4g* + 3 belongs to scan
-group *g* and is clocked by clk_test\ *g*. The chains of one group must not be
-joined with those of another at the top level.
+A core reset clears the result, and SA_COMMAND returns SLVERR while a run is
+busy. MBIST passes on the final netlist in sign-off's gate simulation of run
+13.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views for the top level into ``build/afu/handoff/``
-from the final database. The layout views are copies of the final files, so a
-later run of the flow leaves a hand-off unchanged until it is made again.
+``make handoff`` writes the views into ``build/afu/handoff/`` from the final
+database and checks them as it goes. The layout views are copies of the final
+files, so a later run of the flow leaves a hand-off unchanged until it is made
+again. Sizes are those of run 13.
 
-================================== ============ =============================================
-View                               Format       Path below ``build/afu/handoff/``
-================================== ============ =============================================
-Routed database                    ODB, DEF     ``afu.odb``, ``afu.def``
-Layout                             GDS          ``afu.gds``
-Physical abstract                  LEF          ``afu.lef``
-Scan-inserted netlist              Verilog      ``afu.v``
-Parasitics, SS and FF corners      SPEF         ``afu_SS.spef``, ``afu_FF.spef``
-Timing abstract, SS and FF corners Liberty      ``afu_SS.lib``, ``afu_FF.lib``
-Constraints, one file per mode     SDC          ``afu_func.sdc``, ``afu_shift.sdc``,
-                                                ``afu_capture.sdc``, ``afu_mbist.sdc``
-Chain and group definitions        JSON         ``afu_scan_chains.json``
-IR maps, full load and shift       PNG, CSV     ``ir/afu_full_NET.png``, ``ir/afu_shift_NET.png``,
-                                                each with its ``NET.voltage.csv``
-================================== ============ =============================================
+===================== ======================== ========= ===================================
+View                  Files                    Size      Use and origin
+===================== ======================== ========= ===================================
+Routed database       ``afu.odb``,             423.4 MB, Copies of ``final.odb`` and
+                      ``afu.def``              214.6 MB  ``final.def``
+Layout                ``afu.gds``              227.3 MB  ``final.gds``, streamed with the
+                                                         PDK's cell layouts merged in
+Netlist               ``afu.v``                47.5 MB   Scan-inserted netlist,
+                                                         ``final.v``
+Netlist with supplies ``afu_pg.v``             71.1 MB   For LVS at the top level. VDD and
+                                                         VSS on every instance, macros,
+                                                         taps and fill included
+Physical abstract     ``afu.lef``              271.8 kB  Pins, supply pins under the bumps,
+                                                         M1 to M9 blocked
+Parasitics            ``afu_SS.spef``,         261.8 MB  Sign-off's extraction of the full
+                      ``afu_FF.spef``          each      run
+Timing abstract       ``afu_SS.lib``,          4.2 MB    Written one corner a session, from
+                      ``afu_FF.lib``           each      the SDC without its driving cell
+Constraints           ``afu_MODE.sdc``         0.75 MB   func, shift, capture and mbist, as
+                                               each      the timer read them
+Chains and groups     ``afu_scan_chains.json`` 3.1 MB    Every chain, its pins, group, test
+                                                         clock and flop order
+Tester timing         ``afu_scan_test.json``   16 kB     Clocks, pin states and pin windows
+                                                         of shift and capture, per chain
+IR maps               ``ir/afu_full_NET.png``, 44 to     Static drop of sign-off's runs
+                      ``ir/afu_shift_NET.png`` 101 kB,   ``afu`` and ``afu.shift``
+                      and their voltage CSV    46.7 MB
+===================== ======================== ========= ===================================
 
-The abstract blocks M1 to M9 over the whole block
-(``write_abstract_lef -bloat_occupied_layers``), so the top level cannot route
-across it. The supply pins are the block's M9 straps, which the bumps or the
-top level's grid must land on.
+The GDS comes from ``flow/stream.py``, which reads the final DEF with the
+platform's layer map and fills every cell from the PDK's GDS. It is written
+without dates, so the same layout always streams to the same file.
+``scripts/check_gds.py`` reads the file record by record and fails unless
+``afu`` is the only top cell, every master of the DEF but the fakerams is
+there with a layout, and every BGNLIB and BGNSTR record has a zero date. The three fakerams have no
+layout in the PDK. The GDS names them in its references without defining
+them, so the top level's merge must supply those cells or treat them as
+black boxes.
 
-The Liberty models describe cell ``afu`` in the functional mode. Each corner is
-written in a session of its own, with only that corner's libraries loaded,
-because with both loaded the fast model would get the slow clock-to-output and
-hide hold misses at the top level. The models are written from
-``constraints/func.sdc`` less its ``set_driving_cell`` line. The SDC is derived
-at build time by ``scripts/model_sdc.py`` into ``build/afu/handoff_work/``.
-With the driver left in, every arc would carry the clock port's BUFx4 (about
-25 ps on ASAP7), and the top level would read hold that much too good. The
-timer leaves exceptions with ``-to`` out of a model, so the arcs from the
-resets to the handshake outputs are held to the clock budget instead of the
-longer ``set_max_delay``.
+``scripts/check_pg_netlist.py`` matches ``afu_pg.v`` with the DEF instance by
+instance (959,218 in run 13, 11 of them macros) and fails on any instance
+without both VDD and VSS.
 
 The parasitics are sign-off's own extraction (``parasitics/SS.spef`` and
-``FF.spef`` of the full run in ``build/signoff/afu``) when that run is newer
-than the final DEF, and the flow's extraction otherwise. The target prints
-which one it took. ASAP7's extraction rules hold a single model, so the two
-files carry the same wires either way. The timing models are timed on these
-files.
+``FF.spef`` of the full run) when that run read this final DEF, as its
+``report.json`` shows by the file's hash. Otherwise the flow's own extraction
+of the final database is taken, and the target prints which one it used.
+ASAP7's extraction rules hold a single RC model, so the SS and FF files carry
+the same wires either way. The timing models are timed on these files.
 
 The SDC files are the constraints as the timer read them on the final
-database, with the port budgets written against the reference register that
-``at_mean_arrival`` picked. The chain file is described in *Project checks of
-afu*, section "Scan chain definitions". It is checked as it is written.
+database. Port budgets are written against the reference register that
+sign-off's ``at_mean_arrival`` chose, so the files need nothing from the
+sign-off installation. ``flow/sdc_check.tcl`` proves that. It reads all four
+on the hand-off netlist in a session that has never loaded sign-off's SDC
+procedures, and it fails on any mention of them, any error or any constraint
+that matches nothing.
+
+The chain file is described in *Project checks of the afu layout*, section
+"Scan chain definitions", and is checked as it is written.
+``scripts/scan_test.py`` derives the tester's file from it and from the shift
+and capture SDC.
 
 Each IR map shows the static drop on one supply net, from sign-off's
-``ir/NET.voltage.csv``: the full load from the full run and shift from the
-``test=shift`` run in ``build/signoff/afu.shift``. A pixel is 0.5 um and shows
-the worst pin inside it. The colour runs from blue at no drop to red at 21 mV
-(3% of the 0.7 V supply), as on the bar along the foot, and the macros stay dark
-grey. A run whose ``report.json`` gives another hash for the final DEF fails the
-target, since its voltages belong to another layout. Each map covers its run's
-window: the 800 back-to-back packets at full load and the 1,400 shift cycles.
+``ir/NET.voltage.csv``. A pixel is 0.5 um and shows the worst pin inside it.
+The colour runs from blue at no drop to red at 21 mV (3% of the 0.7 V
+supply), as on the bar along the foot, and the macros stay dark grey. A run
+whose ``report.json`` gives another hash for the final DEF fails the target,
+since its voltages belong to another layout.
+
+Every hand-off check fails on its own bad input in ``make
+check-scripts-fail`` (``handoff-checks-fail``, with its cases in
+``tests/cases/``).
+
+Regenerating the figures
+------------------------
+
+On a new layout, run ``make handoff`` and ``make handoff-compare`` after the
+sign-off runs, and ``make clock-tree`` with ``CLOCK_SPEF`` on the hand-off
+parasitics. ``make signoff`` runs all of these but the comparison. ``make
+handoff-tables`` then prints every table of this page from the build, and the
+comparison tables are also kept in
+``build/afu/handoff_work/compare/tables.rst``.
+
+Not checked
+-----------
+
+* The fakerams have no layout and no device netlist, so the GDS and the LVS
+  netlist carry them as empty cells, and their timing and power are
+  estimates.
+* The models cover the functional mode only. The mbist mode, which times the
+  controller's paths into the macros, is not modelled, and neither are shift
+  and capture.
+* The comparison covers 14 sample ports, not every port.
+* The capture skew of 18 ps between the test clock pins is the block's own
+  hold slack. It was not run in a top level.

@@ -6,17 +6,23 @@ FINAL_DB = $(OUT_DIR)/final.odb
 VIEW = $(HANDOFF_DIR)/$(DESIGN)
 
 # Sign-off runs that feed the views
+# A run belongs to this layout when its report.json names the final DEF with the same content. The
+# DEF as the runs named it is IR_LAYOUT.
 FULL_RUN = $(dir $(WORKLOAD_REPORT))
 SHIFT_RUN = $(dir $(SHIFT_REPORT))
+IR_LAYOUT ?= $(OUT_DIR)/final.def
+run_layout = python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("inputs", {}).get(sys.argv[2], "none"))' \
+    $(1)report.json $(IR_LAYOUT)
 
 HANDOFF_COPIES := $(foreach type,odb def gds v,$(VIEW).$(type))
 HANDOFF_SDC := $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(HANDOFF_SDC) $(VIEW)_SS.spef $(VIEW)_FF.spef \
-    $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_scan_chains.json
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(VIEW)_SS.spef $(VIEW)_FF.spef \
+    $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_scan_chains.json $(VIEW)_scan_test.json
+HANDOFF_CHECKS := $(foreach check,gds pg_netlist sdc,$(HANDOFF_WORK)/$(check).ok)
 
-.PHONY: handoff handoff-ir-full handoff-ir-shift signoff signoff-full
+.PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-tables handoff-checks-fail signoff signoff-full
 
-handoff: $(HANDOFF_VIEWS) handoff-ir-full handoff-ir-shift
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-ir-full handoff-ir-shift
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
 $(OUT_DIR)/final.odb $(OUT_DIR)/final.v: $(OUT_DIR)/final.def ;
@@ -26,17 +32,43 @@ $(HANDOFF_COPIES): $(VIEW).%: $(OUT_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract, constraints as read, and the flow's own extraction
-$(VIEW).lef $(HANDOFF_SDC) $(HANDOFF_WORK)/extracted.spef &: $(OUT_DIR)/final.def flow/handoff.tcl $(LAYOUT_COMMON)
+# The fakerams have no layout in the PDK, so the GDS only names them.
+$(HANDOFF_WORK)/gds.ok: $(VIEW).gds $(VIEW).def scripts/check_gds.py
+	@mkdir -p $(@D)
+	python3 scripts/check_gds.py $(VIEW).gds $(VIEW).def --empty 'fakeram*'
+	touch $@
+
+# Bump pads, from the same grid as the sign-off power sources
+$(HANDOFF_WORK)/bump_pads.txt: $(OUT_DIR)/final.def scripts/bump_pads.py scripts/power_sources.py
+	@mkdir -p $(@D)
+	python3 scripts/bump_pads.py $< $@
+
+# Abstract, netlist with supplies, constraints as read, and the flow's own extraction
+$(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(HANDOFF_WORK)/extracted.spef &: $(OUT_DIR)/final.def $(HANDOFF_WORK)/bump_pads.txt \
+        flow/handoff.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) EXTRACTED_SPEF=$(HANDOFF_WORK)/extracted.spef CORNERS=slow \
-	    TIMING_MODES="$(MODES)" $(call run_stage,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+	    BUMP_PADS=$(HANDOFF_WORK)/bump_pads.txt TIMING_MODES="$(MODES)" \
+	    $(call run_stage,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+	grep -h '^handoff' $(HANDOFF_WORK)/handoff.log
+
+$(HANDOFF_WORK)/pg_netlist.ok: $(VIEW)_pg.v $(VIEW).def scripts/check_pg_netlist.py
+	python3 scripts/check_pg_netlist.py $(VIEW)_pg.v $(VIEW).def
+	touch $@
+
+# The mode files must read in a session that has never seen sign-off's SDC procedures.
+$(HANDOFF_WORK)/sdc.ok: $(HANDOFF_SDC) $(VIEW).v flow/sdc_check.tcl
+	NETLIST=$(VIEW).v SDC_FILES="$(HANDOFF_SDC)" $(call run_stage,flow/sdc_check.tcl,$(HANDOFF_WORK)/sdc_check.log)
+	@grep -h '^sdc check' $(HANDOFF_WORK)/sdc_check.log
+	@if grep -E '$(UNMATCHED)' $(HANDOFF_WORK)/sdc_check.log; then echo "sdc check: FAIL, a constraint matches nothing"; exit 1; fi
+	touch $@
 
 # Parasitics
-# sign-off's own extraction is taken where its full run is newer than the final DEF, and the flow's
-# otherwise. ASAP7's rules have one model, so SS and FF hold the same wires either way.
-$(VIEW)_%.spef: $(HANDOFF_WORK)/extracted.spef $(wildcard $(FULL_RUN)parasitics/*.spef)
-	@if [ $(FULL_RUN)parasitics/$*.spef -nt $(OUT_DIR)/final.def ]; then source=$(FULL_RUN)parasitics/$*.spef; \
+# Sign-off's own extraction is taken when its full run read this layout, and the flow's otherwise.
+# ASAP7's rules have one RC model, so SS and FF hold the same wires either way.
+$(VIEW)_%.spef: $(HANDOFF_WORK)/extracted.spef $(IR_LAYOUT) $(wildcard $(FULL_RUN)report.json)
+	@layout=$$(sha256sum $(IR_LAYOUT) | cut -d' ' -f1); read=$$($(call run_layout,$(FULL_RUN)) 2>/dev/null); \
+	if [ "$$read" = "$$layout" ] && [ -f $(FULL_RUN)parasitics/$*.spef ]; then source=$(FULL_RUN)parasitics/$*.spef; \
 	else source=$<; fi; cp $$source $@; echo "handoff: $(@F) from $$source"
 
 # Timing models, one session a corner
@@ -53,24 +85,57 @@ $(VIEW)_%.lib: $(VIEW)_%.spef $(HANDOFF_WORK)/model.sdc $(OUT_DIR)/final.def flo
 	    MODEL_NAME=$(DESIGN)_$* $(call run_stage,flow/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
 	grep -h '^timing model' $(HANDOFF_WORK)/timing_model_$*.log
 
-# Chain and group definitions, checked as they are written
+# Timing models against the routed block
+# Run once for each new layout. Both sides time sample ports of every interface with port delays from
+# the clock pin. The routed side also gives the margins at the port budgets and the hold between scan
+# groups in capture.
+COMPARE_DIR = $(HANDOFF_WORK)/compare
+SAMPLE_PORTS := stream_in ing_tvalid stream_in ing_tdata[0] stream_in ing_tready \
+    stream_out egr_tready stream_out egr_tdata[0] stream_out egr_tvalid \
+    axi4_lite csr_awvalid axi4_lite csr_wdata[0] axi4_lite csr_rdata[0] axi4_lite csr_bvalid \
+    scan scan_in[0] scan scan_in[15] scan scan_out[0] scan scan_out[15]
+INTERFACES := stream_in ing_* stream_out egr_* axi4_lite csr_* scan {scan_in* scan_out*}
+COMPARE_SETTINGS = SAMPLE_PORTS="$(SAMPLE_PORTS)" INTERFACES="$(INTERFACES)"
+
+handoff-compare: $(VIEW).lef $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_SS.spef $(VIEW)_FF.spef $(HANDOFF_SDC) $(VIEW).v \
+        scripts/model_compare.py flow/model_compare.tcl
+	python3 scripts/model_compare.py prepare $(VIEW)_func.sdc $(VIEW)_capture.sdc $(VIEW).v $(COMPARE_DIR)
+	for pair in slow:SS fast:FF; do \
+	    corner=$${pair%:*}; tag=$${pair#*:}; \
+	    CORNERS=$$corner FINAL_DB=$(FINAL_DB) SPEF=$(VIEW)_$$tag.spef PORTS_SDC=$(COMPARE_DIR)/ports_routed.sdc \
+	        BUDGET_SDC=$(VIEW)_func.sdc GROUPS_SDC=$(COMPARE_DIR)/groups.sdc $(COMPARE_SETTINGS) \
+	        $(call run_stage,flow/model_compare.tcl,$(COMPARE_DIR)/routed_$$tag.log) || exit 1; \
+	    CORNERS=$$corner MODEL_LIB=$(VIEW)_$$tag.lib MODEL_LEF=$(VIEW).lef WRAPPER=$(COMPARE_DIR)/wrapper.v \
+	        PORTS_SDC=$(COMPARE_DIR)/ports_abstract.sdc $(COMPARE_SETTINGS) \
+	        $(call run_stage,flow/model_compare.tcl,$(COMPARE_DIR)/model_$$tag.log) || exit 1; \
+	done
+	python3 scripts/model_compare.py table $(COMPARE_DIR)/routed_SS.log $(COMPARE_DIR)/routed_FF.log \
+	    $(COMPARE_DIR)/model_SS.log $(COMPARE_DIR)/model_FF.log > $(COMPARE_DIR)/tables.rst
+	cat $(COMPARE_DIR)/tables.rst
+
+# Figure tables of the integration notes, from the views, the clock tree logs and the sign-off runs
+handoff-tables:
+	python3 scripts/handoff_tables.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) --logs $(CHECK_LOGS) \
+	    --full $(FULL_RUN) --shift $(SHIFT_RUN)
+
+# Chain and group definitions, checked as they are written, and the tester's timing
 $(VIEW)_scan_chains.json: $(OUT_DIR)/final.def scripts/scan_chains.tcl scripts/clock_trace.tcl scripts/check_scan_chains.py
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory scan-chains CHECK_DB=$(FINAL_DB) SCAN_CHAINS=$@ CHECK_LOGS=$(HANDOFF_WORK)
 
+$(VIEW)_scan_test.json: $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc scripts/scan_test.py
+	python3 scripts/scan_test.py $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc $@
+
 # IR maps at full load and in shift
-# A run whose report.json names another final DEF, by content, belongs to another layout and fails
-# the hand-off. The DEF as the run named it is IR_LAYOUT.
+# A run that read another layout fails the hand-off.
 IR_SUPPLY_VOLTS := 0.7
 IR_FULL_SCALE_MV := 21
-IR_LAYOUT ?= $(OUT_DIR)/final.def
 
 # ir_maps(run, folder)
 define ir_maps
 	@mkdir -p $(HANDOFF_DIR)/ir && rm -f $(HANDOFF_DIR)/ir/$(DESIGN)_$(1)_*
 	@layout=$$(sha256sum $(IR_LAYOUT) | cut -d' ' -f1); \
-	read=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("inputs", {}).get(sys.argv[2], "none"))' \
-	    $(2)report.json $(IR_LAYOUT)) || { echo "ir map: $(1): FAIL, cannot read $(2)report.json"; exit 1; }; \
+	read=$$($(call run_layout,$(2))) || { echo "ir map: $(1): FAIL, cannot read $(2)report.json"; exit 1; }; \
 	[ -n "$$layout" ] && [ "$$read" = "$$layout" ] || \
 	    { echo "ir map: $(1): FAIL, $(2)report.json read $(IR_LAYOUT) as $$read, not $$layout"; exit 1; }
 	@set -- $(2)ir/*.voltage.csv; \
@@ -88,6 +153,37 @@ handoff-ir-full: $(IR_LAYOUT)
 
 handoff-ir-shift: $(IR_LAYOUT)
 	$(call ir_maps,shift,$(SHIFT_RUN))
+
+# Hand-off checks on their bad inputs
+# They run under check-scripts-fail, with logs of their own, since that target clears its folder first.
+HANDOFF_CASES = $(OUT_DIR)/handoff_cases
+
+# handoff_expect(outcome, label, command)
+define handoff_expect
+	@if $(3) > $(HANDOFF_CASES)/$(2).log 2>&1; then outcome=pass; else outcome=fail; fi; \
+	if [ $$outcome = fail ] && ! grep -q FAIL $(HANDOFF_CASES)/$(2).log; then outcome="fail without a FAIL line"; fi; \
+	if [ "$$outcome" = $(1) ]; then echo "handoff-checks-fail: $(2): $(1), as expected"; \
+	else echo "handoff-checks-fail: $(2): FAIL, $$outcome, log $(HANDOFF_CASES)/$(2).log"; touch $(HANDOFF_CASES)/failed; fi
+endef
+
+check-scripts-fail: handoff-checks-fail
+handoff-checks-fail:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@python3 tests/cases/gds_cases.py $(HANDOFF_CASES)/gds
+	$(call handoff_expect,pass,gds-fixture,python3 scripts/check_gds.py $(HANDOFF_CASES)/gds/good.gds tests/cases/cell_usage_bad.def)
+	$(call handoff_expect,fail,gds-dated,python3 scripts/check_gds.py $(HANDOFF_CASES)/gds/dated.gds tests/cases/cell_usage_bad.def)
+	$(call handoff_expect,fail,gds-missing-cell,python3 scripts/check_gds.py $(HANDOFF_CASES)/gds/missing_cell.gds tests/cases/cell_usage_bad.def)
+	$(call handoff_expect,pass,pg-netlist-fixture,python3 scripts/check_pg_netlist.py tests/cases/pg_netlist_good.v tests/cases/cell_usage_bad.def)
+	$(call handoff_expect,fail,pg-netlist,python3 scripts/check_pg_netlist.py tests/cases/pg_netlist_bad.v tests/cases/cell_usage_bad.def)
+	$(call handoff_expect,fail,bump-pads,python3 scripts/bump_pads.py tests/cases/cell_usage_bad.def $(HANDOFF_CASES)/bump_pads.txt)
+	$(call handoff_expect,fail,scan-test,python3 scripts/scan_test.py tests/cases/scan_test_chains.json \
+	    tests/cases/scan_test_shift_no_enable.sdc tests/cases/scan_test_capture.sdc $(HANDOFF_CASES)/scan_test.json)
+	$(call handoff_expect,fail,model-sdc,python3 scripts/model_sdc.py tests/cases/model_sdc_no_driver.sdc $(HANDOFF_CASES)/model.sdc)
+	$(call handoff_expect,fail,model-compare,python3 scripts/model_compare.py table tests/cases/model_compare_partial.log)
+	$(call handoff_expect,fail,sdc-check,NETLIST=tests/cases/sdc_check_netlist.v SDC_FILES=tests/cases/sdc_check_signoff.sdc \
+	    CORNERS=slow $(LAYOUT) flow/sdc_check.tcl)
+	@test ! -f $(HANDOFF_CASES)/failed || { echo "handoff-checks-fail: FAIL"; exit 1; }
+	@echo "handoff-checks-fail: PASS, every hand-off check fails on its bad input"
 
 # Sign-off from the sources
 # Every step runs even when one before it fails, and the last line counts the failures. The full
