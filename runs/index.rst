@@ -32,6 +32,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
       timing_ct4               timing                 (flow)            (flow)
 13    afu, afu.idle,   f9d412d routed, GDS, full      +36.8     0       +9.6      3,197     0     99,582   15,039 um2
       afu.shift                sign-off, PASS
+14    afu_hm15, hm15   4440930 routed, sign-off       +33.3     0       +11.8     3,178     0     99,829   15,046 um2
+                               slack only
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -61,6 +63,8 @@ Records
   to 55.6 ps at SS
 * ``13_full_signoff.rst``: the full sign-off of the layout of record,
   SIGNOFF PASS
+* ``14_hold_margin.rst``: hold repair margin from 10 to 15 ps, FF hold
+  from +9.6 to +11.8 ps
 
 ``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
 ``--record``. ``runs/layout.png`` is run 13's routed layout, made by ``make
