@@ -8,7 +8,8 @@ SIGNOFF_OUT := build/signoff
 # Function checks on the RTL: lock, design, bench, coverage and mutants
 .PHONY: ci function docs-check
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
+	    --out $(SIGNOFF_OUT)/function
 
 # Every document must parse as reStructuredText
 docs-check:
@@ -17,7 +18,36 @@ docs-check:
 	    /usr/bin/python3 -m docutils --halt=warning $$doc /dev/null || exit 1; \
 	done
 
-ci: tools-check docs-check sram-models reset-x-rtl reset-gates check-scripts-fail function ci-place
+# Landing check
+# The steps run two at a time, each into its own log, and print their result lines when they end.
+# The function checks and the flow overlap for most of the run. Six cores for the function checks
+# and four for the flow let the two end at about the same time.
+CI_STEPS := docs-check sram-models reset-x-rtl reset-gates check-scripts-fail function ci-place
+CI_LOGS := build/ci
+CI_FUNCTION_JOBS := 6
+CI_THREADS := 4
+ci: tools-check
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j 2 -O THREADS=$(CI_THREADS) FUNCTION_JOBS=$(CI_FUNCTION_JOBS) \
+	    $(addprefix ci-step-,$(CI_STEPS)); \
+	status=$$?; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|floorplan|check-scripts-fail): (PASS|FAIL)|^reset (x|gates): |Verdict:
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
+	    echo $$? $$(( $$(date +%s) - start )) > $(CI_LOGS)/$*.status
+	@read status seconds < $(CI_LOGS)/$*.status; \
+	grep -E '$(CI_RESULTS)' $(CI_LOGS)/$*.log; \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; tail -20 $(CI_LOGS)/$*.log; fi; \
+	echo "ci: $*: $$result in $$seconds s, log $(CI_LOGS)/$*.log"; \
+	exit $$status
 
 include flow/targets.mk
 

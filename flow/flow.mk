@@ -173,10 +173,16 @@ final-image: $(OUT_DIR)/final.def
 	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/final.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	    $(VIEWER) flow/image.tcl
 
-# The picture in runs/, at 0.55 um a pixel and 256 colours
+# The floorplan picture in runs/, 800 pixels wide in 256 colours
+# It is drawn at 0.2 um a pixel and then reduced, because the viewer leaves out cells that are smaller
+# than a pixel. The viewer exits 0 when it can't write a picture, so the old ones are removed first.
+# The picture tool's date chunks are stripped, so that the same layout always gives the same file.
 layout-picture: $(OUT_DIR)/final.def
-	IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/layout.png IMAGE_RESOLUTION=0.55 $(VIEWER) flow/image.tcl
-	$(PICTURE) $(OUT_DIR)/layout.png -colors 256 runs/layout.png
+	rm -f $(OUT_DIR)/layout.png $(OUT_DIR)/layout_pins.png
+	IMAGE_VIEW=floorplan IMAGE_DEF=$(OUT_DIR)/final.def IMAGE=$(OUT_DIR)/layout.png IMAGE_RESOLUTION=0.2 \
+	    $(VIEWER) flow/image.tcl
+	$(PICTURE) $(OUT_DIR)/layout.png \( $(OUT_DIR)/layout_pins.png -transparent black \) -composite \
+	    -resize 800x -colors 256 -strip runs/layout.png
 
 # Sign-off timing of the final layout
 signoff-timing: $(OUT_DIR)/final.def

@@ -67,5 +67,6 @@ Records
   from +9.6 to +11.8 ps
 
 ``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
-``--record``. ``runs/layout.png`` is run 13's routed layout, made by ``make
-layout-picture``.
+``--record``. ``runs/layout.png`` is the floorplan of run 13's routed layout (macros,
+placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
+made by ``make layout-picture``.
