@@ -108,6 +108,10 @@ module afu_tb;
     end
   end
 
+  // clk_csr is asynchronous to clk_core. A slip stretches one low phase by a clk_core period, so
+  // that later accesses reach the core on the other clk_core parity.
+  bit csr_slip = 0;
+
   initial begin
     wait (csr_clock_on);
     #0.3;
@@ -116,6 +120,10 @@ module afu_tb;
       clk_csr = 1;
       #(csr_period_ns / 2) clk_csr = 0;
       #(csr_period_ns / 2);
+      if (csr_slip) begin
+        #(period_ns);
+        csr_slip = 0;
+      end
     end
   end
 
@@ -268,7 +276,8 @@ module afu_tb;
         it.accept_cycle = cycle - 1;
         packet_starts++;
         it.accept_time = ing_handshake_time;
-        it.block_empty = inflight.size() == 0 && !egress_busy;
+        // A packet that pauses inside is not held to the latency limit
+        it.block_empty = inflight.size() == 0 && !egress_busy && it.pause_cycles == 0;
         inflight.push_back(it);
       end
       b++;
@@ -536,6 +545,7 @@ module afu_tb;
 
   bit      csr_busy = 0;
   realtime w_time;
+  longint  data_cycle = 0;
   bit      sa_command_open = 0;
   int      csr_timeout_cycles = 400;
 
@@ -562,6 +572,7 @@ module afu_tb;
     r_data <= csr_rdata;
     if (aw) aw_taken = 1;
     if (w) w_taken = 1;
+    if (w) data_cycle = cycle;
     if (ar) ar_taken = 1;
     if (aw && csr_awaddr[15:2] == SA_COMMAND[15:2]) begin
       collision_aw_time = $realtime;
@@ -1064,8 +1075,40 @@ module afu_tb;
         end
   endtask
 
+  // CSR table traffic: spare SAs, and reads and field updates on the SAs in use. An update changes
+  // only reserved bits, so that the packets on the entry keep their prediction.
+  bit table_traffic_on = 0;
+
+  task automatic table_traffic();
+    bit [127:0] entry, e;
+    bit [63:0] low;
+    while (table_traffic_on) begin
+      int sa = traffic_sa[$urandom_range(3)];
+      case ($urandom_range(2))
+        0: begin
+          int spare = 100 + $urandom_range(50) + 256 * $urandom_range(1);
+          e = make_entry($urandom_range(1, 4), {$urandom(), $urandom()});
+          sa_write(spare, e);
+          sa_read(spare, entry);
+          if (entry !== e) fail($sformatf("SA %0d reads %h beside traffic, written %h", spare, entry, e));
+        end
+        1: begin
+          e = model.table_entries[sa];
+          e[7:3] = $urandom_range(31);
+          e[63:16] = {$urandom(), 16'($urandom())};
+          sa_write(sa, e, 1);
+        end
+        default: begin
+          low = model.table_entries[sa][127:64];
+          sa_read(sa, entry);
+          check_busy_entry(sa, entry, low);
+        end
+      endcase
+    end
+  endtask
+
   task automatic test_workload();
-    longint start;
+    longint start, load_cycles;
     src_item it;
     check_latency = 1;
     check_extra = 1;
@@ -1081,15 +1124,38 @@ module afu_tb;
       wait_core(20);
     end
     isolated_packets();
+    early_read_sweep(0, 2);
 
     start = cycle;
     $display("FIGURE load_start_ns %0d", int'($realtime));
     for (int i = 0; i < 800; i++) queue_packet(smallest_packet(i % 2, traffic_sa[(i / 2) % 4]));
     drain();
     $display("FIGURE load_end_ns %0d", int'($realtime));
+    load_cycles = cycle - start;
+
+    // Spaced packets into an empty block beside CSR table traffic, after the load window so that
+    // the full-load power is not diluted
+    table_traffic_on = 1;
+    background++;
+    fork
+      begin
+        table_traffic();
+        background--;
+      end
+    join_none
+    for (int i = 0; i < 160; i++) begin
+      shape_t s = shape_on(i % 2, traffic_sa[(i / 2) % 4]);
+      s.len = min_len(s) + $urandom_range(200);
+      queue_packet(make_packet(s));
+      drain();
+      wait_core($urandom_range(12));
+    end
+    table_traffic_on = 0;
+    wait (background == 0);
+
     $display("FIGURE extra_cycles %0d", max_extra);
     $display("FIGURE first_beat_latency %0d", max_latency);
-    $display("FIGURE cycles %0d", cycle - start);
+    $display("FIGURE cycles %0d", load_cycles);
     check_counters();
     check_latency = 0;
     check_extra = 0;
@@ -1499,6 +1565,154 @@ module afu_tb;
     return e[2:0] % 4 + 1;
   endfunction
 
+  // A read of an SA that carries traffic returns the fields as written and a sequence number
+  // between the one before the read and the one after every transmit packet still inside
+  function automatic void check_busy_entry(int sa, bit [127:0] entry, bit [63:0] low);
+    bit [63:0] high = model.table_entries[sa][127:64];
+    foreach (inflight[i]) if (inflight[i].in.sa == sa && !inflight[i].in.dir) high++;
+    if (source_busy) high++;
+    if (entry[63:0] !== model.table_entries[sa][63:0] || entry[127:64] < low || entry[127:64] > high)
+      fail($sformatf("busy SA %0d reads %h, expected fields %h and sequence %0d to %0d", sa, entry,
+                     model.table_entries[sa][63:0], low, high));
+  endfunction
+
+  // Requests against the early SA read
+
+  // A CSR write reaches its unit (SA_COMMAND the SA table, MBIST_CONTROL the MBIST controller)
+  // this many clk_core cycles after its data handshake
+  localparam int REQUEST_REACH = 6;
+
+  // Request kinds: SA read, SA write keeping the sequence number, whole-entry write, MBIST start
+  localparam int KINDS = 4;
+  localparam string KIND_NAME[KINDS] = '{"SA read", "SA write with KEEP_SEQ", "whole-entry SA write",
+                                         "MBIST start"};
+  localparam int SPARE_SA = 300;
+
+  bit [6:0] offset_seen[KINDS][2];
+
+  // Cycle in which the last written request reached its unit, against the packet's early SA read
+  function automatic int request_offset(src_item it);
+    return int'(data_cycle + REQUEST_REACH - (it.accept_cycle + 1));
+  endfunction
+
+  // One request, to the packet's own SA or to a spare one, with the packet queued delay cycles
+  // after the write starts. The packet enters an empty block. A held packet has its header in two
+  // beats and pauses after the first, so that its early entry waits while the request is served.
+  task automatic early_read_case(int kind, bit own, int delay, bit held = 0);
+    bit write = kind == 1 || kind == 2;
+    bit keep = kind == 1;
+    int pick = delay / 2;
+    int sa = own || kind == 3 ? traffic_sa[pick % 4] : traffic_sa[4 + pick % 4];
+    int target = own ? sa : SPARE_SA;
+    shape_t s = shape_on(own ? 0 : pick % 2, sa);
+    src_item it;
+    bit [127:0] previous, staged, entry;
+    bit [31:0] word;
+    bit [1:0] resp;
+    bit lost;
+    int offset;
+
+    if (held) begin
+      s.vlans = 2;
+      s.ipv6 = 1;
+    end
+    s.len = min_len(s);
+    it = make_packet(s);
+    if (held) begin
+      it.pause_after = 1;
+      it.pause_cycles = 40;
+    end
+    previous = model.table_entries[target];
+    if (write) begin
+      staged = make_entry(own ? collision_old_next(previous) : $urandom_range(1, 4), {$urandom(), $urandom()});
+      sa_stage(staged);
+    end
+    if (own && write) begin
+      collision_old = previous;
+      collision_new = staged;
+      collision_keep = keep;
+      collision_switched = 0;
+      collision_aw_done = 0;
+      collision_b_done = 0;
+      collision_last_seq = previous[127:64] - 1;
+      it.collision = 1;
+    end
+
+    @(`CSR_FALL);
+    fork
+      if (kind == 3) csr_write_full(MBIST_CONTROL, 1, 4'hF, resp, lost, 1);
+      else csr_write_full(SA_COMMAND, {14'd0, keep, write, 7'd0, 9'(target)}, 4'hF, resp, lost, 1);
+      begin
+        wait_core(delay);
+        queue_packet(it);
+      end
+    join
+    drain();
+    offset = request_offset(it);
+    if (offset >= -3 && offset <= 3) offset_seen[kind][own][offset + 3] = 1;
+    if (lost || resp !== (kind == 3 ? SLVERR : OKAY))
+      fail($sformatf("%s at offset %0d answered %b", KIND_NAME[kind], offset, resp));
+
+    case (kind)
+      0: begin
+        for (int w = 0; w < 4; w++) begin
+          csr_read(SA_DATA + 4 * w, word);
+          entry[32*w +: 32] = word;
+        end
+        if (entry !== previous && entry !== model.table_entries[target])
+          fail($sformatf("SA %0d read at offset %0d gives %h, expected %h or %h", target, offset, entry, previous,
+                         model.table_entries[target]));
+      end
+      1, 2: begin
+        if (own) begin
+          if (!collision_switched) collision_last_seq = keep ? collision_last_seq : staged[127:64] - 1;
+          entry = staged;
+          entry[127:64] = collision_last_seq + 1;
+          model.table_entries[target] = entry;
+          queue_packet(smallest_packet(0, target));
+          drain();
+        end else if (keep) begin
+          model.table_entries[target][63:0] = staged[63:0];
+        end else begin
+          model.table_entries[target] = staged;
+        end
+      end
+      default: begin
+        csr_read(STATUS, word);
+        if (word[1] !== 1'b0) fail($sformatf("MBIST busy after a start refused at offset %0d", offset));
+      end
+    endcase
+  endtask
+
+  // Each kind in every cycle from three before to three after the early read, on both clk_core
+  // parities of the CSR side. Packets start only in phase-0 cycles, so delays of one parity
+  // suffice, and these give offsets of -4 to +5.
+  task automatic early_read_sweep(int first_kind, int last_kind);
+    bit [127:0] entry;
+    foreach (offset_seen[k, o]) offset_seen[k][o] = '0;
+    if (first_kind < 3) sa_write(SPARE_SA, make_entry(2, {$urandom(), $urandom()}));
+    for (int slip = 0; slip < 2; slip++) begin
+      csr_slip = 1;
+      wait (!csr_slip);
+      for (int kind = first_kind; kind <= last_kind; kind++)
+        for (int own = 0; own < (kind == 3 ? 1 : 2); own++)
+          for (int delay = 3; delay <= 11; delay += 2) early_read_case(kind, own, delay);
+      for (int kind = first_kind; kind <= last_kind && kind < 3; kind++)
+        for (int delay = 3; delay <= 11; delay += 2) early_read_case(kind, 1, delay, 1);
+    end
+    for (int kind = first_kind; kind <= last_kind; kind++)
+      for (int own = 0; own < (kind == 3 ? 1 : 2); own++)
+        for (int offset = -3; offset <= 3; offset++)
+          if (!offset_seen[kind][own][offset + 3])
+            fail($sformatf("%s to %s SA never reached the core %0d cycles from an early SA read",
+                           KIND_NAME[kind], own ? "the packet's" : "another", offset));
+    if (first_kind < 3) begin
+      sa_read(SPARE_SA, entry);
+      if (entry !== model.table_entries[SPARE_SA])
+        fail($sformatf("SA %0d reads %h after the sweep, expected %h", SPARE_SA, entry, model.table_entries[SPARE_SA]));
+    end
+  endtask
+
   task automatic test_csr_latency();
     bit [127:0] entry;
     bit [31:0] word;
@@ -1522,19 +1736,13 @@ module afu_tb;
       int k = $urandom_range(7);
       int sa = traffic_sa[k];
       bit [63:0] low = model.table_entries[sa][127:64];
-      bit [63:0] high;
       int unused = sa + 16 + 256 * $urandom_range(1);
       bit [127:0] e = make_entry($urandom_range(1, 4), {$urandom(), $urandom()});
       csr_expect(ID, 32'h4146_5501);
       csr_read(STATUS, word);
       csr_read(TX_PACKETS, word);
       sa_read(sa, entry);
-      high = model.table_entries[sa][127:64];
-      foreach (inflight[i]) if (inflight[i].in.sa == sa && !inflight[i].in.dir) high++;
-      if (source_busy) high++;
-      if (entry[63:0] !== model.table_entries[sa][63:0] || entry[127:64] < low || entry[127:64] > high)
-        fail($sformatf("busy SA %0d reads %h, expected fields %h and sequence %0d to %0d", sa, entry,
-                       model.table_entries[sa][63:0], low, high));
+      check_busy_entry(sa, entry, low);
       sa_write(sa, model.table_entries[sa], 1);
       sa_write(unused, e);
       sa_read(unused, entry);
@@ -1557,6 +1765,9 @@ module afu_tb;
     end while (word[bit_index] !== value);
   endtask
 
+  // March C- makes ten accesses to each of 256 addresses
+  localparam int MARCH_ACCESSES = 10 * 256;
+
   task automatic test_mbist();
     bit [31:0] word;
     bit [127:0] entry;
@@ -1564,6 +1775,7 @@ module afu_tb;
     bit [1:0] resp;
     bit lost;
     bit seen_busy = 0;
+    longint started;
 
     for (int i = 0; i < 40; i++) queue_packet(mixed_packet());
     wait_core(30);
@@ -1571,6 +1783,11 @@ module afu_tb;
     csr_read(STATUS, word);
     if (word[1] !== 1'b0) fail("MBIST busy after a refused start");
     drain();
+
+    // A start that meets a packet on the open ingress is refused, and the packet passes as usual
+    check_latency = 1;
+    early_read_sweep(3, 3);
+    check_latency = 0;
 
     // Not quiet while closed with packets held at the egress. A single one-beat packet leaves
     // nothing behind it in the FIFO, so only the egress side holds the block busy.
@@ -1597,11 +1814,23 @@ module afu_tb;
     csr_write(CONTROL, 1);
     csr_expect(CONTROL, 1);
     poll_status(0, 1, 50);
+    // A packet offered as the start goes in waits at the closed ingress for the whole run. Opening
+    // the ingress during the run lets it in once the run is over, and every entry is then format 0,
+    // so it is bypassed and flagged.
     refuse_starts = 1;
+    check_latency = 1;
     probe = random_packet(0, traffic_sa[1]);
-    queue_packet(probe);
-    wait_core(40);
-    csr_write(MBIST_CONTROL, 1);
+    @(`CSR_FALL);
+    fork
+      csr_write_full(MBIST_CONTROL, 1, 4'hF, resp, lost, 1);
+      begin
+        wait_core(REQUEST_REACH);
+        queue_packet(probe);
+      end
+    join
+    if (lost || resp !== OKAY) fail($sformatf("MBIST start while QUIET answered %b", resp));
+    started = data_cycle + REQUEST_REACH;
+    model.table_entries = '{default: '0};
     csr_read(STATUS, word);
     if (word[1] === 1'b1) seen_busy = 1;
     csr_write_full(SA_COMMAND, {23'd0, 9'd3}, 4'hF, resp, lost);
@@ -1610,17 +1839,20 @@ module afu_tb;
       seen_busy = 1;
       if (resp !== SLVERR) fail("SA_COMMAND accepted while MBIST runs");
     end
+    refuse_starts = 0;
+    csr_write(CONTROL, 0);
     poll_status(2, 1, 4000);
     csr_read(STATUS, word);
     if (!seen_busy) fail("MBIST_BUSY never seen after the start");
     if (word[3:1] !== 3'b110) fail($sformatf("STATUS %h after the run, expected done, pass and not busy", word));
     csr_expect(MBIST_FAIL, 0);
-    if (inflight.size() > 0) fail("packet accepted during MBIST");
+    drain();
+    if (probe.beats_taken == 0) fail("packet offered during MBIST not accepted after the run");
+    else if (probe.accept_cycle - started < MARCH_ACCESSES)
+      fail($sformatf("packet accepted %0d cycles after the MBIST start, before the run could end",
+                     probe.accept_cycle - started));
+    check_latency = 0;
 
-    // every entry is now format 0: bypassed and flagged
-    model.table_entries = '{default: '0};
-    refuse_starts = 0;
-    csr_write(CONTROL, 0);
     for (int i = 0; i < 8; i++) queue_packet(random_packet(i % 2, traffic_sa[i]));
     drain();
     sa_read(traffic_sa[2], entry);
