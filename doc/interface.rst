@@ -383,6 +383,35 @@ starts, and the back end then skips one start, which costs two cycles that the
 FIFO absorbs. From the handshake of the write data to csr_bvalid, an SA access
 takes at most 40 clk_core cycles at the stated clock frequencies.
 
+A packet that enters an empty block reads its SA entry early, while its header
+is parsed. This early read takes the table ahead of a waiting SA access, which
+moves to a later read slot. When an access reaches the core within a few
+cycles of such a packet, the outcome is as follows. In every case the
+packet's first beat leaves within the 16 cycles of "Rates and latency", and
+the access stays within its 40 cycles.
+
+=============================== ====================================== ===============================
+Access                          On the packet's own SA                 On another SA
+=============================== ====================================== ===============================
+Read (WRITE clear)              The packet is unchanged. SA_DATA holds  Neither is affected.
+                                the entry as it was before or after
+                                the packet, so a transmit packet's
+                                sequence number may or may not be
+                                counted.
+Write with KEEP_SEQ             The packet sees the old or the new     Neither is affected.
+                                fields, with its own sequence number
+                                in either case.
+Write without KEEP_SEQ          The packet sees the old entry, or the  Neither is affected.
+                                new one with the written sequence
+                                number.
+=============================== ====================================== ===============================
+
+The writes follow the three rules above. For example, a transmit packet on
+entry 5 that meets a write of entry 5 without KEEP_SEQ leaves either with the
+old format and the old sequence number *s*, after which the entry holds the
+written one, or with the new format and the written number, after which the
+entry holds that number plus one.
+
 MBIST
 ~~~~~
 
@@ -394,6 +423,12 @@ while it is busy, and SA_COMMAND returns SLVERR. At the end every macro holds
 zeros, so every SA entry reads as format 0 and its packets are bypassed and
 flagged until the entry is written again. The FIFO and descriptor queue start
 empty.
+
+A start therefore never meets a packet inside the block. A start written while
+the ingress is open is refused, even if the block is empty at that moment,
+and a packet arriving then is handled as usual. While INGRESS_CLOSE is set, a
+packet offered at the ingress waits with ing_tready low. INGRESS_CLOSE may be
+cleared during a run, and the ingress then opens once the run has ended.
 
 Resets
 ------

@@ -329,10 +329,36 @@ popped. A FIFO row that comes back before the set-up can take it is read
 again in the next read slot. The head row and the row after it always sit in
 different banks, so only the bank enables depend on the late take signal.
 
-One case is known to exceed the limit. A packet whose early SA read is lost
-to a CSR command or MBIST in the same cycle waits for a normal lookup and
-leaves after 17 cycles. The bench figure covers only packets that enter an
-empty block with no SA access under way.
+A CSR table command used to be able to take the early read's slot, and the
+packet then waited for a normal lookup and left after 17 cycles. The early
+read now has priority for the phase-1 slot. A waiting command takes the next
+free slot, but not the one in which an early read returns, because its write
+would then fall in the cycle of that packet's pop. The set-up side is held off
+while a command write enters the pending register, so the pop would wait a
+cycle. A command write to the packet's own SA refreshes the held early entry,
+so the packet needs no second read. An MBIST start is refused unless QUIET is
+set, so it never meets a packet inside the block.
+
+The workload run sweeps an SA read, an SA write with KEEP_SEQ and a
+whole-entry write over every arrival cycle from three before to three after
+the early read, each to the packet's own SA and to another one. It covers both
+clk_core parities by slipping clk_csr by one clk_core period. It then sends
+spaced packets beside random CSR table traffic, after the full-load window so
+that the power figures keep their meaning. The mbist run sweeps refused starts
+in the same way, and holds a packet at the closed ingress over a whole run.
+Each run fails on any packet from an empty block that leaves after more than
+16 cycles.
+
+========================== ================== ===============================
+RTL                        first_beat_latency Packets over 16 cycles
+========================== ================== ===============================
+commit 4440930             17                 45 in the workload run
+early read first           15                 none
+========================== ================== ===============================
+
+Both figures come from the workload run of the present bench, built and run
+as sign-off's bench check does. The bench of commit 4440930, which had no SA
+access near an early read, gave 15 on that commit's RTL.
 
 Clocks
 ------

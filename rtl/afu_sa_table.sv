@@ -2,10 +2,12 @@
 // and written in phase-0 cycles. The last write-back is also kept in a forward
 // register, so that a read issued before the write reached the macro still
 // returns the live entry. A CSR command reads its entry in a phase-1 slot that
-// no lookup takes, and after two more descriptor pops we hold the set-up side
-// off for one start to free such a slot. A command write then goes out like a
+// neither a lookup nor the early read of a packet entering an empty block
+// takes, and after two more descriptor pops we hold the set-up side off for
+// one start to free such a slot. A command write then goes out like a
 // write-back, through the pending and forward registers, which orders it
-// against the lookups in flight.
+// against the reads in flight, and also refreshes a held early entry of the
+// same SA.
 module afu_sa_table
   import afu_pkg::*;
 #(
@@ -125,12 +127,14 @@ module afu_sa_table
   // The set-up side is held off for the start after two pops, and in the
   // phase-0 cycle after the command read, so that every packet popped before
   // the read has its write-back in the forward register when the read returns.
+  // It is also held off in the cycle of the command write, which a write-back
+  // from an early entry would meet in the pending register.
   read_kind_t  read_kind;
   read_kind_t  read_kind_1;
   read_kind_t  read_kind_2;
 
   assign lookup_ready = ~mbist_active & ~((cmd_state == CMD_CLAIM) & (cmd_starts == 2'd2))
-                      & (read_kind_1 != READ_COMMAND);
+                      & (read_kind_1 != READ_COMMAND) & ~cmd_update;
 
   // write-back and forward
   logic        pending_valid;
@@ -188,14 +192,14 @@ module afu_sa_table
   logic        peek_read_now;
   logic        quiet;
 
-  assign quiet = setup_idle & ~desc_valid & fifo_empty & ~cmd_claim & ~mbist_active;
+  assign quiet = setup_idle & ~desc_valid & fifo_empty & ~mbist_active;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       peek_request <= 1'b0;
     end else if (peek_valid & quiet & ~phase) begin
       peek_request <= 1'b1;
-    end else if (peek_read_now | desc_pop | cmd_claim | mbist_active) begin
+    end else if (peek_read_now | desc_pop | mbist_active) begin
       peek_request <= 1'b0;
     end
   end
@@ -209,14 +213,14 @@ module afu_sa_table
   logic [8:0]  read_index_2;
 
   // A first beat seen in a phase-1 cycle is read at once, otherwise in the next cycle
-  assign peek_read_now = phase & ~lookup_valid & ~cmd_claim & (peek_request | (peek_valid & quiet));
+  assign peek_read_now = phase & ~lookup_valid & (peek_request | (peek_valid & quiet));
 
   always_comb begin
     read_kind = READ_NONE;
     if (phase) begin
       if (lookup_valid) read_kind = READ_LOOKUP;
-      else if (cmd_read_now) read_kind = READ_COMMAND;
       else if (peek_read_now) read_kind = READ_PEEK;
+      else if (cmd_read_now) read_kind = READ_COMMAND;
     end
   end
 
@@ -268,8 +272,9 @@ module afu_sa_table
   logic        peek_stale;
   logic        peek_dirty;
 
-  // An early read taken before a command read may be older than the command write
-  assign peek_stale = writeback_valid | cmd_update | desc_pop | (read_kind == READ_COMMAND) | mbist_active;
+  // A command write needs no stale rule here. It refreshes a held entry of its
+  // SA, and an early read issued in the same cycle returns it by the forward.
+  assign peek_stale = writeback_valid | desc_pop | mbist_active;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
@@ -295,6 +300,8 @@ module afu_sa_table
     if (read_kind_2 == READ_PEEK) begin
       peek_entry_index <= read_index_2;
       peek_entry <= read_entry;
+    end else if (cmd_update & (command_index == peek_entry_index)) begin
+      peek_entry <= command_entry;
     end
   end
 
@@ -319,7 +326,10 @@ module afu_sa_table
     end
   end
 
-  assign cmd_read_now = (cmd_state == CMD_CLAIM) & phase & ~lookup_valid;
+  // The early read has the slot. The command also skips the slot in which an
+  // early read returns, because its write would land on the packet's pop.
+  assign cmd_read_now = (cmd_state == CMD_CLAIM) & phase & ~lookup_valid & ~peek_read_now
+                      & (read_kind_2 != READ_PEEK);
   assign cmd_read_back = (cmd_state == CMD_WAIT) & (read_kind_2 == READ_COMMAND);
   assign cmd_update = cmd_read_back & sa_cmd_write;
 

@@ -34,6 +34,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
       afu.shift                sign-off, PASS
 14    afu_hm15, hm15   4440930 routed, sign-off       +33.3     0       +11.8     3,178     0     99,829   15,046 um2
                                slack only
+15    function         see 15  bench, coverage and    n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               mutants
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -65,6 +67,8 @@ Records
   SIGNOFF PASS
 * ``14_hold_margin.rst``: hold repair margin from 10 to 15 ps, FF hold
   from +9.6 to +11.8 ps
+* ``15_sa_commands_early_read.rst``: CSR table commands against the early
+  SA read, first-beat latency from 17 to 15 cycles
 
 ``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 13's routed layout (macros,
