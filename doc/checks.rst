@@ -270,6 +270,46 @@ afu_len_crc). Their pointers, room flags and flags such as ``fresh`` and
 ``adv`` keep their idle values through a reset that finds their gates closed.
 reset_core alone finds none, as row 15 of the review predicts.
 
+Equivalence
+-----------
+
+``make build/afu/equivalence.ok`` proves the netlist after global placement
+(``global.v``, with its scan flops and stitched chains) equal to the RTL. CI
+runs it in ``make ci-place``. The scan outputs are left out of both designs
+and ``scan_en`` is held low, so the chains themselves are left to the scan
+flush. Every other output and every pin of the 11 macros is compared, 3,462
+bits in all.
+
+An x in the RTL is taken strictly. The netlist must agree with the RTL for
+every value that the x could hold, so an x that can reach an output or a
+macro pin fails the proof. Registers without a reset are a separate matter,
+because the RTL may power up in whichever state matches the netlist.
+
+The RTL gives no x that reaches a compare point. The shifters read their
+windows through zero bytes past the end, 16 bytes for copy B and the sequence
+number in ``afu_shift_head`` and 80 bytes for the tag in ``afu_shift_tail``.
+Every offset that the 7-bit and 8-bit fields can hold therefore reads a
+defined byte. The only x left in the reference are the hold arms of if/else
+chains in clocked blocks. A register never loads them, because its enable is
+off whenever they are chosen.
+
+The check used to accept any netlist value wherever the RTL gave x. We
+dropped that because it hides real differences. For example, a netlist that
+reads a wrong byte past the end of a window would pass against RTL that
+leaves those bytes as x. ``make equivalence-x-case`` shows this on the placed
+netlist. It writes the reference from a copy of the RTL whose tag window is
+padded with x again (``tests/cases/equivalence_x_tag.sed``), and it passes
+only if the old setting accepts the netlist and the strict check does not.
+The strict run finds no relation between the registers and gives up without a
+trace after 16 to 20 minutes, so the case is not part of CI.
+
+=================================== ================== ==================
+Reference (RTL of commit 4440930)   x as don't care    Strict x
+=================================== ================== ==================
+as written                          equivalent         equivalent
+tag window padded with x            equivalent         no proof (exit 2)
+=================================== ================== ==================
+
 Sign-off
 --------
 
