@@ -23,17 +23,20 @@ endef
 # Equivalence of the scan netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level below. The scan outputs leave both sides, and scan_en is held low.
-# The shifters' windows can be read past their end, which the RTL leaves as x, so an x of the
-# reference lets any value pass (golden_x: dont_care).
+# An x of the reference must match the netlist for every value it can take (golden_x: free). The
+# reference still has x in the hold arms of a few if/else chains in clocked blocks, which the
+# register enables never select, so they reach no compare point.
 EQUIVALENCE_DIR = $(realpath $(OUT_DIR))/equivalence
 comma := ,
 space := $(subst ,, )
-define prove_equivalence
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+
+# equivalence_inputs(folder, sources, netlist, stages)
+define equivalence_inputs
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top afu $(foreach lib,$(EQUIVALENCE_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v $(1)
-	python3 scripts/strip_ports.py scan_out < $(2) > $(EQUIVALENCE_DIR)/in/net.v
-	cp -r $(3) $(EQUIVALENCE_DIR)/in/stages
+	    --remove-port scan_out -o $(1)/in/ref.v $(2)
+	python3 scripts/strip_ports.py scan_out < $(3) > $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -42,14 +45,18 @@ define prove_equivalence
 	    "verilog_design2_top: 'afu'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQUIVALENCE_LIBS) $(MACRO_LIBS)))]" \
 	    "mode: replace" \
-	    "golden_x: dont_care" \
+	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: ['clk_core', 'clk_csr', 'clk_test0', 'clk_test1', 'clk_test2', 'clk_test3']" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 1800" > $(EQUIVALENCE_DIR)/job.yaml
+	    "budget_wall_s: 1800" > $(1)/job.yaml
+endef
+
+define prove_equivalence
+	$(call equivalence_inputs,$(EQUIVALENCE_DIR),$(1),$(2),$(3))
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1; \
 	    status=$$?; tail -20 log.txt; exit $$status
 endef
@@ -68,3 +75,28 @@ tools-check:
 define simulate_netlist
 	$(SIMULATOR) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1
 endef
+
+# Strict x on a bad reference
+# The tag window of afu_shift_tail is padded with x again in a copy of the RTL, and the placed
+# netlist, which reads zeros there, is proved against it twice. The same job with golden_x:
+# dont_care must pass, and the job as above must not. The strict run takes 16 to 20 minutes,
+# because eqcheck finds no register relation and gives up (exit 2) rather than showing a trace.
+X_CASE_DIR = $(realpath $(OUT_DIR))/equivalence_x_case
+X_CASE_SOURCES = $(addprefix $(OUT_DIR)/x_case_rtl/,$(notdir $(RTL_FILES)))
+.PHONY: equivalence-x-case
+equivalence-x-case:
+	@test -f $(OUT_DIR)/global.v || { echo "equivalence x case: FAIL, $(OUT_DIR)/global.v is missing"; exit 1; }
+	rm -rf $(OUT_DIR)/x_case_rtl && mkdir -p $(OUT_DIR)/x_case_rtl && cp $(RTL_FILES) $(OUT_DIR)/x_case_rtl/
+	sed -i -f tests/cases/equivalence_x_tag.sed $(OUT_DIR)/x_case_rtl/afu_shift_tail.sv
+	@! cmp -s $(RTL_DIR)/afu_shift_tail.sv $(OUT_DIR)/x_case_rtl/afu_shift_tail.sv \
+	    || { echo "equivalence x case: FAIL, the sed script changed nothing"; exit 1; }
+	$(call equivalence_inputs,$(X_CASE_DIR)/strict,$(X_CASE_SOURCES),$(OUT_DIR)/global.v,$(OUT_DIR)/synth_stages)
+	rm -rf $(X_CASE_DIR)/dont_care && cp -r $(X_CASE_DIR)/strict $(X_CASE_DIR)/dont_care
+	sed -i 's/^golden_x: free$$/golden_x: dont_care/' $(X_CASE_DIR)/dont_care/job.yaml
+	@cd $(X_CASE_DIR)/dont_care && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1; loose=$$?; \
+	    cd $(X_CASE_DIR)/strict && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1; strict=$$?; \
+	    grep -h 'Verdict' $(X_CASE_DIR)/dont_care/log.txt $(X_CASE_DIR)/strict/log.txt | cut -c 1-300; \
+	    echo "equivalence x case: exit $$loose with x as don't care, $$strict with strict x"; \
+	    [ $$loose -eq 0 ] && [ $$strict -ne 0 ] && [ $$strict -le 2 ] \
+	        || { echo "equivalence x case: FAIL, expected 0 and then 1 or 2"; exit 1; }; \
+	    echo "equivalence x case: PASS, strict x rejects the netlist that don't care lets through"
