@@ -190,9 +190,9 @@ handoff-checks-fail:
 # run comes first, because the variant runs, the power checks and the hand-off read its results.
 # floorplan-check reads the placed database, which is what it was written for: on the routed one it
 # would count the fill as cells.
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
-SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush placed-cells \
+SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush placed-cells reset-x \
     idle-power shift-ir floorplan-check
 
 signoff-full:
