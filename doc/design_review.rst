@@ -6,7 +6,8 @@ by working concrete cases through it and recomputing its budgets. Each fault
 was reported with a failing case. Rows 1 to 11 are the findings on the first
 plan, and rows 12 to 15 those of a second review of the specification. Row 16
 records the check made when the implementation moved the length patch ahead
-of the head shifter. Every fix below is in the current *Plan of smaltite-afu*
+of the head shifter. Rows 17 to 20 are findings on the implementation after
+RTL freeze, each shown by a test or check that failed before its fix. Every fix below is in the current *Plan of smaltite-afu*
 and *Interface of smaltite-afu*.
 
 .. list-table::
@@ -193,7 +194,7 @@ and *Interface of smaltite-afu*.
        no gated register holds a partial packet when its gate closes (the
        ingress framing is on the free-running clock, and the FIFO and back
        end keep their gates open while they hold a packet). So the run does
-       not prove the fix, and the gate opening is covered only by reading.
+       not prove the fix on its own. ``make reset-gates`` does (row 20).
    * - 16
      - The implementation patches the length fields and the IPv4 checksum in
        input byte positions, ahead of the head shifter, instead of after
@@ -205,3 +206,50 @@ and *Interface of smaltite-afu*.
      - none found
      - No fix needed.
      - +test=formats and +test=random.
+   * - 17
+     - A CSR table command that reaches the SA table within a few cycles of
+       the early SA read of a packet entering an empty block takes the read
+       slot, and the packet waits for a normal lookup. Its first beat leaves
+       after 17 cycles, against the limit of 16.
+     - serious
+     - Fixed in afu_sa_table. The early read has priority for the slot, a
+       waiting command takes the next free one, and a command write to the
+       packet's own SA refreshes the held early entry (run record
+       ``15_sa_commands_early_read.rst``).
+     - +test=workload sweeps an SA read and two kinds of write over seven
+       arrival cycles on both clock parities, and FIGURE first_beat_latency
+       is the worst over every packet that entered an empty block. It gave
+       17 on the old RTL and gives 15.
+   * - 18
+     - The specification asks for a four-state run in which no control
+       output is unknown after reset, and there was none. Written, it found
+       egr_tlast, csr_bresp and csr_rresp unknown until their first
+       transfer.
+     - minor
+     - Fixed. The registers behind them (``out_last`` of afu_egress,
+       ``answer_error`` of afu_csr_bridge) have a reset.
+     - ``make reset-x-rtl`` in CI and ``make reset-x`` on the final netlist
+       in ``make signoff`` (*Project checks of the afu layout*, "Four-state
+       reset").
+   * - 19
+     - The landing equivalence took an x of the RTL as don't care over the
+       whole design, so a netlist that differs wherever the RTL gives x
+       would pass.
+     - minor
+     - The job now takes x strictly. The RTL needed no change, because the
+       shifter windows already read zero bytes past their end and the only
+       x left are hold arms that no enable selects.
+     - The strict proof in ``make ci``. ``make equivalence-x-case`` shows an
+       x put back in the tag window passing the old setting and failing the
+       strict one (*Project checks of the afu layout*, "Equivalence").
+   * - 20
+     - The reset_core case of row 15 passes with and without the forced-open
+       clock gates, so nothing proved that fix.
+     - minor
+     - No design change. Checkers bound into the 12 root gates and 8 gated
+       units require every gate enable at 1 throughout a core reset and
+       every reset register at its reset value at the release.
+     - ``make reset-gates`` in CI runs reset_core, reset_both and shift with
+       the checkers. It fails on a copy of the RTL without the forced-open
+       term (1,120 gate errors in reset_core). Sign-off's bench refuses
+       binds into the design, so these runs are the project's.
