@@ -192,6 +192,7 @@ module afu_tb;
 
   src_item current = null;
   bit      egress_busy = 0;
+  longint  last_out_cycle = 0;
 
   // Handshakes are sampled in static processes and acted on by the tasks at the next falling edge
   bit      ing_handshake = 0;
@@ -445,6 +446,7 @@ module afu_tb;
               fail($sformatf("packet %0d left before the write address was accepted but saw the new entry",
                              current.id));
             if (!stalled && extra > max_extra) max_extra = extra;
+            last_out_cycle = cycle;
             if (check_extra && !stalled && extra > 1)
               fail($sformatf("packet %0d of %0d beats took %0d egress cycles", current.id,
                              ceil_beats(clamp_len(current.in.len)), cycle - first_cycle + 1));
@@ -1713,6 +1715,104 @@ module afu_tb;
     end
   endtask
 
+  // Bursts of smallest packets with one disturbance about 70 cycles in. A burst may take longer
+  // than the undisturbed one only by what the disturbance itself costs. The queue then has to keep
+  // up at one start every two cycles while it is served from its macro.
+  localparam int BURST_PACKETS = 200;
+  localparam int BURST_STALL = 12;
+
+  // The RTL loses 2 cycles to one SA read, 6 to one SA write or two SA reads and exactly the
+  // stall to an egress stall. Each limit allows one more skipped start (2 cycles) on top, because
+  // starts fall on phase-0 cycles only. A queue that falls behind loses 120 to 170 cycles here.
+  localparam int BURST_SA_READ_EXTRA = 4;
+  localparam int BURST_SA_WRITE_EXTRA = 8;
+  localparam int BURST_SA_READS_EXTRA = 8;
+  localparam int BURST_STALL_EXTRA = BURST_STALL + 2;
+
+  task automatic disturb(string kind, bit [127:0] entry);
+    wait_core(70);
+    case (kind)
+      "sa_read": csr_write(SA_COMMAND, {23'd0, 9'(SPARE_SA)});
+      "sa_write": begin
+        csr_write(SA_COMMAND, {14'd0, 1'b0, 1'b1, 7'd0, 9'(SPARE_SA)});
+        model.table_entries[SPARE_SA] = entry;
+      end
+      "sa_reads": begin
+        csr_write(SA_COMMAND, {23'd0, 9'(SPARE_SA)});
+        wait_core(60);
+        csr_write(SA_COMMAND, {23'd0, 9'(SPARE_SA)});
+      end
+      "egress_stall": begin
+        egress_hold = 1;
+        wait_core(BURST_STALL);
+        egress_hold = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Cycles from the first packet's start to the last beat out. Starts fall on phase-0 cycles
+  // only, so bursts are compared on the same footing whatever cycle they were queued in.
+  task automatic timed_burst(string kind, output int cycles);
+    src_item first;
+    bit [127:0] entry = make_entry(2, {$urandom(), $urandom()});
+    if (kind == "sa_write") sa_stage(entry);
+
+    // Stage another entry before the reads, so that SA_DATA shows what they fetched
+    if (kind == "sa_read" || kind == "sa_reads") sa_stage(~model.table_entries[SPARE_SA]);
+    wait_core(20);
+    @(`CORE_FALL);
+    for (int i = 0; i < BURST_PACKETS; i++) begin
+      src_item it = smallest_packet(i % 2, traffic_sa[(i / 2) % 4]);
+      if (i == 0) first = it;
+      queue_packet(it);
+    end
+    fork
+      disturb(kind, entry);
+      drain();
+    join
+    cycles = int'(last_out_cycle - first.accept_cycle);
+    $display("FIGURE burst_%s %0d", kind, cycles);
+  endtask
+
+  task automatic check_sa_data();
+    bit [127:0] entry;
+    bit [31:0] word;
+    for (int w = 0; w < 4; w++) begin
+      csr_read(SA_DATA + 4 * w, word);
+      entry[32*w +: 32] = word;
+    end
+    if (entry !== model.table_entries[SPARE_SA])
+      fail($sformatf("SA %0d reads %h in a burst, expected %h", SPARE_SA, entry, model.table_entries[SPARE_SA]));
+  endtask
+
+  task automatic burst_rates();
+    int plain, cycles;
+    timed_burst("none", plain);
+
+    timed_burst("sa_write", cycles);
+    if (cycles > plain + BURST_SA_WRITE_EXTRA)
+      fail($sformatf("burst with an SA write took %0d cycles, %0d without, at most %0d more allowed",
+                     cycles, plain, BURST_SA_WRITE_EXTRA));
+
+    timed_burst("sa_read", cycles);
+    if (cycles > plain + BURST_SA_READ_EXTRA)
+      fail($sformatf("burst with an SA read took %0d cycles, %0d without, at most %0d more allowed",
+                     cycles, plain, BURST_SA_READ_EXTRA));
+    check_sa_data();
+
+    timed_burst("sa_reads", cycles);
+    if (cycles > plain + BURST_SA_READS_EXTRA)
+      fail($sformatf("burst with two SA reads took %0d cycles, %0d without, at most %0d more allowed",
+                     cycles, plain, BURST_SA_READS_EXTRA));
+    check_sa_data();
+
+    timed_burst("egress_stall", cycles);
+    if (cycles > plain + BURST_STALL_EXTRA)
+      fail($sformatf("burst with a %0d-cycle egress stall took %0d cycles, %0d without, at most %0d more allowed",
+                     BURST_STALL, cycles, plain, BURST_STALL_EXTRA));
+  endtask
+
   task automatic test_csr_latency();
     bit [127:0] entry;
     bit [31:0] word;
@@ -1750,6 +1850,9 @@ module afu_tb;
     end
     csr_overlap(60);
     drain();
+
+    // rate after held starts
+    burst_rates();
     check_counters();
   endtask
 
