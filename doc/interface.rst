@@ -379,9 +379,12 @@ An SA write and packet traffic on the same entry meet as follows:
   one.
 
 A waiting SA access takes the table at the latest after two more packet
-starts, and the back end then skips one start, which costs two cycles that the
-FIFO absorbs. From the handshake of the write data to csr_bvalid, an SA access
-takes at most 40 clk_core cycles at the stated clock frequencies.
+starts. The back end then skips one start for a read and two for a write, and
+the FIFO absorbs them. In a burst of back-to-back smallest packets a read
+delays the last packet by 2 cycles and a write by 6 cycles, after which the
+block runs at the full rate again (bench run test=csr_latency). From the
+handshake of the write data to csr_bvalid, an SA access takes at most 40
+clk_core cycles at the stated clock frequencies.
 
 A packet that enters an empty block reads its SA entry early, while its header
 is parsed. This early read takes the table ahead of a waiting SA access, which

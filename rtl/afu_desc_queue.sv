@@ -83,7 +83,10 @@ module afu_desc_queue
   // Staging and macro access
   assign bypass = desc_push & ~staged_valid & macro_empty & ~in_flight & ~next_valid;
   assign row_write = ~phase & staged_valid;
-  assign row_read = phase & ~macro_empty & ({1'b0, head_valid} + {1'b0, next_valid} + {1'b0, in_flight} < 2'd2);
+  // A head popped in this cycle frees its place. Without it the buffer refills twice in three
+  // phase-1 cycles and short packets leave every third cycle until the macro side runs empty.
+  assign row_read = phase & ~macro_empty
+                  & ({1'b0, head_valid} + {1'b0, next_valid} + {1'b0, in_flight} < 2'd2 + {1'b0, pop});
   assign arriving = phase & in_flight;
 
   always_ff @(posedge clk[CTRL_GROUP]) begin

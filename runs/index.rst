@@ -36,6 +36,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                slack only
 15    function         see 15  bench, coverage and    n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                mutants
+16    function,        see 16  bench, coverage and    +50.0     0       n/a       n/a       n/a   n/a      n/a
+      fixtiming                mutants; placement     (placed)
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -69,6 +71,8 @@ Records
   from +9.6 to +11.8 ps
 * ``15_sa_commands_early_read.rst``: CSR table commands against the early
   SA read, first-beat latency from 17 to 15 cycles
+* ``16_descriptor_queue_rate.rst``: descriptor queue refill after held
+  starts, a burst of smallest packets from 579 to 421 cycles
 
 ``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 13's routed layout (macros,
