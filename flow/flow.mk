@@ -37,7 +37,7 @@ export SLVT_SHARE_MAX ?= 0.28
 # Clock trees, routing and the final files
 export CLOCK_SLEW ?= 50
 export CLOCK_SKEW ?= 30
-export HOLD_MARGIN ?= 15
+export HOLD_MARGIN ?= 20
 export HOLD_SETUP_MARGIN ?= 30
 export MACRO_CLOCK_LEAD ?= 90
 export CLOCK_BUFFER_DISTANCE ?= 60

@@ -38,6 +38,11 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                mutants
 16    function,        see 16  bench, coverage and    +50.0     0       n/a       n/a       n/a   n/a      n/a
       fixtiming                mutants; placement     (placed)
+17    release          2aff6d5 routed, GDS, full      +30.4     0       +11.9     2,335     0     100,892  15,165 um2
+                               sign-off, PASS
+                               (stopped after it)
+19    afu_hm20, hm20   6b5c8b6 routed, sign-off       +37.0     0       +16.6     3,494     0     102,825  15,289 um2
+                               slack only
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -73,6 +78,10 @@ Records
   SA read, first-beat latency from 17 to 15 cycles
 * ``16_descriptor_queue_rate.rst``: descriptor queue refill after held
   starts, a burst of smallest packets from 579 to 421 cycles
+* ``17_release_candidate.rst``: release candidate of commit 2aff6d5,
+  SIGNOFF PASS, replaced after run 16
+* ``19_hold_margin_20.rst``: hold repair margin 20 ps, FF hold from +8.0 to
+  +16.6 ps on run 18's placement
 
 ``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 13's routed layout (macros,
