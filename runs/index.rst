@@ -41,6 +41,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 17    release          2aff6d5 routed, GDS, full      +30.4     0       +11.9     2,335     0     100,892  15,165 um2
                                sign-off, PASS
                                (stopped after it)
+18    release2         6b5c8b6 make signoff from      +30.8     0       +8.0      3,672     0     101,758  15,172 um2
+                               a clean checkout,
+                               PASS
 19    afu_hm20, hm20   6b5c8b6 routed, sign-off       +37.0     0       +16.6     3,494     0     102,825  15,289 um2
                                slack only
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
@@ -80,10 +83,11 @@ Records
   starts, a burst of smallest packets from 579 to 421 cycles
 * ``17_release_candidate.rst``: release candidate of commit 2aff6d5,
   SIGNOFF PASS, replaced after run 16
+* ``18_release_run.rst``: release run of commit 6b5c8b6, release 1.0
 * ``19_hold_margin_20.rst``: hold repair margin 20 ps, FF hold from +8.0 to
   +16.6 ps on run 18's placement
 
-``runs/signoff.csv`` holds the figures of run 13, written by sign-off's
-``--record``. ``runs/layout.png`` is the floorplan of run 13's routed layout (macros,
+``runs/signoff.csv`` holds the figures of run 18, written by sign-off's
+``--record``. ``runs/layout.png`` is the floorplan of run 18's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
 made by ``make layout-picture``.
