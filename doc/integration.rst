@@ -8,13 +8,13 @@ reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
 smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
-The figures below come from the layout of record, run 13 (commit f9d412d,
-flow build ``build/afu``, sign-off runs ``afu`` and ``afu.shift``), through
-the hand-off views that ``make handoff`` writes from its final database. The
-final layout will be rebuilt from new RTL, so every table here is printed
-from a build by ``scripts/handoff_tables.py`` (see `Regenerating the
-figures`_). A figure marked *est.* rests on the typical-only SRAM timing or on
-the specification's macro power estimates.
+The figures below come from the release run of commit 6b5c8b6, run 18 (flow
+build ``build/afu``, sign-off runs ``afu`` and ``afu.shift``), through the
+hand-off views that ``make handoff`` writes from its final database. A later
+layout will change them, so every table here is printed from a build by
+``scripts/handoff_tables.py`` (see `Regenerating the figures`_). A figure
+marked *est.* rests on the typical-only SRAM timing or on the specification's
+macro power estimates.
 
 Outline and keep-outs
 ---------------------
@@ -43,15 +43,15 @@ Edge  Ports   Layer Pins  Span along the edge (um)
 ===== ======= ===== ===== ===========================
 West  ing\_   M4    302   5.2 to 195.9
 West  ing\_   M6    301   5.2 to 195.9
-East  egr\_   M4    457   24.3 to 137.2
-East  egr\_   M6    456   24.3 to 137.2
+East  egr\_   M4    457   25.2 to 137.6
+East  egr\_   M6    456   25.2 to 137.6
 South scan\_  M5    34    5.2 to 76.5
 South rst\_   M5    2     76.6 to 76.7
 South clk\_   M5    6     76.8 to 77.3
 South csr\_   M5    114   238.4 to 310.4
 ===== ======= ===== ===== ===========================
 
-The engine should put its egr\_ pins within the same 113 um band of its own
+The engine should put its egr\_ pins within the same 112 um band of its own
 west edge, so that the 913 wires between the two blocks run straight across
 the channel.
 
@@ -77,29 +77,30 @@ The specification allows 3% of static drop at 1.25 times full load and 3% in
 shift. At full load that is checked as 2.4%. The block's own drop takes the
 share below, and the package, the bumps and any grid of the top level have to
 fit in the rest. At 1.25 times full load the VDD drop inside the block is
-1.25 x 13.6 = 17.0 mV of the 21 mV limit, which leaves 4.0 mV for everything
+1.25 x 13.5 = 16.9 mV of the 21 mV limit, which leaves 4.1 mV for everything
 outside the block.
 
 ========= === ============ ====== ===== ====================== =========
 Load      Net Drop         Limit  Share Worst point (um)       Run
 ========= === ============ ====== ===== ====================== =========
-Full load VDD 1.94% (est.) 2.4%   81%   descriptor macro,      afu
-              13.6 mV                   (25.49, 185.14)
-Full load VSS 1.56% (est.) 2.4%   65%   clock buffer beside a  afu
-              10.9 mV                   FIFO bank 1 macro,
-                                        (116.05, 51.57)
+Full load VDD 1.93% (est.) 2.4%   80%   descriptor macro,      afu
+              13.5 mV                   (25.49, 185.14)
+Full load VSS 1.47% (est.) 2.4%   61%   clock buffer of SA     afu
+              10.3 mV                   bank 1, beside its
+                                        macro,
+                                        (279.18, 195.75)
 Shift     VDD 0.86% (est.) 3%     29%   descriptor macro,      afu.shift
               6.0 mV                    (25.49, 185.14)
-Shift     VSS 0.57% (est.) 3%     19%   FIFO bank 0 macro,     afu.shift
-              4.0 mV                    (176.44, 172.22)
+Shift     VSS 0.58% (est.) 3%     19%   FIFO bank 1 macro,     afu.shift
+              4.0 mV                    (139.19, 28.22)
 ========= === ============ ====== ===== ====================== =========
 
 The drop rests on the specification's macro power estimates of 3 mW per
 fakeram7_64x256, 5 mW per fakeram_256x128 and 2 mW per fakeram7_128x64,
 which sign-off takes from ``signoff/afu.limits.toml``. At full load the IR run
 drew 6.1 to 6.5 mW for each FIFO macro, 8.0 mW for each SA bank and 5.0 mW
-for the descriptor macro, and three of the four worst points lie at or beside
-a macro. Each run's power is taken over its own window, which is the 800
+for the descriptor macro, and all four worst points lie at or beside a
+macro. Each run's power is taken over its own window, which is the 800
 back-to-back packets at full load and the 1,400 shift cycles in shift.
 
 Clocks
@@ -110,33 +111,34 @@ top level delivers each clock to its pin and balances its own registers
 against the insertion delay below. The Liberty models carry the same delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so
 the top level's tree builder can see it. The figures are the clock arrival
-at the registers, from the clock tree check of run 13 on the hand-off
+at the registers, from the clock tree check of run 18 on the hand-off
 parasitics (``clock_tree_MODE_CORNER.log``).
 
 ============ ============= ========= ====== ============== ===============
 Clock        Frequency     Source    Corner Mean (ps)      Range (ps)
 ============ ============= ========= ====== ============== ===============
-clk_core     1.0625 GHz    NIC PLL,  SS     482.8          398.1 to 527.3
-                           core tree FF     286.4          234.1 to 311.2
-clk_csr      531.25 MHz    same PLL, SS     318.2          271.9 to 319.5
-                           fabric    FF     194.8          167.3 to 195.9
+clk_core     1.0625 GHz    NIC PLL,  SS     506.6          420.0 to 535.4
+                           core tree FF     303.2          253.0 to 319.6
+clk_csr      531.25 MHz    same PLL, SS     348.6          299.8 to 349.5
+                           fabric    FF     213.2          183.4 to 214.7
                            tree
-clk_test0..3 100 MHz       tester    SS     451.0 to 488.6 376.7 to 524.4
-                                     FF     263.9 to 294.5 221.6 to 309.4
+clk_test0..3 100 MHz       tester    SS     471.6 to 504.6 388.4 to 521.2
+                                     FF     285.0 to 304.3 236.1 to 315.0
 ============ ============= ========= ====== ============== ===============
 
 The mean is that of the late arrivals, and the range runs from the earliest
 early arrival to the latest late one. The eleven macros are left out. In the
-functional mode their clock pins see 356.9 to 498.4 ps at SS and 218.5 to
-301.9 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
+functional mode their clock pins see 362.5 to 498.2 ps at SS and 212.5 to
+297.7 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
 two need no phase relation at the top level.
 
 In capture all four test clocks pulse together, and a skew between their
 pins adds to the hold paths between scan groups. With each pin timed as a
 clock of its own, the worst hold slack from one group into another in capture
-is +18.4 ps at FF (clk_test0 into clk_test1) and +47.7 ps at SS. The four
-test clock pins must therefore arrive within 18 ps of each other at FF. One
-source and matched routes to the four pins are the simplest way to meet that.
+is +26.2 ps at FF and +31.2 ps at SS, both from clk_test1 into clk_test0.
+The four test clock pins must therefore arrive within 26 ps of each other at
+FF. One source and matched routes to the four pins are the simplest way to
+meet that.
 
 Resets
 ------
@@ -179,20 +181,27 @@ the hand-off SDC on the routed block and sign-off's parasitics.
 ========== ========================= ============= ======== ======== ========
 Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
 ========== ========================= ============= ======== ======== ========
-Stream in  ing\_                     376 ps        +38.3    +30.7    +15.3
-Stream out egr\_                     424 ps        +31.8    +61.3    +23.9
-AXI4-Lite  csr\_                     940 ps of     +316.3   +45.5    +14.4
+Stream in  ing\_                     376 ps        +41.3    +22.8    +7.3
+Stream out egr\_                     424 ps        +39.7    +48.9    +25.2
+AXI4-Lite  csr\_                     940 ps of     +351.3   +57.0    +16.8
                                      clk_csr
-Scan       scan_in, scan_out         470 ps in     +39.3    +17.5    +12.3
+Scan       scan_in, scan_out         470 ps in     +80.8    +19.6    +5.2
                                      func
 ========== ========================= ============= ======== ======== ========
 
-Slack is in ps, from ``make handoff-compare`` on the views of run 13. No port
+Slack is in ps, from ``make handoff-compare`` on the views of run 18. No port
 path behind these margins crosses a macro, so none rests on the typical-only
 SRAM timing. Note that egr_tready is the tightest input. It drives about
-1,800 flop enables inside the block, so the engine must meet its 424 ps
-budget. Hold at FF leaves 12 to 24 ps at the ports, and inside a top level a
-few picoseconds of that may be lost to the top's own parasitics.
+1,800 flop enables inside the block, and sign-off's worst setup path of the
+whole block starts there, so the engine must meet its 424 ps budget.
+
+Hold at FF is the weak point of this layout, with the smallest margins on
+the scan and ing\_ ports. Sign-off's worst hold at FF is also a port path,
+from scan_in[15] into the descriptor queue, at +8.0 ps in shift, +8.7 ps in
+func and +9.5 ps in capture. The hand-off SDC reads the scan margin in func
+3.5 ps lower. A top level can lose a few picoseconds of these margins to its
+own parasitics, so it must time hold at FF on the scan_in and ing\_ pins with
+its own extraction.
 
 Timing models
 -------------
@@ -209,7 +218,7 @@ top level would read hold that much too good.
 The top level must derate the model like any other cell, at 0.95 early and
 1.05 late. The model's setup and hold checks on its inputs already include
 the block's derate, but its clock-to-output arcs do not. Without the derate
-the outputs read 16 to 41 ps too good, on setup and on hold alike. The
+the outputs read 16 to 39 ps too good, on setup and on hold alike. The
 exceptions with ``-to`` are left out of the model, so the arcs from the resets
 to the handshake outputs are held to the clock budget instead of the longer
 ``set_max_delay``. csr_bresp[0] and csr_rresp[0] are tied low and have no arcs.
@@ -229,27 +238,28 @@ Interface  Port         Setup   Setup   Hold FF Hold FF Largest    Without
                         SS      SS      routed  model   difference derate
                         routed  model
 ========== ============ ======= ======= ======= ======= ========== =========
-Stream in  ing_tvalid   +525.2  +525.2  -221.2  -221.4  -0.2       -0.2
-Stream in  ing_tdata[0] +702.0  +702.0  -201.2  -201.3  -0.1       -0.1
-Stream in  ing_tready   -341.4  -342.2  +342.5  +342.5  -0.8       +40.6
-Stream out egr_tready   +512.4  +512.5  -214.7  -214.9  -0.2       -0.2
-Stream out egr_tdata[0] -157.8  -158.4  +306.9  +306.7  -0.6       +29.7
-Stream out egr_tvalid   -341.2  -341.9  +340.3  +339.9  -0.7       +38.4
-AXI4-Lite  csr_awvalid  +865.5  +865.6  -133.3  -133.5  -0.3       -0.3
-AXI4-Lite  csr_wdata[0] +945.9  +942.7  -134.8  -132.1  -3.2       -3.2
-AXI4-Lite  csr_rdata[0] +229.8  +229.0  +298.2  +298.0  -0.8       +30.0
-AXI4-Lite  csr_bvalid   +171.9  +171.3  +274.4  +274.2  -0.6       +33.0
-Scan       scan_in[0]   +582.7  +582.8  -198.7  -198.9  -0.2       -0.2
-Scan       scan_in[15]  +708.6  +708.7  -235.5  -235.6  +0.2       +0.2
-Scan       scan_out[0]  -380.0  -380.8  +395.2  +395.0  -0.8       +38.0
-Scan       scan_out[15] -295.6  -296.3  +369.9  +369.7  -0.7       +34.0
+Stream in  ing_tvalid   +539.9  +539.9  -240.2  -240.2  -0.1       -0.1
+Stream in  ing_tdata[0] +711.6  +711.8  -217.0  -217.1  -0.3       -0.3
+Stream in  ing_tready   -307.2  -307.6  +353.6  +353.5  -0.6       +39.4
+Stream out egr_tready   +538.3  +538.4  -233.1  -233.2  -0.2       -0.2
+Stream out egr_tdata[0] -210.4  -210.8  +330.9  +330.8  -0.5       +32.5
+Stream out egr_tvalid   -349.2  -349.6  +342.4  +342.2  -0.4       +39.1
+AXI4-Lite  csr_awvalid  +828.5  +828.6  -165.5  -165.7  -0.2       -0.2
+AXI4-Lite  csr_wdata[0] +973.4  +971.4  -150.8  -149.0  -2.1       -2.1
+AXI4-Lite  csr_rdata[0] +210.9  +210.2  +305.9  +305.7  -0.7       +31.0
+AXI4-Lite  csr_bvalid   +110.9  +110.2  +293.2  +293.0  -0.7       +35.7
+Scan       scan_in[0]   +641.7  +641.8  -230.9  -231.0  -0.2       -0.2
+Scan       scan_in[15]  +718.0  +718.1  -254.0  -254.1  -0.2       -0.2
+Scan       scan_out[0]  -352.5  -353.2  +390.0  +389.8  -0.7       +36.8
+Scan       scan_out[15] -331.1  -332.0  +389.9  +389.8  -0.9       +35.6
 ========== ============ ======= ======= ======= ======= ========== =========
 
 Slack is in ps. A difference is the model's slack less the routed one, the
 largest over setup and hold at SS and FF. With the derate, the model is within
-3.2 ps of the routed block on all 56 figures. It is optimistic on 11 of them,
-by 2.8 ps at most (csr_wdata[0] at hold), and on the others it errs on the
-safe side. None of the sample paths crosses a macro.
+2.1 ps of the routed block on all 56 figures. It is optimistic on 12 of them,
+by 1.8 ps at most (csr_wdata[0] at hold) and by 0.2 ps or less on the other
+eleven, and it matches or errs on the safe side on the remaining 44. None of
+the sample paths crosses a macro.
 
 Test
 ----
@@ -257,14 +267,14 @@ Test
 The block is tested through 16 scan chains in four groups. Group *g* holds
 chains 4\ *g* to 4\ *g* + 3 and is clocked by clk_test\ *g*. The chains of
 one group must not be joined with those of another at the top level. Every
-chain is inverting except those of group 0, as the chain file's count of
+chain is inverting except chains 0 to 2, as the chain file's count of
 inversions gives.
 
 ===== ===== ========== =========== ============ =====
 Chain Group Test clock Scan in     Scan out     Flops
 ===== ===== ========== =========== ============ =====
-0-3   0     clk_test0  scan_in[0]  scan_out[0]  1,164
-                       to [3]      to [3]
+0-3   0     clk_test0  scan_in[0]  scan_out[0]  1,164, and 1,163
+                       to [3]      to [3]       on chain 3
 4-7   1     clk_test1  scan_in[4]  scan_out[4]  1,157
                        to [7]      to [7]
 8-11  2     clk_test2  scan_in[8]  scan_out[8]  1,163
@@ -322,7 +332,7 @@ started and read through the CSRs:
 
 A core reset clears the result, and SA_COMMAND returns SLVERR while a run is
 busy. MBIST passes on the final netlist in sign-off's gate simulation of run
-13.
+18.
 
 Hand-off views
 --------------
@@ -330,35 +340,36 @@ Hand-off views
 ``make handoff`` writes the views into ``build/afu/handoff/`` from the final
 database and checks them as it goes. The layout views are copies of the final
 files, so a later run of the flow leaves a hand-off unchanged until it is made
-again. Sizes are those of run 13.
+again. Sizes are those of run 18.
 
 ===================== ======================== ========= ===================================
 View                  Files                    Size      Use and origin
 ===================== ======================== ========= ===================================
-Routed database       ``afu.odb``,             423.4 MB, Copies of ``final.odb`` and
-                      ``afu.def``              214.6 MB  ``final.def``
-Layout                ``afu.gds``              227.3 MB  ``final.gds``, streamed with the
+Routed database       ``afu.odb``,             424.5 MB, Copies of ``final.odb`` and
+                      ``afu.def``              215.6 MB  ``final.def``
+Layout                ``afu.gds``              228.5 MB  ``final.gds``, streamed with the
                                                          PDK's cell layouts merged in
 Netlist               ``afu.v``                47.5 MB   Scan-inserted netlist,
                                                          ``final.v``
-Netlist with supplies ``afu_pg.v``             71.1 MB   For LVS at the top level. VDD and
+Netlist with supplies ``afu_pg.v``             71.0 MB   For LVS at the top level. VDD and
                                                          VSS on every instance, macros,
                                                          taps and fill included
 Physical abstract     ``afu.lef``              271.8 kB  Pins, supply pins under the bumps,
                                                          M1 to M9 blocked
-Parasitics            ``afu_SS.spef``,         261.8 MB  Sign-off's extraction of the full
+Parasitics            ``afu_SS.spef``,         265.5 MB  Sign-off's extraction of the full
                       ``afu_FF.spef``          each      run
 Timing abstract       ``afu_SS.lib``,          4.2 MB    Written one corner a session, from
                       ``afu_FF.lib``           each      the SDC without its driving cell
-Constraints           ``afu_MODE.sdc``         0.75 MB   func, shift, capture and mbist, as
-                                               each      the timer read them
+Constraints           ``afu_MODE.sdc``         0.73 to   func, shift, capture and mbist, as
+                                               0.75 MB   the timer read them
+                                               each
 Chains and groups     ``afu_scan_chains.json`` 3.1 MB    Every chain, its pins, group, test
                                                          clock and flop order
-Tester timing         ``afu_scan_test.json``   16 kB     Clocks, pin states and pin windows
+Tester timing         ``afu_scan_test.json``   15.6 kB   Clocks, pin states and pin windows
                                                          of shift and capture, per chain
 IR maps               ``ir/afu_full_NET.png``, 44 to     Static drop of sign-off's runs
-                      ``ir/afu_shift_NET.png`` 101 kB,   ``afu`` and ``afu.shift``
-                      and their voltage CSV    46.7 MB
+                      ``ir/afu_shift_NET.png`` 102 kB,   ``afu`` and ``afu.shift``
+                      and their voltage CSV    46.5 MB
 ===================== ======================== ========= ===================================
 
 The GDS comes from ``flow/stream.py``, which reads the final DEF with the
@@ -372,7 +383,7 @@ them, so the top level's merge must supply those cells or treat them as
 black boxes.
 
 ``scripts/check_pg_netlist.py`` matches ``afu_pg.v`` with the DEF instance by
-instance (959,218 in run 13, 11 of them macros) and fails on any instance
+instance (956,488 in run 18, 11 of them macros) and fails on any instance
 without both VDD and VSS.
 
 The parasitics are sign-off's own extraction (``parasitics/SS.spef`` and
@@ -426,5 +437,7 @@ Not checked
   controller's paths into the macros, is not modelled, and neither are shift
   and capture.
 * The comparison covers 14 sample ports, not every port.
-* The capture skew of 18 ps between the test clock pins is the block's own
+* The capture skew of 26 ps between the test clock pins is the block's own
   hold slack. It was not run in a top level.
+* Hold at FF on the scan_in and ing\_ pins has not been timed with a top
+  level's parasitics.

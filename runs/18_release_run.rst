@@ -42,6 +42,8 @@ no gcell edge short of tracks, and the router left no violation.
 
 Hold at FF came out under run 13's +9.6 ps. Its worst ends are the scan
 inputs of short chain nets, and run 19 traces that to the margin of hold
-repair. ``make handoff-compare`` was not run on this layout, so the
-comparison of the timing models in *Integration of smaltite-afu* is that of
-run 13.
+repair. ``make handoff-compare`` ran on this layout after the release run:
+with the block's derate the timing models read within 2.1 ps of the routed
+block on all 56 figures (*Integration of smaltite-afu*). At the port budgets,
+hold at FF leaves +5.2 ps on the scan inputs and +7.3 ps on the ingress
+pins.
