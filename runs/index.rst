@@ -46,6 +46,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                PASS
 19    afu_hm20, hm20   6b5c8b6 routed, sign-off       +37.0     0       +16.6     3,494     0     102,825  15,289 um2
                                slack only
+20    release3         4f8cefe make signoff from      +37.0     0       +16.6     3,494     0     102,825  15,289 um2
+                               a clean checkout,
+                               PASS, release 1.0
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -83,11 +86,13 @@ Records
   starts, a burst of smallest packets from 579 to 421 cycles
 * ``17_release_candidate.rst``: release candidate of commit 2aff6d5,
   SIGNOFF PASS, replaced after run 16
-* ``18_release_run.rst``: release run of commit 6b5c8b6, release 1.0
+* ``18_release_run.rst``: release run of commit 6b5c8b6, PASS with +8.0 ps
+  of hold at FF
 * ``19_hold_margin_20.rst``: hold repair margin 20 ps, FF hold from +8.0 to
   +16.6 ps on run 18's placement
+* ``20_release_run.rst``: release run of commit 4f8cefe, release 1.0
 
-``runs/signoff.csv`` holds the figures of run 18, written by sign-off's
-``--record``. ``runs/layout.png`` is the floorplan of run 18's routed layout (macros,
+``runs/signoff.csv`` holds the figures of run 20, written by sign-off's
+``--record``. ``runs/layout.png`` is the floorplan of run 20's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
 made by ``make layout-picture``.

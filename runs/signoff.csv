@@ -13,16 +13,16 @@ afu,bench_load_end_ns,24252
 afu,bench_load_start_ns,22726
 afu,bench_shift_end_ns,14028
 afu,bench_shift_start_ns,28
-afu,cell_area_um2,15171.9
+afu,cell_area_um2,15288.9
 afu,core_area_um2,58292.1
 afu,die_area_um2,63489
 afu,excepted_endpoints,630
 afu,exceptions,22
-afu,hold_slack_ns,0.007979
+afu,hold_slack_ns,0.016595
 afu,max_delays_ns,5.504
 afu,period_ns,0.941
-afu,power_mw,149.383
-afu,setup_slack_ns,0.030824
+afu,power_mw,149.852
+afu,setup_slack_ns,0.036999
 afu,synth_cells,83603
 afu,timed_endpoints,162537
-afu,wire_length_um,1.44635e+06
+afu,wire_length_um,1.45182e+06
