@@ -8,7 +8,7 @@ reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
 smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
-The figures below come from the release run of commit 6b5c8b6, run 18 (flow
+The figures below come from the release run of commit 4f8cefe, run 20 (flow
 build ``build/afu``, sign-off runs ``afu`` and ``afu.shift``), through the
 hand-off views that ``make handoff`` writes from its final database. A later
 layout will change them, so every table here is printed from a build by
@@ -83,7 +83,7 @@ outside the block.
 ========= === ============ ====== ===== ====================== =========
 Load      Net Drop         Limit  Share Worst point (um)       Run
 ========= === ============ ====== ===== ====================== =========
-Full load VDD 1.93% (est.) 2.4%   80%   descriptor macro,      afu
+Full load VDD 1.93% (est.) 2.4%   81%   descriptor macro,      afu
               13.5 mV                   (25.49, 185.14)
 Full load VSS 1.47% (est.) 2.4%   61%   clock buffer of SA     afu
               10.3 mV                   bank 1, beside its
@@ -111,34 +111,34 @@ top level delivers each clock to its pin and balances its own registers
 against the insertion delay below. The Liberty models carry the same delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so
 the top level's tree builder can see it. The figures are the clock arrival
-at the registers, from the clock tree check of run 18 on the hand-off
+at the registers, from the clock tree check of run 20 on the hand-off
 parasitics (``clock_tree_MODE_CORNER.log``).
 
 ============ ============= ========= ====== ============== ===============
 Clock        Frequency     Source    Corner Mean (ps)      Range (ps)
 ============ ============= ========= ====== ============== ===============
-clk_core     1.0625 GHz    NIC PLL,  SS     506.6          420.0 to 535.4
-                           core tree FF     303.2          253.0 to 319.6
-clk_csr      531.25 MHz    same PLL, SS     348.6          299.8 to 349.5
-                           fabric    FF     213.2          183.4 to 214.7
+clk_core     1.0625 GHz    NIC PLL,  SS     506.4          421.8 to 535.4
+                           core tree FF     303.4          254.4 to 320.8
+clk_csr      531.25 MHz    same PLL, SS     346.5          299.3 to 347.2
+                           fabric    FF     212.0          183.2 to 213.6
                            tree
-clk_test0..3 100 MHz       tester    SS     471.6 to 504.6 388.4 to 521.2
-                                     FF     285.0 to 304.3 236.1 to 315.0
+clk_test0..3 100 MHz       tester    SS     470.9 to 506.1 387.5 to 518.8
+                                     FF     284.8 to 305.3 235.9 to 313.9
 ============ ============= ========= ====== ============== ===============
 
 The mean is that of the late arrivals, and the range runs from the earliest
 early arrival to the latest late one. The eleven macros are left out. In the
-functional mode their clock pins see 362.5 to 498.2 ps at SS and 212.5 to
-297.7 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
+functional mode their clock pins see 360.1 to 498.5 ps at SS and 211.5 to
+299.4 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
 two need no phase relation at the top level.
 
 In capture all four test clocks pulse together, and a skew between their
 pins adds to the hold paths between scan groups. With each pin timed as a
 clock of its own, the worst hold slack from one group into another in capture
-is +26.2 ps at FF and +31.2 ps at SS, both from clk_test1 into clk_test0.
-The four test clock pins must therefore arrive within 26 ps of each other at
-FF. One source and matched routes to the four pins are the simplest way to
-meet that.
+is +24.3 ps at FF (clk_test1 into clk_test0) and +32.3 ps at SS (clk_test1
+into clk_test3). The four test clock pins must therefore arrive within 24 ps
+of each other at FF. One source and matched routes to the four pins are the
+simplest way to meet that.
 
 Resets
 ------
@@ -181,27 +181,30 @@ the hand-off SDC on the routed block and sign-off's parasitics.
 ========== ========================= ============= ======== ======== ========
 Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
 ========== ========================= ============= ======== ======== ========
-Stream in  ing\_                     376 ps        +41.3    +22.8    +7.3
-Stream out egr\_                     424 ps        +39.7    +48.9    +25.2
-AXI4-Lite  csr\_                     940 ps of     +351.3   +57.0    +16.8
+Stream in  ing\_                     376 ps        +47.3    +39.2    +12.1
+Stream out egr\_                     424 ps        +53.6    +48.5    +20.0
+AXI4-Lite  csr\_                     940 ps of     +349.1   +63.0    +22.8
                                      clk_csr
-Scan       scan_in, scan_out         470 ps in     +80.8    +19.6    +5.2
+Scan       scan_in, scan_out         470 ps in     +71.6    +30.0    +12.8
                                      func
 ========== ========================= ============= ======== ======== ========
 
-Slack is in ps, from ``make handoff-compare`` on the views of run 18. No port
+Slack is in ps, from ``make handoff-compare`` on the views of run 20. No port
 path behind these margins crosses a macro, so none rests on the typical-only
-SRAM timing. Note that egr_tready is the tightest input. It drives about
-1,800 flop enables inside the block, and sign-off's worst setup path of the
-whole block starts there, so the engine must meet its 424 ps budget.
+SRAM timing. Note that the worst setup paths of the whole block start at the
+stream inputs. At SS sign-off's worst one starts at ing_tvalid (+37.0 ps),
+and at TT and FF at egr_tready, which drives about 1,800 flop enables inside
+the block. The packet pipeline and the engine must therefore meet their
+budgets of 376 and 424 ps.
 
-Hold at FF is the weak point of this layout, with the smallest margins on
-the scan and ing\_ ports. Sign-off's worst hold at FF is also a port path,
-from scan_in[15] into the descriptor queue, at +8.0 ps in shift, +8.7 ps in
-func and +9.5 ps in capture. The hand-off SDC reads the scan margin in func
-3.5 ps lower. A top level can lose a few picoseconds of these margins to its
-own parasitics, so it must time hold at FF on the scan_in and ing\_ pins with
-its own extraction.
+Hold at FF gives the smallest margins of this layout, on the ing\_ and
+scan ports. Sign-off's worst hold at FF in func and mbist is also a port
+path, from ing_tdata[307] into the ingress lane registers, at +16.6 ps. In
+shift and capture it is +16.8 ps, on a chain link inside the shift head
+rather than at a port. The hand-off SDC reads the ing\_ margin in func 4.5 ps
+lower than sign-off does. A top level can lose a few picoseconds of these
+margins to its own parasitics, so it must time hold at FF on the scan_in and
+ing\_ pins with its own extraction.
 
 Timing models
 -------------
@@ -238,28 +241,28 @@ Interface  Port         Setup   Setup   Hold FF Hold FF Largest    Without
                         SS      SS      routed  model   difference derate
                         routed  model
 ========== ============ ======= ======= ======= ======= ========== =========
-Stream in  ing_tvalid   +539.9  +539.9  -240.2  -240.2  -0.1       -0.1
-Stream in  ing_tdata[0] +711.6  +711.8  -217.0  -217.1  -0.3       -0.3
-Stream in  ing_tready   -307.2  -307.6  +353.6  +353.5  -0.6       +39.4
-Stream out egr_tready   +538.3  +538.4  -233.1  -233.2  -0.2       -0.2
-Stream out egr_tdata[0] -210.4  -210.8  +330.9  +330.8  -0.5       +32.5
-Stream out egr_tvalid   -349.2  -349.6  +342.4  +342.2  -0.4       +39.1
-AXI4-Lite  csr_awvalid  +828.5  +828.6  -165.5  -165.7  -0.2       -0.2
-AXI4-Lite  csr_wdata[0] +973.4  +971.4  -150.8  -149.0  -2.1       -2.1
-AXI4-Lite  csr_rdata[0] +210.9  +210.2  +305.9  +305.7  -0.7       +31.0
-AXI4-Lite  csr_bvalid   +110.9  +110.2  +293.2  +293.0  -0.7       +35.7
-Scan       scan_in[0]   +641.7  +641.8  -230.9  -231.0  -0.2       -0.2
-Scan       scan_in[15]  +718.0  +718.1  -254.0  -254.1  -0.2       -0.2
-Scan       scan_out[0]  -352.5  -353.2  +390.0  +389.8  -0.7       +36.8
-Scan       scan_out[15] -331.1  -332.0  +389.9  +389.8  -0.9       +35.6
+Stream in  ing_tvalid   +544.3  +543.9  -237.0  -236.9  -0.4       -0.4
+Stream in  ing_tdata[0] +711.7  +711.9  -217.6  -217.8  -0.2       -0.2
+Stream in  ing_tready   -273.4  -273.8  +351.8  +351.8  -0.6       +37.7
+Stream out egr_tready   +550.5  +550.6  -238.3  -238.5  -0.2       -0.2
+Stream out egr_tdata[0] -217.4  -218.1  +335.6  +335.4  -0.7       +32.6
+Stream out egr_tvalid   -356.7  -357.7  +349.9  +349.9  -1.0       +38.9
+AXI4-Lite  csr_awvalid  +808.7  +808.8  -157.4  -157.6  -0.2       -0.2
+AXI4-Lite  csr_wdata[0] +966.0  +963.6  -142.0  -140.1  -2.4       -2.4
+AXI4-Lite  csr_rdata[0] +203.6  +202.9  +308.8  +308.5  -0.7       +31.3
+AXI4-Lite  csr_bvalid   +76.1   +75.4   +298.9  +298.7  -0.7       +37.3
+Scan       scan_in[0]   +641.4  +641.5  -228.8  -229.0  -0.3       -0.3
+Scan       scan_in[15]  +699.5  +699.6  -245.5  -245.7  -0.3       -0.3
+Scan       scan_out[0]  -319.2  -319.8  +380.7  +380.6  -0.6       +35.3
+Scan       scan_out[15] -338.9  -339.8  +395.6  +395.5  -0.9       +35.9
 ========== ============ ======= ======= ======= ======= ========== =========
 
 Slack is in ps. A difference is the model's slack less the routed one, the
 largest over setup and hold at SS and FF. With the derate, the model is within
-2.1 ps of the routed block on all 56 figures. It is optimistic on 12 of them,
-by 1.8 ps at most (csr_wdata[0] at hold) and by 0.2 ps or less on the other
-eleven, and it matches or errs on the safe side on the remaining 44. None of
-the sample paths crosses a macro.
+2.4 ps of the routed block on all 56 figures. It is optimistic on 14 of them,
+by 1.9 ps at most (csr_wdata[0] at hold, at SS and FF) and by 0.3 ps or
+less on the other twelve, and it matches or errs on the safe side on the
+remaining 42. None of the sample paths crosses a macro.
 
 Test
 ----
@@ -332,7 +335,7 @@ started and read through the CSRs:
 
 A core reset clears the result, and SA_COMMAND returns SLVERR while a run is
 busy. MBIST passes on the final netlist in sign-off's gate simulation of run
-18.
+20.
 
 Hand-off views
 --------------
@@ -340,23 +343,23 @@ Hand-off views
 ``make handoff`` writes the views into ``build/afu/handoff/`` from the final
 database and checks them as it goes. The layout views are copies of the final
 files, so a later run of the flow leaves a hand-off unchanged until it is made
-again. Sizes are those of run 18.
+again. Sizes are those of run 20.
 
 ===================== ======================== ========= ===================================
 View                  Files                    Size      Use and origin
 ===================== ======================== ========= ===================================
-Routed database       ``afu.odb``,             424.5 MB, Copies of ``final.odb`` and
+Routed database       ``afu.odb``,             424.1 MB, Copies of ``final.odb`` and
                       ``afu.def``              215.6 MB  ``final.def``
-Layout                ``afu.gds``              228.5 MB  ``final.gds``, streamed with the
+Layout                ``afu.gds``              228.6 MB  ``final.gds``, streamed with the
                                                          PDK's cell layouts merged in
-Netlist               ``afu.v``                47.5 MB   Scan-inserted netlist,
+Netlist               ``afu.v``                47.4 MB   Scan-inserted netlist,
                                                          ``final.v``
-Netlist with supplies ``afu_pg.v``             71.0 MB   For LVS at the top level. VDD and
+Netlist with supplies ``afu_pg.v``             70.9 MB   For LVS at the top level. VDD and
                                                          VSS on every instance, macros,
                                                          taps and fill included
 Physical abstract     ``afu.lef``              271.8 kB  Pins, supply pins under the bumps,
                                                          M1 to M9 blocked
-Parasitics            ``afu_SS.spef``,         265.5 MB  Sign-off's extraction of the full
+Parasitics            ``afu_SS.spef``,         265.2 MB  Sign-off's extraction of the full
                       ``afu_FF.spef``          each      run
 Timing abstract       ``afu_SS.lib``,          4.2 MB    Written one corner a session, from
                       ``afu_FF.lib``           each      the SDC without its driving cell
@@ -365,11 +368,11 @@ Constraints           ``afu_MODE.sdc``         0.73 to   func, shift, capture an
                                                each
 Chains and groups     ``afu_scan_chains.json`` 3.1 MB    Every chain, its pins, group, test
                                                          clock and flop order
-Tester timing         ``afu_scan_test.json``   15.6 kB   Clocks, pin states and pin windows
+Tester timing         ``afu_scan_test.json``   15.7 kB   Clocks, pin states and pin windows
                                                          of shift and capture, per chain
 IR maps               ``ir/afu_full_NET.png``, 44 to     Static drop of sign-off's runs
                       ``ir/afu_shift_NET.png`` 102 kB,   ``afu`` and ``afu.shift``
-                      and their voltage CSV    46.5 MB
+                      and their voltage CSV    46.4 MB
 ===================== ======================== ========= ===================================
 
 The GDS comes from ``flow/stream.py``, which reads the final DEF with the
@@ -383,7 +386,7 @@ them, so the top level's merge must supply those cells or treat them as
 black boxes.
 
 ``scripts/check_pg_netlist.py`` matches ``afu_pg.v`` with the DEF instance by
-instance (956,488 in run 18, 11 of them macros) and fails on any instance
+instance (953,558 in run 20, 11 of them macros) and fails on any instance
 without both VDD and VSS.
 
 The parasitics are sign-off's own extraction (``parasitics/SS.spef`` and
@@ -437,7 +440,7 @@ Not checked
   controller's paths into the macros, is not modelled, and neither are shift
   and capture.
 * The comparison covers 14 sample ports, not every port.
-* The capture skew of 26 ps between the test clock pins is the block's own
+* The capture skew of 24 ps between the test clock pins is the block's own
   hold slack. It was not run in a top level.
 * Hold at FF on the scan_in and ing\_ pins has not been timed with a top
   level's parasitics.
