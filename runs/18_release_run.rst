@@ -35,7 +35,7 @@ clock tree slew, SS              55.9 ps        54.8 ps
 first_beat_latency               15             15
 ================================ ============== ==============
 
-The bench figures include the new bursts (``runs/signoff.csv``): 415 cycles
+The bench figures of this run include the new bursts: 415 cycles
 undisturbed, 421 with an SA write, 417 with one read, 421 with two, 427 with
 a 12-cycle egress stall. The last global route overflowed 3,672 tracks with
 no gcell edge short of tracks, and the router left no violation.
@@ -44,6 +44,6 @@ Hold at FF came out under run 13's +9.6 ps. Its worst ends are the scan
 inputs of short chain nets, and run 19 traces that to the margin of hold
 repair. ``make handoff-compare`` ran on this layout after the release run:
 with the block's derate the timing models read within 2.1 ps of the routed
-block on all 56 figures (*Integration of smaltite-afu*). At the port budgets,
+block on all 56 figures, and at the port budgets
 hold at FF leaves +5.2 ps on the scan inputs and +7.3 ps on the ingress
 pins.
