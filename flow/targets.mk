@@ -94,6 +94,17 @@ shift-ir-run:
 	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=test=shift -D power_mode=shift \
 	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
+# Standard-cell area by class and by register, with the power and the share of cycles each register
+# holds where the sign-off power run of the layout is there
+AREA_DEF ?= $(OUT_DIR)/final.def
+AREA_GROUPS ?= .
+AREA_POWER = $(dir $(WORKLOAD_REPORT))power/instances.tsv
+AREA_ACTIVITY = $(dir $(WORKLOAD_REPORT))activity/activity.tcl
+.PHONY: area-breakdown
+area-breakdown:
+	python3 scripts/area_breakdown.py placed $(AREA_DEF) $(OUT_DIR)/synth.v --groups '$(AREA_GROUPS)' \
+	    $(if $(wildcard $(AREA_POWER)),--power $(AREA_POWER) --activity $(AREA_ACTIVITY))
+
 idle-power:
 	python3 scripts/check_power.py idle $(WORKLOAD_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)
 
