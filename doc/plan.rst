@@ -680,6 +680,309 @@ of the block, and every packet whose move exceeds 32 bytes would take an
 extra cycle (*Design review of smaltite-afu*, row 10). The reach stays at 64
 and we cut no function for size.
 
+Area recovery for release 1.1
+-----------------------------
+
+Release 1.0 is the layout of run 20 (commit 4f8cefe). Its standard cells take
+15,505 um2 with taps and end caps, about twice the 7,500 um2 of the
+specification's estimate. Release 1.1 must keep the function and place at least
+20% less, so at most 15,505 x 0.8 = 12,404 um2, which means removing about
+3,100 um2. Its standard-cell power on the full-load workload window must not
+exceed that of 1.0, which is 149.9 mW less 71.0 mW of macros, or 78.8 mW. The
+figures below are estimates from the files of run 20. No RTL has changed yet.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+``make area-breakdown`` (``scripts/area_breakdown.py``) sorts every cell of a
+DEF by the role its synthesized cell plays in ``synth.v``, with the LEF sizes of
+the kit, and adds the cell powers of sign-off's power run. A cell that synthesis
+made keeps its class in the layout, also when repair resized it or the scan swap
+made it an SDFH. A hold mux is the logic in front of a flop's D that reads the
+flop's own output within three levels, and an inverter behind a flop is one on
+its QN. The cells that the layout adds are sorted by the names the flow gives
+them. Run on the build and sign-off folders of run 20, it gives this table.
+
+====================== ======= ========== ====== ==========
+Class                  Cells   Area (um2) Share  Power (mW)
+====================== ======= ========== ====== ==========
+flops                  18,597  6,816.0    44.0%  32.60
+hold muxes             19,591  2,269.1    14.6%  2.34
+inverters behind flops 12,474  583.1      3.8%   5.07
+other logic            32,170  3,837.3    24.7%  11.08
+timing repair          8,988   765.2      4.9%   11.35
+port buffers           1,561   116.0      0.7%   0.68
+clock tree             1,119   229.5      1.5%   14.16
+hold buffers           8,322   672.7      4.3%   1.53
+taps and end caps      7,422   216.4      1.4%   0.00
+tie cells              3       0.1        0.0%   0.00
+total                  110,247 15,505.4   100.0% 78.81
+====================== ======= ========== ====== ==========
+
+Of the 17,808 AO32 of synthesis, 8,922 are the cell in front of a D pin. The
+other 8,886 are the 2:1 mux trees of the shifters, the CRC alignment and the
+egress selects. Every register of an enabled stage costs an SDFHx1 (0.3645
+um2), a hold mux (AO32, 0.1166 um2) and mostly an inverter (0.0437 um2), so
+0.525 um2 a bit.
+
+The synthesized cells by unit come from a synthesis of the same RTL that keeps
+the hierarchy and still optimizes across it (``set_keep_hierarchy -all
+-across`` in a copy of ``tools/synth.tcl``), as for f79fa83 in `Planned
+size`_. It gives the same 83,614 cells and 27,419.2 um2 as the flat synthesis
+of run 20. Areas are in um2.
+
+========================================= ======= ========== ========= ======= ======== =====
+Unit                                      Flops   Hold muxes Inverters Other   Area     Share
+========================================= ======= ========== ========= ======= ======== =====
+afu_shift_head                            1,044.4 499.7      93.0      1,484.9 3,122.0  25.6%
+afu_len_crc                               1,205.1 519.9      113.8     1,050.6 2,889.4  23.7%
+afu_egress                                820.6   528.0      34.1      288.6   1,671.2  13.7%
+afu_fifo                                  911.0   182.3      60.3      308.6   1,462.2  12.0%
+afu_packet_setup                          512.7   181.0      42.0      226.8   962.5    7.9%
+afu_len_patch                             163.3   66.4       0.3       239.2   469.1    3.9%
+afu_sa_table                              245.8   71.5       10.4      110.8   438.5    3.6%
+afu_ingress                               161.8   64.9       0.4       9.9     237.2    1.9%
+afu_parser                                115.8   46.0       14.3      41.5    217.5    1.8%
+afu_desc_queue                            94.5    34.0       8.4       37.3    174.1    1.4%
+afu_csr, afu_csr_bridge, afu_csr_regs     136.5   72.1       10.2      43.2    262.2    2.2%
+afu_mbist, clock gates, muxes, resets     12.0    3.8        0.9       10.2    26.9     0.2%
+afu and afu_back_end (ports, borders)     0.6     0.1        172.8     77.6    251.1    2.1%
+total                                     5,424.0 2,269.6    561.1     3,929.3 12,184.0
+========================================= ======= ========== ========= ======= ======== =====
+
+The full-beat stages of `Cells by pipeline stage`_ hold 15,602 of the 18,597
+flops and 8,159 um2 of the placed area (52.6%). The table gives their placed
+flops, hold muxes and inverters, and the share of cycles in which they hold
+over the workload window, read from the activity at the select pin of each
+AO32 hold mux. At full load the back end is busy 74% of the cycles and
+egr_tready stays high, so the skid entries never load.
+
+============================= ================ ===== ========== =========
+Stage                         Unit             Flops Area (um2) Held
+============================= ================ ===== ========== =========
+ingress register              afu_ingress      512   276.9      0.26
+FIFO pair register            afu_fifo         512   269.1      0.51
+FIFO read registers           afu_fifo         2,048 792.0      no enable
+FIFO second half              afu_fifo         512   305.7      0.51
+parameter queue               afu_packet_setup 1,100 563.3      0.88
+next-beat register            afu_len_patch    512   278.5      0.00
+shifter window                afu_shift_head   1,209 646.0      0.00
+shift stage                   afu_shift_head   1,371 769.1      0.26
+merge stage                   afu_shift_head   998   523.7      0.26
+CRC aligned beat and partials afu_len_crc      1,146 602.6      0.26
+CRC delay line                afu_len_crc      2,949 1,537.5    0.00
+egress output register        afu_egress       911   566.0      0.26
+egress skid entries           afu_egress       1,822 1,028.7    1.00
+============================= ================ ===== ========== =========
+
+Measures
+~~~~~~~~
+
+**Clock gates for the hold muxes.** A stage whose enable comes from registered
+state gets one afu_clock_gate (ICGx2, test enable scan_en) per scan group,
+placed beside its registers, and loses its hold muxes. Its enable then reaches
+the gate earlier by the latency of the tree below the gate, about two buffer
+levels or 80 ps at SS, less the mux it no longer passes. A timing report of
+run 20's final database with its SS parasitics gives 149 to 265 ps of slack on
+the enables of every internal stage, so all of them qualify, and adv drops from
+thousands of mux selects to about two dozen gates. Two stages read a port. The ingress
+register's enable reads ing_tvalid, whose path to it is the worst of the block
+(+37 ps at sign-off), so it keeps its mux. The egress output register and the
+skid entries read egr_tready and leave 115 to 131 ps at their D pins. The
+output register keeps its mux, and the skid entry loads on registered state
+whenever it is free, as `Port budgets`_ already proposed, so it takes gates like
+the other stages. We count 36 registers of 64 bits or more, about 55 gates, and
+leave out counters and the CRC state, whose own-output logic is not a hold.
+
+**Inverters behind flops.** The SEQ library has no scan flop with a true output.
+SDFH and SDFL have only QN, and DFFHQx4 has Q but no scan twin, so the scan swap
+cannot take it. The inverting hold muxes that would absorb the inversion are
+the barred weak drives. A trial synthesis without ``-same_polarity`` gives
+nothing (see `Polarity trial`_).
+
+**CRC delay line.** The CRC write reads only crc_pos and the trailer marks, and
+changes only the four trailer bytes. The rest of the 983 bits rides the line
+because the egress needs it three cycles later. The line must stay three beats
+deep, since the CRC needs its three stages (*Design review of smaltite-afu*,
+row 7). Feeding it from the shift stage would put the mask decode in front of
+the alignment, whose path has 132 ps of slack in run 20, so that is out. The
+least an entry can carry is the data, crc_pos, first, last, error, the packet
+fields and the edges from which keep, mask and trailer marks are decoded
+(edge_a, edge_b, edge_h, edge_e, edge_t, edge_l and edge_auth of 7 bits,
+edge_l3 of 6 and the bypass and ipv6 flags). That is 57 bits instead of 256 in
+each entry. One decoder after the line (afu_mask with keep and trailer marks)
+takes 1,305 cells and 122 um2 in a trial synthesis. The skid entry can carry
+the same edges, with the decoder in front of the output register.
+
+**Egress skid entries.** adv is set from the occupancy after each cycle, so
+it falls as soon as the egress is full, and a push is never lost. With the
+output register and one skid entry, adv = (occupancy_next < 2) still lets a beat
+in every cycle while egr_tready is high, because each push meets a pop. A beat
+pushed in the cycle in which egr_tready falls takes the skid entry, and adv
+falls for the next cycle. When egr_tready rises again the skid entry moves to
+the output register and the push of the next cycle goes straight behind it, so
+no cycle is lost. The second entry adds nothing to the rate.
+
+**FIFO registers.** The eight read registers (2,048 bits) keep both banks, but
+only the bank of the returning row is read, and flight_bank is registered
+before the data come back. With the bank mux (row_rdata) moved in front of
+them, one beat register takes the first half every cycle, and second_lane takes
+the second half straight from the mux on take_arrival, as it now takes it from
+the registers. The macro's 240 ps and the wires to the band then share a cycle
+with one mux and stay well inside it, and run 20's worst hold path (rd_out to
+rdata_low, +28 ps at SS) goes. The MBIST compare reads the macro outputs. The
+pair register stays at 512 bits, because a row is written whole on phase 0 and
+the macros have no write mask.
+
+**Sideband.** The sequence number, tag, SA index, format and direction (205
+bits) ride the shift stage, the merge stage, three delay entries and the skid
+entries. A one-beat receive packet needs its sequence number and its tag on the
+same beat, and any stage can hold a first beat, so no stage can drop them. A
+queue of packet fields beside the stages would need five entries against seven
+beat stages, since packets start at least two slots apart. It saves about 270
+bits but needs pointers and a five-way read mux, some 70 um2 net, and we leave
+it. The header build can take the sequence number from shift_seq, which equals
+shifted.seq on transmit, so shifted.seq (64 bits) goes.
+
+Each measure is estimated on its own from the placed cells of run 20, with
+the hold muxes of the skid entry and the delay-line edges counted under the
+gates. Cells and areas are of synthesized cells only, and the repair, hold and
+clock tree buffers that go with them are left out unless the row says so. Power
+is at full load on the workload window, from run 20's cell powers and the held
+shares above, with 1.28 uW for the clock pin of an SDFHx1 whose data stay
+still.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 6 8 13 10 11 10 10
+
+   * - Measure
+     - Cells
+     - Area (um2)
+     - Share
+     - Power
+     - Timing
+     - Scan
+     - Equivalence
+     - Reset checks
+     - Latency
+   * - Clock gates on 36 stages, muxes kept at the ingress and egress output
+     - 11,609 less 55 gates
+     - 1,383
+     - 8.9%
+     - -5.4 mW (clock pins -4.0, muxes -1.6, gates +0.1)
+     - enables lose about 80 ps and have 149 to 265 ps; adv and the skid
+       enable lose their buffer trees
+     - one gate per scan group, SE from scan_en, so the stagger in shift holds
+     - gates are instantiated in the RTL, proved as enables as the root gates
+       are
+     - reset_active ORed into every enable; reset-gates checkers for the new
+       gates
+     - none
+   * - Enable buffer trees that feed only hold muxes
+     - up to 2,772
+     - up to 219
+     - 1.4%
+     - part of repair's 11.4 mW
+     - less load on adv
+     - none
+     - layout cells only
+     - none
+     - none
+   * - Inverters behind flops
+     - 0
+     - 0
+     - 0.0%
+     - none
+     - none
+     - none
+     - would need eqcheck ``polarity: either``
+     - none
+     - none
+   * - CRC delay line and skid entry carry edges, one decoder
+     - 750
+     - 267
+     - 1.7%
+     - -0.9 mW
+     - decoder (five to six levels) between the line and the egress; to be
+       timed
+     - 597 + 135 fewer flops, even over the groups
+     - RTL change, proved as usual
+     - none
+     - none
+   * - Egress skid of one entry
+     - 3,467
+     - 581
+     - 3.7%
+     - -1.2 mW
+     - egr_tready drives about 1,900 enables instead of 2,814
+     - 912 fewer flops, even over the groups
+     - RTL change, proved as usual
+     - skid_count and adv keep their reset
+     - none
+   * - FIFO read registers of one beat
+     - 2,028
+     - 594
+     - 3.8%
+     - -3.3 mW
+     - macro to register through one mux; worst hold path goes
+     - 1,536 fewer flops, 384 a group
+     - RTL change, proved as usual
+     - none
+     - none
+   * - shifted.seq dropped
+     - 188
+     - 34
+     - 0.2%
+     - none
+     - none
+     - 64 fewer flops
+     - RTL change
+     - none
+     - none
+   * - total
+     - about 20,800
+     - 3,078
+     - 19.9%
+     - about -10.8 mW
+     -
+     -
+     -
+     -
+     -
+
+The total reaches the aim only just, and only if the enable buffer trees go
+with the muxes. Its margin is smaller than the spread of repair between
+layouts (15,165 to 15,289 um2 of cells without taps in runs 17 to 20, 0.8%), so
+we can't promise 20% from these measures before 1.1 is laid out. No measure
+here cuts function, and the first-beat latency stays at 15 cycles. Gating the
+egress output register as well would add about 96 um2 (0.6%) if placed timing
+shows that egr_tready still meets the gate. Power falls in every row, so the
+limit of 78.8 mW holds with about 11 mW to spare.
+
+Polarity trial
+~~~~~~~~~~~~~~
+
+These are syntheses of the RTL of 4f8cefe with copies of ``tools/synth.tcl``
+in a build folder, on 4 threads.
+
+=================================== ====== ========== ========= ===============
+Setting                             Cells  Area (um2) Registers Inverters
+                                                                behind flops
+=================================== ====== ========== ========= ===============
+keep, same polarity (run 20)        83,614 27,419.2   18,597    12,683
+keep, ``-same_polarity`` dropped    83,614 27,419.2   18,597    12,683
+free, with or without it            80,675 27,113.2   18,603    13,555
+=================================== ====== ========== ========= ===============
+
+Without ``-same_polarity`` the netlist is the same byte for byte, because the
+keep policy pairs each register with its source anyway. Under the free policy
+``write_register_record`` shows all 18,603 registers still driving their
+complement on QN, and 237 register bits removed. Its 306 um2 come from dropped
+and merged registers and freer logic, not from the inverters, and sign-off's rtl
+check cannot follow such registers. So the inverters behind flops stay, and
+the free policy is not counted above.
+
 RTL freeze
 ----------
 
