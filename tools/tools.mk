@@ -82,13 +82,15 @@ endef
 # dont_care must pass, and the job as above must not. The strict run takes 16 to 20 minutes,
 # because eqcheck finds no register relation and gives up (exit 2) rather than showing a trace.
 X_CASE_DIR = $(realpath $(OUT_DIR))/equivalence_x_case
+X_CASE_FILE ?= afu_shift_tail.sv
+X_CASE_SED ?= tests/cases/equivalence_x_tag.sed
 X_CASE_SOURCES = $(addprefix $(OUT_DIR)/x_case_rtl/,$(notdir $(RTL_FILES)))
 .PHONY: equivalence-x-case
 equivalence-x-case:
 	@test -f $(OUT_DIR)/global.v || { echo "equivalence x case: FAIL, $(OUT_DIR)/global.v is missing"; exit 1; }
 	rm -rf $(OUT_DIR)/x_case_rtl && mkdir -p $(OUT_DIR)/x_case_rtl && cp $(RTL_FILES) $(OUT_DIR)/x_case_rtl/
-	sed -i -f tests/cases/equivalence_x_tag.sed $(OUT_DIR)/x_case_rtl/afu_shift_tail.sv
-	@! cmp -s $(RTL_DIR)/afu_shift_tail.sv $(OUT_DIR)/x_case_rtl/afu_shift_tail.sv \
+	sed -i -f $(X_CASE_SED) $(OUT_DIR)/x_case_rtl/$(X_CASE_FILE)
+	@! cmp -s $(RTL_DIR)/$(X_CASE_FILE) $(OUT_DIR)/x_case_rtl/$(X_CASE_FILE) \
 	    || { echo "equivalence x case: FAIL, the sed script changed nothing"; exit 1; }
 	$(call equivalence_inputs,$(X_CASE_DIR)/strict,$(X_CASE_SOURCES),$(OUT_DIR)/global.v,$(OUT_DIR)/synth_stages)
 	rm -rf $(X_CASE_DIR)/dont_care && cp -r $(X_CASE_DIR)/strict $(X_CASE_DIR)/dont_care
