@@ -303,12 +303,27 @@ only if the old setting accepts the netlist and the strict check does not.
 The strict run finds no relation between the registers and gives up without a
 trace after 16 to 20 minutes, so the case is not part of CI.
 
-=================================== ================== ==================
-Reference (RTL of commit 4440930)   x as don't care    Strict x
-=================================== ================== ==================
-as written                          equivalent         equivalent
-tag window padded with x            equivalent         no proof (exit 2)
-=================================== ================== ==================
+We also put the x where a trace would be short, on the release 1.0 RTL and
+its placed netlist (run 20's ``global.v``). The strict job still gave no
+answer in every case, even with the reset named in the job, so none of them
+replaced the tag window case.
+
+=================================== ================== ================================
+Reference                           x as don't care    Strict x
+=================================== ================== ================================
+as written (commit 4440930)         equivalent         equivalent
+tag window padded with x (4440930)  equivalent         no proof (exit 2), 16 to 20 min
+tlast reset to x (4f8cefe)          equivalent         no answer, stopped at
+                                                       13 min
+ing_tready x in reset (4f8cefe)     equivalent         no proof (exit 2), 20 min
+same, reset held 4 cycles in the    not run            no proof (exit 2), 17 min
+job (4f8cefe)
+=================================== ================== ================================
+
+In the last two the tool reports that its runs made paired registers differ
+but no port showed it, and that 232 golden registers stayed unknown. The x
+at ing_tready is in the reference (a mux with an x arm), so the search, not
+the case, is what fails to end.
 
 Sign-off
 --------
