@@ -33,6 +33,10 @@ FLOORPLAN_SETTINGS = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MA
 export PLACE_DENSITY ?= 0.62
 export UTILIZATION_MAX ?= 0.60
 export SLVT_SHARE_MAX ?= 0.28
+# Spare clusters on a grid of this pitch (um), and more over the control logic, up to this share of
+# the standard-cell area
+export SPARE_SHARE ?= 0.01
+export SPARE_PITCH ?= 30
 
 # Clock trees, routing and the final files
 export CLOCK_SLEW ?= 50
@@ -127,8 +131,8 @@ $(OUT_DIR)/global.odb: $(OUT_DIR)/global.inputs
 	$(call run_stage,flow/place.tcl,$(OUT_DIR)/global.log)
 
 # Timing repair and detailed placement
-$(OUT_DIR)/placed.inputs: $(OUT_DIR)/global.odb flow/repair.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,)
+$(OUT_DIR)/placed.inputs: $(OUT_DIR)/global.odb flow/repair.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH))
 
 $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 	$(call run_stage,flow/repair.tcl,$(OUT_DIR)/placed.log)

@@ -23,9 +23,17 @@ set_dont_use $never_used
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [concat $never_used {*_SL}]
 
+# Spare cells
+# They come in after global.v, which the equivalence check proves, so that check never sees the
+# spare flops. Legal placement then finds their sites, and FIRM keeps them there in later stages.
+source flow/spares.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
