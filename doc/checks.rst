@@ -17,7 +17,7 @@ Checks
 Every check reads ``CHECK_DB`` (default ``build/afu/placed.odb``) or
 ``CHECK_NETLIST`` (default ``build/afu/placed.v``). Set them to the clock
 tree or final files as those stages land. ``make project-checks`` runs the
-six that need only the layout. reset-x-rtl and reset-gates need only the
+seven that need only the layout. reset-x-rtl and reset-gates need only the
 sources and run in ``make ci``.
 
 ================== ======================================== =================================
@@ -33,8 +33,11 @@ clock-tree         slew at every clock tree pin, in each    ``set_max_transition
 idle-power         standard-cell power with no traffic      15% of the workload's
 shift-ir           static drop of the shift power run       3% of the supply
 scan-flush         a flush through all 16 chains            no mismatch
+spare-cells        spare inputs on their own tie cells,     every spare
+                   outputs open and placement fixed, with
+                   the list in ``spares.csv``
 placed-cells       standard cells, without macros, taps,    100,000 plus or minus 10%
-                   end caps, fill and decap
+                   end caps, fill, decap and spares
 reset-x            control outputs and macro enables after  no X or Z
                    reset, from an all-X start (netlist);
                    ``reset-x-rtl`` runs it on the RTL
@@ -109,6 +112,22 @@ smaltite-afu*, "Planned size". The plan is for the routed layout, so the
 figure that counts is the one on ``final.odb`` or ``final.def``. A placed
 database has no clock trees or hold buffers yet, and in run 13 it held 92,611
 cells against 99,582 routed.
+
+The spare cells are counted on a line of their own and left out of the figure,
+because the plan is for the design's own logic. Sign-off's placed_cells counts
+them with the rest, so its figure is higher by the number of spares (1,314 on
+the placed database of commit dea6139 with the spares added).
+
+Spare cells
+-----------
+
+``make spare-cells`` takes every instance named ``spare_*`` and fails unless
+each input hangs on a net driven by a spare tie cell, no output reaches a cell
+or port outside the spares, and every spare is FIRM or LOCKED. A database
+without spares fails too. It prints the count of each cell and the share of
+the standard-cell area, and writes the list to ``SPARES_LIST`` (default
+``build/afu/spares.csv``). The hand-off writes ``afu_spares.csv`` through
+the same check on ``final.odb``.
 
 Power and IR
 ------------
@@ -376,6 +395,10 @@ Case                              Fault
                                   into the old word, as the kit's model does
 ``ir_other_layout/report.json``   a sign-off run that read another DEF, for
                                   the hand-off's IR maps
+``spare_cells_bad.def``           a spare input on a logic net, a spare
+                                  output read by logic, a spare flop clocked
+                                  from ``clk_core`` and left unfixed, and a
+                                  TIEHIx1 that ties logic
 ``placed_cells_bad.def``          8 standard cells among 15 components, run
                                   against a plan of 15 cells, so a count that
                                   took in its taps, fill or macro would pass

@@ -3,6 +3,7 @@
 CHECK_DB ?= $(OUT_DIR)/placed.odb
 CHECK_NETLIST ?= $(OUT_DIR)/placed.v
 SCAN_CHAINS ?= $(OUT_DIR)/scan_chains.json
+SPARES_LIST ?= $(OUT_DIR)/spares.csv
 CHECK_LOGS ?= $(OUT_DIR)
 
 HOLD_PATTERN ?= hold*
@@ -13,10 +14,10 @@ SHIFT_IR_MAX ?= 3.0
 PLACED_CELLS_PLAN ?= 100000
 PLACED_CELLS_BAND ?= 0.10
 
-.PHONY: project-checks scan-chains scan-chains-check cell-usage clock-tree idle-power idle-power-run sram-models \
+.PHONY: project-checks scan-chains scan-chains-check cell-usage spare-cells clock-tree idle-power idle-power-run sram-models \
     shift-ir shift-ir-run scan-flush placed-cells reset-x reset-x-rtl reset-gates check-scripts-fail
 
-project-checks: scan-chains cell-usage clock-tree scan-flush placed-cells reset-x
+project-checks: scan-chains cell-usage spare-cells clock-tree scan-flush placed-cells reset-x
 
 # require(file, label)
 define require
@@ -45,6 +46,11 @@ cell-usage:
 	DB=$(CHECK_DB) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_AREA_MAX=$(HOLD_AREA_MAX) \
 	    SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
 	    $(call run_check,scripts/cell_usage.tcl,$(CHECK_LOGS)/cell_usage.log,cell usage)
+
+# Spare cells: tied, open and fixed, with their list
+spare-cells:
+	$(call require,$(CHECK_DB),spare cells)
+	DB=$(CHECK_DB) SPARES_LIST=$(SPARES_LIST) $(call run_check,scripts/spare_cells.tcl,$(CHECK_LOGS)/spare_cells.log,spare cells)
 
 # Placed cells against the planned size
 placed-cells:
@@ -212,6 +218,7 @@ check-scripts-fail:
 	@rm -rf $(OUT_DIR)/cases && mkdir -p $(OUT_DIR)/cases
 	$(call expect,fail,scan-chains,scan-chains-check SCAN_CHAINS=tests/cases/scan_chains_bad.json)
 	$(call expect,fail,cell-usage,cell-usage CHECK_DB=tests/cases/cell_usage_bad.def)
+	$(call expect,fail,spare-cells,spare-cells CHECK_DB=tests/cases/spare_cells_bad.def SPARES_LIST=$(OUT_DIR)/cases/spares.csv)
 	$(call expect,fail,placed-cells,placed-cells CHECK_DB=tests/cases/placed_cells_bad.def PLACED_CELLS_PLAN=15)
 	$(call expect,fail,clock-tree,clock-tree CHECK_DB=tests/cases/clock_tree_bad.def CLOCK_MODES=shift CLOCK_CORNERS=SS CLOCK_SDC=tests/cases/clock_tree_bad.sdc)
 	$(call expect,pass,idle-power-fixture,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_good.json)

@@ -155,10 +155,12 @@ foreach net {VDD VSS} {
 
 # Scan
 # Every flop without an asynchronous pin is a scan flop on one of the 16 chains, and the chains of
-# all groups are within 2% of each other.
+# all groups are within 2% of each other. The spare flops are tied off and belong to no chain.
 set plain {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQN} [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
+    if {[regexp {^DFFHQN} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
 }
 expect {[llength $plain] == 0} "[llength $plain] flops without scan, such as [lindex $plain 0]"
 # A chain is followed from its scan_in through SI and QN, and through the buffers and inverters

@@ -132,6 +132,17 @@ def ir(full, shift):
     return table(rows, ["Load", "Net", "Drop", "Drop (mV)", "Limit", "Share", "Worst point", "Run"])
 
 
+def spares(path):
+    """Spare cells by cell, and the clusters they make."""
+    with path.open() as file:
+        cells = collections.Counter(line.split(",")[1] for line in list(file)[1:])
+    if not cells:
+        fail(f"no spare cells in {path}")
+    rows = [[cell, str(count)] for cell, count in sorted(cells.items())]
+    rows.append(["clusters", str(sum(count for cell, count in cells.items() if cell.startswith("TIELO")))])
+    return table(rows, ["Cell", "Count"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
@@ -147,6 +158,7 @@ def main():
         ("Bumps", bumps(args.work / "bump_pads.txt")),
         ("Clock insertion at the registers", insertion(args.logs)),
         ("Scan chains", chains(args.views / "afu_scan_test.json")),
+        ("Spare cells", spares(args.views / "afu_spares.csv")),
         ("Static drop", ir(args.full, args.shift)),
     ]
     compare = args.work / "compare" / "tables.rst"

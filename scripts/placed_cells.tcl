@@ -12,8 +12,10 @@ if {$block eq "NULL" || $block eq ""} {
 }
 
 # Cell classes
-# Macros, taps, end caps, fill and decap are left out, as in sign-off's placed_cells.
+# Macros, taps, end caps, fill and decap are left out, as in sign-off's placed_cells. The spare
+# cells are counted apart, because the plan is for the design's own logic.
 set cells 0
+set spares 0
 set macros 0
 set taps 0
 set spacers 0
@@ -26,6 +28,8 @@ foreach inst [$block getInsts] {
         incr spacers
     } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
         incr taps
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spares
     } else {
         incr cells
     }
@@ -37,8 +41,8 @@ set band $::env(PLACED_CELLS_BAND)
 set low [expr {round($plan * (1.0 - $band))}]
 set high [expr {round($plan * (1.0 + $band))}]
 set verdict [expr {$cells >= $low && $cells <= $high ? "PASS" : "FAIL"}]
-puts [format "placed cells: %s, %d cells, %d taps and end caps, %d fill and decap, %d macros" \
-    $::env(DB) $cells $taps $spacers $macros]
+puts [format "placed cells: %s, %d cells, %d spares, %d taps and end caps, %d fill and decap, %d macros" \
+    $::env(DB) $cells $spares $taps $spacers $macros]
 puts [format "placed cells: %s, %d cells, %+.1f%% from the plan of %d (%d to %d)" \
     $verdict $cells [expr {100.0 * ($cells - $plan) / $plan}] $plan $low $high]
 exit [expr {$verdict ne "PASS"}]
