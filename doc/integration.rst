@@ -337,6 +337,44 @@ A core reset clears the result, and SA_COMMAND returns SLVERR while a run is
 busy. MBIST passes on the final netlist in sign-off's gate simulation of run
 20.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells for metal-only changes, one on each
+point of a 30 um grid and more over the control logic (the SA table, the
+descriptor queue, the packet set-up and the CSR units). They take 1% of the
+standard-cell area, which made 73 clusters on the placed database of commit
+dea6139 with the spares added. Each cluster holds these RVT cells:
+
+=================== ===== ==================================================
+Cell                Count What a change can build from it
+=================== ===== ==================================================
+NAND2x1, NOR2x1     2, 2  two-input gates, and AND or OR with an inverter
+INVx1, INVx3        2, 1  inversions, and the select complement of the mux
+BUFx2, BUFx4        1, 1  a buffer on a long or loaded net
+AO22x1              1     a 2:1 mux (A1 and B1 the data, A2 the select, B2
+                          its complement), since ASAP7 has no MUX2
+AOI21x1, OAI21x1    1, 1  an enable or a clear on a gate output
+AOI22x1, OAI22x1    1, 1  an inverting 2:1 mux, and its OR-AND form
+DFFHQNx1            2     a register, without scan or reset, output QN
+TIELOx1             1     the 0 on every input of the cluster
+TIEHIx1             1     an open constant 1 for the change
+=================== ===== ==================================================
+
+Every input of a cluster is tied low through its TIELOx1 (net
+``spare_N_low``), and every output is open. To use a cell, a change lifts its
+inputs off that net, wires them to the new signals and takes the output to its
+loads, all in metal. The spare flops have their clocks tied too. A flop that is
+put into use must get its clock from a leaf net of the tree nearby. It then
+lies outside the scan chains and needs its hold checked at FF. Cells are
+never moved or swapped in such a change, so every spare stays RVT at the
+drive it has.
+
+The cells are named ``spare_N_KIND_K``, such as ``spare_12_nand2_1``, and
+``afu_spares.csv`` lists each with its cell, the lower left corner of its
+place in um, its orientation and its tie net. They are fixed in the layout,
+so a change that uses them keeps the base layers as they are.
+
 Hand-off views
 --------------
 
@@ -370,6 +408,8 @@ Chains and groups     ``afu_scan_chains.json`` 3.1 MB    Every chain, its pins, 
                                                          clock and flop order
 Tester timing         ``afu_scan_test.json``   15.7 kB   Clocks, pin states and pin windows
                                                          of shift and capture, per chain
+Spare cells           ``afu_spares.csv``       87 kB at  Every spare cell, its place and tie
+                                               placement net (`Spare cells`_)
 IR maps               ``ir/afu_full_NET.png``, 44 to     Static drop of sign-off's runs
                       ``ir/afu_shift_NET.png`` 102 kB,   ``afu`` and ``afu.shift``
                       and their voltage CSV    46.4 MB

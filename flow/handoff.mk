@@ -17,7 +17,7 @@ run_layout = python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).ge
 HANDOFF_COPIES := $(foreach type,odb def gds v,$(VIEW).$(type))
 HANDOFF_SDC := $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(VIEW)_SS.spef $(VIEW)_FF.spef \
-    $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_scan_chains.json $(VIEW)_scan_test.json
+    $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_scan_chains.json $(VIEW)_scan_test.json $(VIEW)_spares.csv
 HANDOFF_CHECKS := $(foreach check,gds pg_netlist sdc,$(HANDOFF_WORK)/$(check).ok)
 
 .PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-tables handoff-checks-fail signoff signoff-full
@@ -125,6 +125,11 @@ $(VIEW)_scan_chains.json: $(OUT_DIR)/final.def scripts/scan_chains.tcl scripts/c
 
 $(VIEW)_scan_test.json: $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc scripts/scan_test.py
 	python3 scripts/scan_test.py $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc $@
+
+# Spare cells for metal-only changes, checked as they are listed
+$(VIEW)_spares.csv: $(OUT_DIR)/final.def scripts/spare_cells.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory spare-cells CHECK_DB=$(FINAL_DB) SPARES_LIST=$@ CHECK_LOGS=$(HANDOFF_WORK)
 
 # IR maps at full load and in shift
 # A run that read another layout fails the hand-off.
