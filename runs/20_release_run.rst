@@ -44,12 +44,13 @@ overflow is. The global router takes 25% of the tracks off every layer from M2
 to M7 for detailed routing, and 3,337 gcell edges use more than the capacity
 that is left, by 3,494 tracks in all. No edge uses more than its raw tracks.
 The congested edges lie mostly on the horizontal layers M4 (1,508 tracks) and
-M6 (1,229), then M2 (606). The tightest gcell, at (109.4, 156.2) um, reaches 111% of what detailed
-routing can fill.
+M6 (1,229), then M2 (606). The tightest gcell, at (109.4, 156.2) um, reaches
+111% of what detailed routing can fill.
 
 .. code-block:: text
 
    [INFO GRT-9010] 3337 gcell edges exceed the adjusted capacity by 3494 tracks; all have free tracks.
    M4             1245654        535762           43.01%             2 /  0 / 1508
-   M6             1010331        475696           47.08%             2 /  0 / 1229 ``runs/signoff.csv`` and
-``runs/layout.png`` come from this run.
+   M6             1010331        475696           47.08%             2 /  0 / 1229
+
+``runs/signoff.csv`` and ``runs/layout.png`` come from this run.
