@@ -57,10 +57,17 @@ export ROUTE_ADJUSTMENT ?= 0.25
 ROUTED_TIMING = CORNERS="slow fast" TIMING_MODES="mbist shift capture"
 # The final report adds the functional mode, which sign-off times apart from the memory test mode.
 FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
+# The ECO also times the typical corner, where sign-off checks hold as well.
+ECO_TIMING = CORNERS="slow fast typical" TIMING_MODES="func mbist shift capture"
+
+# Timing ECO on the routed layout
+ECO_DB ?= $(OUT_DIR)/final.odb
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= -0.1
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
-.PHONY: cts route final gds sources final-image layout-picture signoff-timing
+.PHONY: cts route final gds sources final-image layout-picture signoff-timing eco eco-gds eco-layout
 
 all: placed
 synth: $(OUT_DIR)/synth.v
@@ -73,6 +80,8 @@ cts: $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
 final: $(OUT_DIR)/final.def
 gds: $(OUT_DIR)/final.gds
+eco: $(OUT_DIR)/eco.odb
+eco-gds: $(OUT_DIR)/eco.gds
 sources: signoff/power_sources.toml
 
 # Content stamps
@@ -163,10 +172,30 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 	$(FINAL_TIMING) $(call run_stage,flow/final.tcl,$(OUT_DIR)/final.log)
 	grep -E '^(scene|final)' $(OUT_DIR)/final.log
 
-$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/stream.py
+# Timing ECO on the routed layout
+# The parasitics of the database come from a session of their own (flow/extract.tcl).
+$(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
+	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \
+	    $(call run_stage,flow/extract.tcl,$(OUT_DIR)/eco_extract.log)
+	ROUTED_DB=$(ECO_DB) ROUTED_SPEF=$(OUT_DIR)/eco_input.spef $(ECO_TIMING) $(call run_stage,flow/eco.tcl,$(OUT_DIR)/eco.log)
+	grep '^eco:' $(OUT_DIR)/eco.log
+
+$(OUT_DIR)/eco.def $(OUT_DIR)/eco.v $(OUT_DIR)/eco.json: $(OUT_DIR)/eco.odb ;
+
+$(OUT_DIR)/final.gds $(OUT_DIR)/eco.gds: $(OUT_DIR)/%.gds: $(OUT_DIR)/%.def flow/stream.py
 	$(STREAM) -r flow/stream.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN) \
-	    > $(OUT_DIR)/stream.log 2>&1 || { tail -20 $(OUT_DIR)/stream.log; exit 1; }
-	grep '^stream' $(OUT_DIR)/stream.log
+	    > $(@:.gds=_stream.log) 2>&1 || { tail -20 $(@:.gds=_stream.log); exit 1; }
+	grep '^stream' $(@:.gds=_stream.log)
+
+# The ECO's layout under the final names, for sign-off (-D layout=$(ECO_LAYOUT)) and the project checks
+ECO_LAYOUT = $(OUT_DIR)/eco_layout
+eco-layout: $(OUT_DIR)/eco.gds
+	mkdir -p $(ECO_LAYOUT)
+	for type in odb def v gds; do ln -f $(OUT_DIR)/eco.$$type $(ECO_LAYOUT)/final.$$type; done
+	ln -f $(OUT_DIR)/synth.v $(ECO_LAYOUT)/synth.v
 
 # Supply feed points of the bumps, for the [power] table of signoff/$(DESIGN).toml
 signoff/power_sources.toml: $(OUT_DIR)/final.def scripts/power_sources.py
