@@ -45,6 +45,8 @@ reset-gates        root gate enables and gated registers    enables at 1, regist
                    in every core reset (RTL)
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
+eco-case           the ECO stage on a copy of the final     no other cell moved, every scene
+                   layout that misses setup and hold        met after the ECO
 ================== ======================================== =================================
 
 Standard cells exclude macros, taps, fill and decap. The SLVT share is
@@ -343,6 +345,68 @@ In the last two the tool reports that its runs made paired registers differ
 but no port showed it, and that 232 golden registers stayed unknown. The x
 at ing_tready is in the reference (a mux with an x arm), so the search, not
 the case, is what fails to end.
+
+ECO stage
+---------
+
+``make eco-case`` tests the ECO stage (*Layout flow of afu*, section "ECO")
+on a copy of the final layout that misses timing. The copy is made in
+``build/eco_case`` by ``tests/cases/eco_break.tcl``, which times
+``final.odb`` on its own extraction and then changes one cell a round on the
+worst paths of func:
+
+* at SS, a cell is swapped to its RVT twin until setup misses by more than
+  20 ps (``ECO_CASE_SETUP_MISS``);
+* at FF, a hold buffer is removed until hold misses by more than 10 ps
+  (``ECO_CASE_HOLD_MISS``).
+
+A twin has the same layout as the cell, so the swaps keep every wire. The
+nets that a removed buffer leaves are routed again in the same session, so
+the copy has no open net. ``make eco`` then runs on the copy, and
+``scripts/check_eco.py`` compares the copy's DEF with ``eco.def``. It fails
+if:
+
+* a cell that is neither new nor resized moved or turned, or a cell is gone
+  (fill is left out);
+* the cells that the DEF files show as added or resized are not those of
+  ``eco.json``, or the report leaves out a net whose connections or wires
+  changed;
+* the copy met timing, so that the case tests nothing, or a scene still
+  misses setup or hold after the ECO, or a limit is broken;
+* the router's violation report is missing or not empty.
+
+Last, ``tests/cases/eco_move_cell.py`` moves one other cell of ``eco.def`` by
+ten sites, and the target fails unless the check fails on that copy. The
+case needs a routed layout and 17 GB, so it is not part of ``make ci``.
+``make eco-layout OUT_DIR=build/eco_case ECO_DB=build/eco_case/broken.odb``
+then gives sign-off the mended copy.
+
+On the release 1.0 database (run 20), with the flow of the commit that added
+the stage, the copy missed setup at SS after four swaps and hold at FF after
+two buffers were removed. The ECO sized four cells down and one to another
+Vt, added one hold buffer (BUFx4), moved no other cell and routed 8 nets
+again. The router also moved the wires of one other net (``ing_tvalid``)
+aside, which the report names. Slack in ps, setup and hold, with the
+unchanged scenes left out:
+
+=============== ================= =================
+Scene           Copy              After the ECO
+=============== ================= =================
+func SS         -26.9 / -2.6      9.8 / 24.7
+func FF         216.5 / -12.0     216.5 / 4.5
+func TT         154.3 / -8.3      162.8 / 15.4
+capture SS      1232.2 / 18.6     1232.2 / 22.0
+capture FF      1567.7 / -0.7     1567.7 / 15.8
+capture TT      1448.0 / 7.4      1448.0 / 26.1
+=============== ================= =================
+
+mbist reads as func. The whole case took 7.0 minutes with 4 threads (5.7 in
+an earlier run on a quieter machine) and 17.2 GB at its peak. The check
+passed, and it failed on the copy with ``_085626_`` moved from x = 84,618 to
+85,158 DBU ("1 cells that are neither new nor resized moved"). Sign-off's
+slack and electrical checks passed on the mended copy, with 12.7 ps of setup
+slack and 4.5 ps of hold slack, in 19 minutes at ``-j 4``
+(``build/signoff/eco_case``).
 
 Sign-off
 --------

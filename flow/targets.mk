@@ -236,3 +236,33 @@ check-scripts-fail:
 	$(call expect,fail,reset-gates,reset-gates RTL_DIR=$(OUT_DIR)/cases/gates_not_forced_open/rtl RESET_GATES_DIR=$(OUT_DIR)/cases/reset_gates)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"
+
+# ECO stage on a broken copy of the final layout
+# The copy misses setup at SS and hold at FF (tests/cases/eco_break.tcl). The ECO must mend both,
+# leave every cell but its new and resized ones where it was, and name every net whose wires
+# changed. The same check must then fail on the ECO's DEF with one other cell moved. The synthesis
+# netlist goes beside the result, for make eco-layout and sign-off.
+ECO_CASE_DIR ?= build/eco_case
+ECO_CASE_SETUP_MISS ?= -20
+ECO_CASE_HOLD_MISS ?= -10
+.PHONY: eco-case
+eco-case: $(OUT_DIR)/final.def
+	rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
+	EXTRACT_DB=$(OUT_DIR)/final.odb EXTRACT_SPEF=$(ECO_CASE_DIR)/final.spef \
+	    $(call run_stage,flow/extract.tcl,$(ECO_CASE_DIR)/extract.log)
+	ROUTED_DB=$(OUT_DIR)/final.odb ROUTED_SPEF=$(ECO_CASE_DIR)/final.spef CASE_BROKEN=$(ECO_CASE_DIR)/broken \
+	    CASE_SETUP_MISS=$(ECO_CASE_SETUP_MISS) CASE_HOLD_MISS=$(ECO_CASE_HOLD_MISS) $(FINAL_TIMING) \
+	    $(call run_stage,tests/cases/eco_break.tcl,$(ECO_CASE_DIR)/break.log)
+	grep '^eco case' $(ECO_CASE_DIR)/break.log
+	rm $(ECO_CASE_DIR)/final.spef
+	$(MAKE) --no-print-directory eco OUT_DIR=$(ECO_CASE_DIR) ECO_DB=$(ECO_CASE_DIR)/broken.odb
+	python3 scripts/check_eco.py $(ECO_CASE_DIR)/broken.def $(ECO_CASE_DIR)/eco.def $(ECO_CASE_DIR)/eco.json \
+	    --drc $(ECO_CASE_DIR)/eco_drc.rpt
+	python3 tests/cases/eco_move_cell.py $(ECO_CASE_DIR)/eco.def $(ECO_CASE_DIR)/eco.json $(ECO_CASE_DIR)/moved.def
+	@if python3 scripts/check_eco.py $(ECO_CASE_DIR)/broken.def $(ECO_CASE_DIR)/moved.def $(ECO_CASE_DIR)/eco.json \
+	    > $(ECO_CASE_DIR)/moved.log; then cat $(ECO_CASE_DIR)/moved.log; echo "eco case: FAIL, a moved cell passed"; exit 1; fi
+	@grep -E 'moved from|neither new nor resized moved' $(ECO_CASE_DIR)/moved.log \
+	    || { cat $(ECO_CASE_DIR)/moved.log; echo "eco case: FAIL, the check failed for another reason"; exit 1; }
+	rm $(ECO_CASE_DIR)/moved.def
+	ln -f $(OUT_DIR)/synth.v $(ECO_CASE_DIR)/synth.v
+	@echo "eco case: PASS"
