@@ -49,6 +49,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 20    release3         4f8cefe make signoff from      +37.0     0       +16.6     3,494     0     102,825  15,289 um2
                                a clean checkout,
                                PASS, release 1.0
+22    eco_case         a1051b0 ECO on a broken copy   +9.8      0       +4.5      n/a       0     n/a      n/a
+                               of run 20's layout
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -91,6 +93,8 @@ Records
 * ``19_hold_margin_20.rst``: hold repair margin 20 ps, FF hold from +8.0 to
   +16.6 ps on run 18's placement
 * ``20_release_run.rst``: release run of commit 4f8cefe, release 1.0
+* ``22_eco_stage.rst``: the ECO stage on a broken copy of run 20's layout,
+  setup -26.9 to +9.8 ps and FF hold -12.0 to +4.5 ps, no other cell moved
 
 ``runs/signoff.csv`` holds the figures of run 20, written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 20's routed layout (macros,
