@@ -41,7 +41,7 @@ placed-cells       standard cells, without macros, taps,    100,000 plus or minu
 reset-x            control outputs and macro enables after  no X or Z
                    reset, from an all-X start (netlist);
                    ``reset-x-rtl`` runs it on the RTL
-reset-gates        root gate enables and gated registers    enables at 1, registers at zero
+reset-gates        clock gate enables and gated registers   enables at 1, registers at zero
                    in every core reset (RTL)
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
@@ -236,16 +236,17 @@ because no gated register holds visible state when its gate closes
 runs the testbench on the RTL with the checkers of
 ``tests/reset_gates/reset_gate_checks.sv`` bound into it. Sign-off refuses a
 bench that binds into the design, so these runs are not in ``design.json``.
-Each of the 20 checkers prints how many edges or releases it judged, and a
-run fails unless all 20 print a number above zero, so a bind that misses its
+Each of the 24 checkers prints how many edges or releases it judged, and a
+run fails unless all 24 print a number above zero, so a bind that misses its
 target cannot pass unseen.
 
 The runs are reset_core, reset_both and shift, each of which also begins with
 the power-up reset. In every core reset the checkers require that:
 
-* the enable of each of the 12 root gates is 1 at every clock edge from the
-  second edge after rst_n falls up to the release edge (the first edge is
-  left out because ``reset_active`` is a register);
+* the enable of each of the 12 root gates and the 4 skid gates of afu_egress
+  is 1 at every clock edge from the second edge after rst_n falls up to the
+  release edge (the first edge is left out because ``reset_active`` is a
+  register);
 * the control registers of the gated domains are zero 10 ps after rst_n
   rises.
 
@@ -268,7 +269,7 @@ back             afu_packet_setup lookup_wait, lookup_data, outstanding, stage_f
                                   slot_next, slot_base, error_hold, slot_valid
 back             afu_shift_head   fresh, shift_valid, out_valid
 back             afu_len_crc      aligned_valid, partial_valid, delay_valid
-back             afu_egress       out_valid, skid_count, adv
+back             afu_egress       out_valid, skid_valid, adv
 ================ ================ ===============================================
 
 These are all the registers with a reset in the gated domains. At commit

@@ -122,7 +122,7 @@ first synthesis of the full RTL, which has 18,725 registers in all.
      - 4,134
    * - afu_egress
      - back
-     - Output register and two-entry skid buffer, egr_tready
+     - Output register and one-entry skid buffer, egr_tready
      - 2,814
    * - afu_csr
      - csr
@@ -384,7 +384,9 @@ mode.
 Each group trunk feeds three root clock gates (afu_clock_gate), one for each
 gated domain, which makes twelve gates. The ingress register, the phase bit,
 the reset synchronizers and the core-side CSR logic stay on the ungated group
-clocks.
+clocks. Below the back-end gates, afu_egress has one more gate in each group
+for its skid entry (see `Port budgets`_), enabled by every beat that the back
+end pushes.
 
 ====== ================= ============================================ ===========================
 Domain Gated clock       Units                                        Enable (ORed)
@@ -409,7 +411,9 @@ Every gate is also forced open while the core is in reset. A flop on the
 ungated group 0 clock holds a registered copy of the synchronized core reset
 (reset_active), and it is ORed into all twelve enables. We need this because
 the control flops use a synchronous reset, and a gate that was closed when the
-reset came would keep that reset from its flops.
+reset came would keep that reset from its flops. The skid gates of afu_egress
+are held open by the unit's own rst_n. Nothing behind them has a reset, so
+this only keeps the rule the same for every gate.
 
 Crossings between clk_csr and clk_core go only through afu_csr_bridge. The
 request and acknowledge pass through two-flop synchronizers (afu_sync), and
@@ -1101,17 +1105,18 @@ scan\_          clk_test0..3 4 ns      10 - 4 = 6 ns (shift and capture)
 In capture mode the functional ports are timed against the test clock.
 
 egr_tready is the hard one. The egress is the output register with a
-two-entry skid buffer behind it. The back end advances on a registered "the
-skid has room" signal (adv), so egr_tready never reaches into the pipeline.
-When egr_tready falls, the beats already on their way are caught by the skid
-entries, and the pipeline stops on registered state. The cost is that
-egr_tready itself drives the enables of the output register and the skid
-entries. The first estimate put about 1,800 flops there, for which a buffer
-tree takes five levels at a fan-out of four to five and leaves about 100 ps of
-the 487 ps. afu_egress came out at 2,814 flops, which can take one level
-more. If placed timing shows that to be too little, the skid entries can
-load on registered state alone whenever they are free, which leaves only the
-output register behind egr_tready.
+one-entry skid buffer behind it. The back end advances on adv, a register set
+from the occupancy of the output register and skid after each edge, so
+egr_tready never reaches into the pipeline. Because adv already counts the
+beat pushed in the current cycle, the pipeline stops at the edge after the
+skid fills. One entry then catches the beat on its way when egr_tready falls,
+and with egr_tready high the output register passes a beat every cycle, so
+the occupancy stays at one and adv stays high.
+
+The skid takes every pushed beat on a clock gate of its own, and the
+occupancy says whether it holds one. Its load waits on no port, which leaves
+only the output register (990 flops) and the occupancy behind egr_tready. With
+two skid entries on hold muxes the first synthesis put 2,814 flops there.
 
 Sign-off targets
 ----------------

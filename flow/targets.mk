@@ -173,10 +173,10 @@ reset-x:
 # Clock gates in a core reset
 # The main testbench runs on the RTL with checkers bound into it. Sign-off's bench refuses binds
 # into the design, so these runs are ours. Each checker reports how often it judged, and a run
-# fails unless all 20 (12 root gates, 8 units) report and none judged nothing.
+# fails unless all 24 (12 root gates, 4 egress skid gates, 8 units) report and none judged nothing.
 RESET_GATES_DIR ?= $(OUT_DIR)/reset_gates
 RESET_GATES_TESTS ?= reset_core reset_both shift
-RESET_GATES_CHECKERS := 20
+RESET_GATES_CHECKERS := 24
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 reset-gates:
 	@mkdir -p $(RESET_GATES_DIR)

@@ -324,6 +324,7 @@ module afu
     .clk_back             (clk_back),
     .clk_fifo             (clk_fifo),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .phase                (phase),
     .rd_valid             (fifo_rd_valid),
     .rd_data              (fifo_rd_data),

@@ -13,6 +13,7 @@ module afu_back_end
   input  logic [3:0]    clk_back,
   input  logic [3:0]    clk_fifo,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          phase,
 
   // FIFO read port
@@ -388,6 +389,7 @@ module afu_back_end
   afu_egress #(.CTRL_GROUP(EGRESS_GROUP)) u_egress (
     .clk              (clk_back),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .adv              (adv),
     .in_valid         (crc_valid),
     .in_first         (crc_first),

@@ -1,12 +1,14 @@
-// Egress register with a two-entry skid buffer.
-// The back-end pipeline advances on adv, a registered "the skid has room", so
-// egr_tready only reaches the output and skid enables. The first beat's packet
-// fields are kept and repeated on every later beat of the packet.
+// Egress register with a one-entry skid buffer.
+// The back-end pipeline advances on adv, a register that is high while the skid is empty, so
+// egr_tready only reaches the output register and the occupancy. Every pushed beat is written into
+// the skid on a gated clock, and it stays there while the output register is held. The first
+// beat's packet fields are kept and repeated on every later beat of the packet.
 module afu_egress #(
   parameter int CTRL_GROUP = 0
 ) (
   input  logic [3:0]    clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic          adv,
 
   input  logic          in_valid,
@@ -43,7 +45,6 @@ module afu_egress #(
 );
 
   typedef struct packed {
-    logic         last;
     logic [8:0]   sa;
     logic         dir;
     logic [2:0]   format;
@@ -76,7 +77,6 @@ module afu_egress #(
   end
 
   always_comb begin
-    side_in.last = in_last;
     side_in.sa = in_first ? in_sa : held_sa;
     side_in.dir = in_first ? in_dir : held_dir;
     side_in.format = in_first ? in_format : held_format;
@@ -86,91 +86,112 @@ module afu_egress #(
   end
 
   // occupancy of output register and skid
+  // adv is set from the occupancy after the edge, so it already counts the beat pushed in this
+  // cycle, and the pipeline never pushes into a full skid. A beat pushed while the output register
+  // is held takes the skid, and adv falls at that edge. While egr_tready is high the occupancy stays
+  // at one and adv stays high, so one skid entry keeps one beat a cycle.
   logic       out_valid;
-  logic [1:0] skid_count;
+  logic       skid_valid;
   logic       pop;
   logic       out_free;
   logic       load_out;
-  logic       load_skid0;
-  logic       load_skid1;
-  logic       out_from_skid;
-  logic       skid0_from_skid1;
   logic [1:0] occupancy;
   logic [1:0] occupancy_next;
 
   assign pop = out_valid & egr_tready;
   assign out_free = ~out_valid | egr_tready;
-  assign out_from_skid = skid_count != 2'd0;
-  assign load_out = out_free & (out_from_skid | push);
+  assign load_out = out_free & (skid_valid | push);
 
-  always_comb begin
-    load_skid0 = 1'b0;
-    load_skid1 = 1'b0;
-    skid0_from_skid1 = 1'b0;
-    if (out_free & out_from_skid) begin
-      skid0_from_skid1 = skid_count == 2'd2;
-      load_skid0 = (skid_count == 2'd2) | (push & (skid_count == 2'd1));
-      load_skid1 = push & (skid_count == 2'd2);
-    end else if (!out_free) begin
-      load_skid0 = push & (skid_count == 2'd0);
-      load_skid1 = push & (skid_count == 2'd1);
-    end
-  end
-
-  assign occupancy = {1'b0, out_valid} + skid_count;
+  assign occupancy = {1'b0, out_valid} + {1'b0, skid_valid};
   assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_count <= '0;
+      skid_valid <= 1'b0;
       adv <= 1'b0;
     end else begin
-      if (out_free) out_valid <= out_from_skid | push;
-      skid_count <= occupancy_next - {1'b0, (out_from_skid | push) | (out_valid & ~egr_tready)};
-      adv <= occupancy_next != 2'd3;
+      out_valid <= occupancy_next != 2'd0;
+      skid_valid <= occupancy_next == 2'd2;
+      adv <= occupancy_next != 2'd2;
     end
+  end
+
+  // a push never meets a full skid
+  skid_free: assert property (@(posedge ctrl_clk) disable iff (rst_n !== 1'b1) !(push && skid_valid));
+
+  // skid clock gates
+  // The skid loads on every push, whatever egr_tready does, so its enable comes from registers
+  // alone. Like every gate it is held open in the core reset.
+  logic [3:0] skid_clk;
+  logic       skid_load;
+
+  assign skid_load = push | ~rst_n;
+
+  for (genvar g = 0; g < 4; g++) begin : g_skid_gate
+    afu_clock_gate u_clock_gate (
+      .clk    (clk[g]),
+      .en     (skid_load),
+      .test_en(scan_en),
+      .gclk   (skid_clk[g])
+    );
   end
 
   // beats
-  logic [1:0][511:0] skid_data;
-  logic [1:0][63:0]  skid_keep;
-  logic [1:0][127:0] skid_mask;
-  side_t        skid_side [2];
-  side_t        out_side;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic [127:0] skid_mask;
 
   for (genvar g = 0; g < 4; g++) begin : g_lane
+    always_ff @(posedge skid_clk[g]) begin
+      skid_data[128*g +: 128] <= in_data[128*g +: 128];
+      skid_keep[16*g +: 16] <= in_keep[16*g +: 16];
+      skid_mask[32*g +: 32] <= in_mask[32*g +: 32];
+    end
+
     always_ff @(posedge clk[g]) begin
       if (load_out) begin
-        egr_tdata[128*g +: 128] <= out_from_skid ? skid_data[0][128*g +: 128] : in_data[128*g +: 128];
-        egr_tkeep[16*g +: 16] <= out_from_skid ? skid_keep[0][16*g +: 16] : in_keep[16*g +: 16];
-        egr_tuser_mask[32*g +: 32] <= out_from_skid ? skid_mask[0][32*g +: 32] : in_mask[32*g +: 32];
-      end
-      if (load_skid0) begin
-        skid_data[0][128*g +: 128] <= skid0_from_skid1 ? skid_data[1][128*g +: 128] : in_data[128*g +: 128];
-        skid_keep[0][16*g +: 16] <= skid0_from_skid1 ? skid_keep[1][16*g +: 16] : in_keep[16*g +: 16];
-        skid_mask[0][32*g +: 32] <= skid0_from_skid1 ? skid_mask[1][32*g +: 32] : in_mask[32*g +: 32];
-      end
-      if (load_skid1) begin
-        skid_data[1][128*g +: 128] <= in_data[128*g +: 128];
-        skid_keep[1][16*g +: 16] <= in_keep[16*g +: 16];
-        skid_mask[1][32*g +: 32] <= in_mask[32*g +: 32];
+        egr_tdata[128*g +: 128] <= skid_valid ? skid_data[128*g +: 128] : in_data[128*g +: 128];
+        egr_tkeep[16*g +: 16] <= skid_valid ? skid_keep[16*g +: 16] : in_keep[16*g +: 16];
+        egr_tuser_mask[32*g +: 32] <= skid_valid ? skid_mask[32*g +: 32] : in_mask[32*g +: 32];
       end
     end
   end
 
-  // tlast is reset apart from the rest of the side band, so that it is never unknown at the port
-  logic        out_last;
+  // side band
+  // The skid keeps only the fields that change from beat to beat. No beat is pushed while it holds
+  // one, so the held packet fields still belong to the skid's beat when it moves on.
+  logic         skid_last;
+  logic [127:0] skid_tag;
+  logic         skid_error;
+  side_t        skid_side;
+  side_t        out_side;
 
-  always_ff @(posedge ctrl_clk) begin
-    if (!rst_n) out_last <= 1'b0;
-    else if (load_out) out_last <= out_from_skid ? skid_side[0].last : side_in.last;
+  always_ff @(posedge skid_clk[CTRL_GROUP]) begin
+    skid_last <= in_last;
+    skid_tag <= side_in.tag;
+    skid_error <= side_in.error;
+  end
+
+  always_comb begin
+    skid_side.sa = held_sa;
+    skid_side.dir = held_dir;
+    skid_side.format = held_format;
+    skid_side.seq = held_seq;
+    skid_side.tag = skid_tag;
+    skid_side.error = skid_error;
   end
 
   always_ff @(posedge ctrl_clk) begin
-    if (load_out) out_side <= out_from_skid ? skid_side[0] : side_in;
-    if (load_skid0) skid_side[0] <= skid0_from_skid1 ? skid_side[1] : side_in;
-    if (load_skid1) skid_side[1] <= side_in;
+    if (load_out) out_side <= skid_valid ? skid_side : side_in;
+  end
+
+  // tlast is reset apart from the rest of the side band, so that it is never unknown at the port
+  logic out_last;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n) out_last <= 1'b0;
+    else if (load_out) out_last <= skid_valid ? skid_last : in_last;
   end
 
   // The valid falls with the reset at once, without waiting for a clock edge
@@ -187,6 +208,7 @@ module afu_egress #(
   assign pkt_dir = out_side.dir;
   assign pkt_error = out_side.error;
 
-  assign busy = out_valid | (skid_count != 2'd0);
+  // The skid holds a beat only behind a full output register
+  assign busy = out_valid;
 
 endmodule

@@ -114,9 +114,9 @@ bind afu_len_crc afu_reset_value_check #(
 );
 
 bind afu_egress afu_reset_value_check #(
-  .WIDTH(4),
-  .NAMES("out_valid skid_count adv")
+  .WIDTH(3),
+  .NAMES("out_valid skid_valid adv")
 ) u_reset_value_check (
   .rst_n(rst_n),
-  .value({out_valid, skid_count, adv})
+  .value({out_valid, skid_valid, adv})
 );
