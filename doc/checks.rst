@@ -17,8 +17,8 @@ Checks
 Every check reads ``CHECK_DB`` (default ``build/afu/placed.odb``) or
 ``CHECK_NETLIST`` (default ``build/afu/placed.v``). Set them to the clock
 tree or final files as those stages land. ``make project-checks`` runs the
-seven that need only the layout. reset-x-rtl and reset-gates need only the
-sources and run in ``make ci``.
+seven that need only the layout. reset-x-rtl, reset-gates and egress-skid
+need only the sources and run in ``make ci``.
 
 ================== ======================================== =================================
 Target             Judges                                   Limit
@@ -43,6 +43,9 @@ reset-x            control outputs and macro enables after  no X or Z
                    ``reset-x-rtl`` runs it on the RTL
 reset-gates        clock gate enables and gated registers   enables at 1, registers at zero
                    in every core reset (RTL)
+egress-skid        afu_egress alone under every             no beat lost, repeated or
+                   12-cycle egr_tready pattern and random   changed, and one beat a cycle
+                   ones (RTL)                               while egr_tready is high
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
 eco-case           the ECO stage on a copy of the final     no other cell moved, every scene
@@ -291,6 +294,42 @@ The register errors come from six of the eight units (all but afu_parser and
 afu_len_crc). Their pointers, room flags and flags such as ``fresh`` and
 ``adv`` keep their idle values through a reset that finds their gates closed.
 reset_core alone finds none, as row 15 of the review predicts.
+
+Egress skid buffer
+------------------
+
+The main testbench drives egr_tready high at random in 60% to 100% of the
+cycles, holds it low for 12 cycles in a burst, and holds it low for a few
+hundred cycles with packets waiting in the mbist run. It never toggles
+egr_tready on every cycle. ``make egress-skid`` therefore runs afu_egress on
+its own (``tests/egress_skid/egress_skid_tb.sv``) against a source that
+stands for the last pipeline stage. The source moves on at every edge with
+adv high and holds its beat otherwise, and it drives random packet fields on
+every beat but the first.
+
+Each egr_tready pattern runs three times, with a source that always has a
+beat and with 30% and 80% gaps. The patterns are always high, high every
+second cycle from either phase, stalls of 3 to 200 cycles, every 12-bit
+pattern once, and random at 10%, 50% and 90%. The run fails if a beat leaves
+that was not pushed in that place, if a held beat changes before it is
+accepted, or if any pushed beat is left after the drain. With the full
+source it also fails on every cycle with egr_tready high and no beat offered.
+
+On the one-entry skid the run passes in under a second, with 66,729 beats
+pushed and accepted and none of the 89,603 cycles with egr_tready high left
+idle. ``make check-scripts-fail`` runs it on two copies of the RTL:
+
+================================= ============================================
+Copy                              Result
+================================= ============================================
+``egress_skid_overrun.patch``     adv set for a capacity of three as with two
+                                  skid entries. The first wrong beat comes
+                                  when egr_tready is high every second cycle
+                                  (beat 302), and ``skid_free`` fails
+``egress_skid_early_stall.patch`` adv low whenever the output register is
+                                  full. 10,209 cycles with egr_tready high
+                                  pass no beat
+================================= ============================================
 
 Equivalence
 -----------

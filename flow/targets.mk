@@ -15,7 +15,7 @@ PLACED_CELLS_PLAN ?= 100000
 PLACED_CELLS_BAND ?= 0.10
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage spare-cells clock-tree idle-power idle-power-run sram-models \
-    shift-ir shift-ir-run scan-flush placed-cells reset-x reset-x-rtl reset-gates check-scripts-fail
+    shift-ir shift-ir-run scan-flush placed-cells reset-x reset-x-rtl reset-gates egress-skid check-scripts-fail
 
 project-checks: scan-chains cell-usage spare-cells clock-tree scan-flush placed-cells reset-x
 
@@ -197,6 +197,21 @@ reset-gates:
 	done; \
 	exit $$status
 
+# Egress skid buffer alone
+# afu_egress runs against a source that stops on adv, under fixed, random and all 12-cycle patterns
+# of egr_tready. Every pushed beat must leave once and in order, and while the source always has a
+# beat, every cycle with egr_tready high must pass one.
+EGRESS_SKID_DIR ?= $(OUT_DIR)/egress_skid
+egress-skid:
+	@mkdir -p $(EGRESS_SKID_DIR)
+	printf '%s\n' $(CELL_MODELS) $(RTL_DIR)/afu_clock_gate.sv $(RTL_DIR)/afu_egress.sv \
+	    tests/egress_skid/egress_skid_tb.sv > $(EGRESS_SKID_DIR)/files.f
+	@$(call simulate_netlist,$(EGRESS_SKID_DIR)/files.f,egress_skid_tb,$(EGRESS_SKID_DIR)/sim.log); \
+	    status=$$?; grep -h '^egress skid' $(EGRESS_SKID_DIR)/sim.log; \
+	    grep -q '^egress skid: PASS' $(EGRESS_SKID_DIR)/sim.log || status=1; \
+	    [ $$status -eq 0 ] || { grep -m 5 FAIL $(EGRESS_SKID_DIR)/sim.log; echo "egress skid: FAIL, exit status $$status"; }; \
+	    exit $$status
+
 # Every check on its bad input
 # Each case must end non-zero with a FAIL line. The power readers must also pass their good
 # reports, so that a failure comes from the figure and not from the reader.
@@ -234,6 +249,10 @@ check-scripts-fail:
 	$(call expect,fail,reset-x-rtl,reset-x-rtl RTL_DIR=$(OUT_DIR)/cases/reset_x_bvalid_unreset/rtl RESET_X_DIR=$(OUT_DIR)/cases/reset_x_rtl)
 	$(call patched_rtl,gates_not_forced_open)
 	$(call expect,fail,reset-gates,reset-gates RTL_DIR=$(OUT_DIR)/cases/gates_not_forced_open/rtl RESET_GATES_DIR=$(OUT_DIR)/cases/reset_gates)
+	$(call patched_rtl,egress_skid_overrun)
+	$(call expect,fail,egress-skid-overrun,egress-skid RTL_DIR=$(OUT_DIR)/cases/egress_skid_overrun/rtl EGRESS_SKID_DIR=$(OUT_DIR)/cases/egress_skid_overrun/sim)
+	$(call patched_rtl,egress_skid_early_stall)
+	$(call expect,fail,egress-skid-early-stall,egress-skid RTL_DIR=$(OUT_DIR)/cases/egress_skid_early_stall/rtl EGRESS_SKID_DIR=$(OUT_DIR)/cases/egress_skid_early_stall/sim)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"
 
