@@ -270,6 +270,7 @@ module afu
   afu_fifo #(.CTRL_GROUP(FIFO_GROUP)) u_fifo (
     .clk         (clk_fifo),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .phase       (phase),
     .wr_valid    (beat_valid),
     .wr_last     (beat_last),

@@ -7,6 +7,8 @@
 // and the second half waits in another beat register for the next one. A row
 // that returns while the head is not taken is dropped and read again at once,
 // so it is back two cycles later.
+// The beat registers and the macros' read registers sit behind clock gates of
+// their own, one per lane group.
 module afu_fifo
   import afu_pkg::*;
 #(
@@ -14,6 +16,7 @@ module afu_fifo
 ) (
   input  logic [3:0]   clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         phase,
 
   input  logic         wr_valid,
@@ -48,6 +51,7 @@ module afu_fifo
   localparam int ROOM_ROWS = LARGEST_ROWS + 2;
 
   logic [511:0]  first_half;
+  logic          pair_load;
   logic          first_valid;
   logic          first_last;
   logic          row_write;
@@ -76,6 +80,7 @@ module afu_fifo
   assign used_rows = write_row - read_row;
 
   // Write side
+  assign pair_load = phase & wr_valid;
   assign row_write = ~phase & (wr_valid | first_valid & first_last);
   assign row_wdata = {wr_data, first_half};
 
@@ -85,7 +90,7 @@ module afu_fifo
       first_last <= 1'b0;
       write_row <= '0;
     end else begin
-      if (phase & wr_valid) begin
+      if (pair_load) begin
         first_valid <= 1'b1;
         first_last <= wr_last;
       end else if (row_write) begin
@@ -131,16 +136,16 @@ module afu_fifo
 
   // Beat registers per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic         first_clk;
+    logic         second_clk;
     logic [127:0] first_lane;
     logic [127:0] second_lane;
 
-    always_ff @(posedge clk[lane]) begin
-      if (phase & wr_valid) first_lane <= wr_data[128*lane +: 128];
-    end
+    afu_clock_gate u_first_gate (.clk(clk[lane]), .en(pair_load), .test_en(scan_en), .gclk(first_clk));
+    afu_clock_gate u_second_gate (.clk(clk[lane]), .en(take_arrival), .test_en(scan_en), .gclk(second_clk));
 
-    always_ff @(posedge clk[lane]) begin
-      if (take_arrival) second_lane <= row_rdata[512 + 128*lane +: 128];
-    end
+    always_ff @(posedge first_clk) first_lane <= wr_data[128*lane +: 128];
+    always_ff @(posedge second_clk) second_lane <= row_rdata[512 + 128*lane +: 128];
 
     assign first_half[128*lane +: 128] = first_lane;
     assign second_half[128*lane +: 128] = second_lane;
@@ -155,16 +160,27 @@ module afu_fifo
     logic [5:0] bank_addr;
     logic       head_here;
     logic [5:0] read_addr;
+    logic       accessed;
+    logic [3:0] read_clk;
 
     assign head_here = read_row[0] == bank[0];
     assign read_addr = head_here ? read_row[6:1] : next_row[6:1];
     assign bank_ce = phase ? row_read & (head_here ^ take_arrival) : row_write & write_row[0] == bank[0];
     assign bank_addr = phase ? read_addr : write_row[6:1];
 
+    // A macro's output changes only after an access, so its read registers
+    // take it only in the cycle after one. Every cycle of a memory test counts
+    // as an access.
+    always_ff @(posedge clk[CTRL_GROUP]) accessed <= bank_ce | mbist_active;
+
+    for (genvar group = 0; group < 4; group++) begin : gen_read_gate
+      afu_clock_gate u_read_gate (.clk(clk[group]), .en(accessed), .test_en(scan_en), .gclk(read_clk[group]));
+    end
+
     for (genvar column = 0; column < 4; column++) begin : gen_column
       afu_sram_64x256 u_sram (
         .clk         (clk[CTRL_GROUP]),
-        .clk_q       ({clk[2 * (column % 2) + 1], clk[2 * (column % 2)]}),
+        .clk_q       ({read_clk[2 * (column % 2) + 1], read_clk[2 * (column % 2)]}),
         .ce          (bank_ce),
         .we          (~phase),
         .addr        (bank_addr),
