@@ -244,6 +244,7 @@ module afu_back_end
 
   afu_len_patch #(.CTRL_GROUP(PATCH_GROUP)) u_len_patch (
     .clk          (clk_back),
+    .scan_en      (scan_en),
     .move         (move),
     .rd_data      (rd_data),
     .next_ipv6    (next_ipv6),

@@ -6,6 +6,7 @@ module afu_len_patch #(
   parameter int CTRL_GROUP = 0
 ) (
   input  logic [3:0]   clk,
+  input  logic         scan_en,
   input  logic         move,
 
   // incoming beat and its packet, ahead of the slot registers
@@ -56,26 +57,25 @@ module afu_len_patch #(
   assign old_sum = field(rd_data, next_sum_pos[5:1]);
   assign old_udp = field(rd_data, next_udp_pos[5:1]);
 
+  // beat register, behind a gate per lane group
+  logic [3:0]   move_clk;
+  logic [511:0] beat_q;
+
+  for (genvar g = 0; g < 4; g++) begin : g_lane
+    afu_clock_gate u_move_gate (.clk(clk[g]), .en(move), .test_en(scan_en), .gclk(move_clk[g]));
+
+    always_ff @(posedge move_clk[g]) beat_q[128*g +: 128] <= rd_data[128*g +: 128];
+  end
+
   // old values, first half of the checksum
   logic [15:0] new_len;
   logic [15:0] sum_part;
   logic [15:0] new_udp;
 
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (move) begin
-      new_len <= old_len + next_delta;
-      sum_part <= ones_add(~old_sum, ~old_len);
-      new_udp <= old_udp + next_delta;
-    end
-  end
-
-  // beat register
-  logic [511:0] beat_q;
-
-  for (genvar g = 0; g < 4; g++) begin : g_lane
-    always_ff @(posedge clk[g]) begin
-      if (move) beat_q[128*g +: 128] <= rd_data[128*g +: 128];
-    end
+  always_ff @(posedge move_clk[CTRL_GROUP]) begin
+    new_len <= old_len + next_delta;
+    sum_part <= ones_add(~old_sum, ~old_len);
+    new_udp <= old_udp + next_delta;
   end
 
   assign beat_next = beat_q;
