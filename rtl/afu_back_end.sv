@@ -283,6 +283,7 @@ module afu_back_end
   afu_shift_head #(.CTRL_GROUP(SHIFT_GROUP)) u_shift_head (
     .clk            (clk_back),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .adv            (adv),
     .move           (move),
     .beat_next      (beat_next),

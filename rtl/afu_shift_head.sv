@@ -6,6 +6,8 @@
 // the packet edges, and adds keep, mask and trailer marks. A packet's last
 // output beat is worked out while the slot after it sits in the next-beat
 // register, so its tag and length error are at hand there.
+// The window, shift and merge registers sit behind a clock gate per lane group,
+// which the stage's load opens.
 module afu_shift_head
   import afu_pkg::*;
 #(
@@ -13,6 +15,7 @@ module afu_shift_head
 ) (
   input  logic [3:0]    clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          adv,
   input  logic          move,
 
@@ -172,23 +175,22 @@ module afu_shift_head
   end
 
   // window: current and previous beats
+  logic [3:0]   window_clk;
   logic [511:0] current_q;
   logic [511:0] previous_q;
   slot_t        current;
   logic         fresh;
 
   for (genvar g = 0; g < 4; g++) begin : g_window
-    always_ff @(posedge clk[g]) begin
-      if (move) begin
-        current_q[128*g +: 128] <= beat_patched[128*g +: 128];
-        previous_q[128*g +: 128] <= current_q[128*g +: 128];
-      end
+    afu_clock_gate u_window_gate (.clk(clk[g]), .en(move), .test_en(scan_en), .gclk(window_clk[g]));
+
+    always_ff @(posedge window_clk[g]) begin
+      current_q[128*g +: 128] <= beat_patched[128*g +: 128];
+      previous_q[128*g +: 128] <= current_q[128*g +: 128];
     end
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (move) current <= slot_in;
-  end
+  always_ff @(posedge window_clk[CTRL_GROUP]) current <= slot_in;
 
   // The window is worked on once, in the first advancing cycle after it moved
   always_ff @(posedge ctrl_clk) begin
@@ -229,6 +231,7 @@ module afu_shift_head
   end
 
   // shift stage
+  logic [3:0]   shift_clk;
   logic [511:0] shift_a_q;
   logic [511:0] shift_b_q;
   merge_t       shifted;
@@ -242,11 +245,11 @@ module afu_shift_head
   assign take = adv & fresh & current.valid & current.emit;
 
   for (genvar g = 0; g < 4; g++) begin : g_shift
-    always_ff @(posedge clk[g]) begin
-      if (take) begin
-        shift_a_q[128*g +: 128] <= copy_a[128*g +: 128];
-        shift_b_q[128*g +: 128] <= copy_b[128*g +: 128];
-      end
+    afu_clock_gate u_shift_gate (.clk(clk[g]), .en(take), .test_en(scan_en), .gclk(shift_clk[g]));
+
+    always_ff @(posedge shift_clk[g]) begin
+      shift_a_q[128*g +: 128] <= copy_a[128*g +: 128];
+      shift_b_q[128*g +: 128] <= copy_b[128*g +: 128];
     end
   end
 
@@ -255,32 +258,30 @@ module afu_shift_head
     else if (adv) shift_valid <= take;
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (take) begin
-      shifted.first <= current.first;
-      shifted.last <= current.last;
-      shifted.crc_use <= current.crc_use;
-      shifted.bypass <= current.bypass;
-      shifted.dir <= current.dir;
-      shifted.ipv6 <= current.ipv6;
-      shifted.format <= current.format;
-      shifted.sa <= current.sa;
-      shifted.seq <= current.seq;
-      shifted.trailer <= current.trailer;
-      shifted.edge_a <= current.edge_a;
-      shifted.edge_a4 <= current.edge_a4;
-      shifted.edge_b <= current.edge_b;
-      shifted.edge_h <= current.edge_h;
-      shifted.edge_e <= current.edge_e;
-      shifted.edge_t <= current.edge_t;
-      shifted.edge_l <= current.edge_l;
-      shifted.edge_auth <= current.edge_auth;
-      shifted.edge_l3 <= current.edge_l3;
-      shifted.header_word <= current.header_word;
-      shift_seq <= (current.bypass | ~current.dir) ? current.seq : rx_seq;
-      shift_tag <= (current.last & current.dir & ~current.bypass) ? tag_window : 128'd0;
-      shift_error <= current.last & (current.bypass | current.error | (slot_valid & slot_error & ~current.last_slot));
-    end
+  always_ff @(posedge shift_clk[CTRL_GROUP]) begin
+    shifted.first <= current.first;
+    shifted.last <= current.last;
+    shifted.crc_use <= current.crc_use;
+    shifted.bypass <= current.bypass;
+    shifted.dir <= current.dir;
+    shifted.ipv6 <= current.ipv6;
+    shifted.format <= current.format;
+    shifted.sa <= current.sa;
+    shifted.seq <= current.seq;
+    shifted.trailer <= current.trailer;
+    shifted.edge_a <= current.edge_a;
+    shifted.edge_a4 <= current.edge_a4;
+    shifted.edge_b <= current.edge_b;
+    shifted.edge_h <= current.edge_h;
+    shifted.edge_e <= current.edge_e;
+    shifted.edge_t <= current.edge_t;
+    shifted.edge_l <= current.edge_l;
+    shifted.edge_auth <= current.edge_auth;
+    shifted.edge_l3 <= current.edge_l3;
+    shifted.header_word <= current.header_word;
+    shift_seq <= (current.bypass | ~current.dir) ? current.seq : rx_seq;
+    shift_tag <= (current.last & current.dir & ~current.bypass) ? tag_window : 128'd0;
+    shift_error <= current.last & (current.bypass | current.error | (slot_valid & slot_error & ~current.last_slot));
   end
 
   // merge stage
@@ -335,14 +336,19 @@ module afu_shift_head
     end
   end
 
+  logic [3:0] merge_clk;
+  logic       merge_load;
+
+  assign merge_load = adv & shift_valid;
+
   for (genvar g = 0; g < 4; g++) begin : g_merge
-    always_ff @(posedge clk[g]) begin
-      if (adv & shift_valid) begin
-        out_data[128*g +: 128] <= merged[128*g +: 128];
-        out_keep[16*g +: 16] <= keep[16*g +: 16];
-        out_mask[32*g +: 32] <= mask[32*g +: 32];
-        out_trailer[16*g +: 16] <= trailer[16*g +: 16];
-      end
+    afu_clock_gate u_merge_gate (.clk(clk[g]), .en(merge_load), .test_en(scan_en), .gclk(merge_clk[g]));
+
+    always_ff @(posedge merge_clk[g]) begin
+      out_data[128*g +: 128] <= merged[128*g +: 128];
+      out_keep[16*g +: 16] <= keep[16*g +: 16];
+      out_mask[32*g +: 32] <= mask[32*g +: 32];
+      out_trailer[16*g +: 16] <= trailer[16*g +: 16];
     end
   end
 
@@ -351,21 +357,19 @@ module afu_shift_head
     else if (adv) out_valid <= shift_valid;
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (adv & shift_valid) begin
-      out_first <= shifted.first;
-      out_last <= shifted.last;
-      out_crc_use <= shifted.crc_use;
-      out_crc_pos <= shifted.trailer;
-      out_edge_a4 <= shifted.edge_a4;
-      out_edge_t <= shifted.edge_t;
-      out_sa <= shifted.sa;
-      out_dir <= shifted.dir;
-      out_format <= shifted.format;
-      out_seq <= shift_seq;
-      out_tag <= shift_tag;
-      out_error <= shift_error;
-    end
+  always_ff @(posedge merge_clk[CTRL_GROUP]) begin
+    out_first <= shifted.first;
+    out_last <= shifted.last;
+    out_crc_use <= shifted.crc_use;
+    out_crc_pos <= shifted.trailer;
+    out_edge_a4 <= shifted.edge_a4;
+    out_edge_t <= shifted.edge_t;
+    out_sa <= shifted.sa;
+    out_dir <= shifted.dir;
+    out_format <= shifted.format;
+    out_seq <= shift_seq;
+    out_tag <= shift_tag;
+    out_error <= shift_error;
   end
 
   assign busy = (fresh & current.valid) | shift_valid | out_valid;
