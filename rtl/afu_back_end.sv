@@ -136,6 +136,7 @@ module afu_back_end
   afu_packet_setup #(.CTRL_GROUP(SETUP_GROUP), .QUEUE_GROUPS(SETUP_QUEUE_GROUPS)) u_setup (
     .clk                   (clk_back),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .phase                 (phase),
     .adv                   (adv),
     .desc_valid            (desc_valid),

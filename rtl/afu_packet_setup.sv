@@ -3,6 +3,7 @@
 // per-packet offset in two stages, then queue the result. The sequencer walks
 // each queued packet through max(n_in, n_out, 2) beat slots, taking FIFO beats
 // for the first n_in of them, and presents one slot a cycle to the datapath.
+// The registers without a reset load behind clock gates of their own.
 module afu_packet_setup
   import afu_pkg::*;
 #(
@@ -12,6 +13,7 @@ module afu_packet_setup
 ) (
   input  logic [3:0]   clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         phase,
   input  logic         adv,
 
@@ -150,9 +152,11 @@ module afu_packet_setup
     end
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (pop_now) desc_q <= desc_head;
-  end
+  logic        pop_clk;
+
+  afu_clock_gate u_pop_gate (.clk(ctrl_clk), .en(pop_now), .test_en(scan_en), .gclk(pop_clk));
+
+  always_ff @(posedge pop_clk) desc_q <= desc_head;
 
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) outstanding <= '0;
@@ -200,6 +204,7 @@ module afu_packet_setup
   end
 
   // offset stage registers
+  logic        offset_clk;
   logic        stage_f;
   logic [13:0] len_f;
   logic        dir_f;
@@ -216,18 +221,18 @@ module afu_packet_setup
     else stage_f <= stage_e;
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (stage_e) begin
-      len_f <= desc_e.len;
-      dir_f <= desc_e.dir;
-      sa_f <= desc_e.sa;
-      ipv6_f <= desc_e.ipv6;
-      vlans_f <= desc_e.vlans;
-      l4_f <= desc_e.l4;
-      bypass_f <= bypass_e;
-      format_f <= entry_e.format;
-      seq_f <= entry_e.seq;
-    end
+  afu_clock_gate u_offset_gate (.clk(ctrl_clk), .en(stage_e), .test_en(scan_en), .gclk(offset_clk));
+
+  always_ff @(posedge offset_clk) begin
+    len_f <= desc_e.len;
+    dir_f <= desc_e.dir;
+    sa_f <= desc_e.sa;
+    ipv6_f <= desc_e.ipv6;
+    vlans_f <= desc_e.vlans;
+    l4_f <= desc_e.l4;
+    bypass_f <= bypass_e;
+    format_f <= entry_e.format;
+    seq_f <= entry_e.seq;
   end
 
   // offset stage
@@ -306,9 +311,19 @@ module afu_packet_setup
 
   // The queue entries are spread over the scan groups to even out their flop counts
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    always_ff @(posedge clk[QUEUE_GROUPS[2 * entry +: 2]]) begin
-      if (stage_f & (queue_write == 2'(entry))) queue[entry] <= next_params;
-    end
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = stage_f & (queue_write == 2'(entry));
+
+    afu_clock_gate u_queue_gate (
+      .clk    (clk[QUEUE_GROUPS[2 * entry +: 2]]),
+      .en     (entry_write),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) queue[entry] <= next_params;
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -323,7 +338,17 @@ module afu_packet_setup
     end
   end
 
-  always_ff @(posedge ctrl_clk) begin
+  // The head changes only with a new entry or a pop. It keeps its old contents
+  // through a core reset, and no slot is issued from it before the next entry
+  // loads it.
+  logic        head_load;
+  logic        head_clk;
+
+  assign head_load = stage_f | queue_pop;
+
+  afu_clock_gate u_head_gate (.clk(ctrl_clk), .en(head_load), .test_en(scan_en), .gclk(head_clk));
+
+  always_ff @(posedge head_clk) begin
     if (stage_f & (queue_count == {2'b0, queue_pop})) head <= next_params;
     else head <= queue[queue_read_next];
   end
@@ -393,39 +418,41 @@ module afu_packet_setup
     else if (move) slot_valid <= issue;
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (issue) begin
-      slot_first <= slot_next == 8'd0;
-      slot_second <= slot_next == 8'd1;
-      slot_emit <= slot_next < head.beats_out;
-      slot_last <= slot_next == head.beats_out - 8'd1;
-      slot_end <= slot_next == head.slots - 8'd1;
-      slot_error <= (slot_next >= head.beats_in - 8'd1) & error_now;
-      slot_crc_use <= ~head.bypass & (slot_next <= head.crc_last);
-      pkt_bypass <= head.bypass;
-      pkt_dir <= head.dir;
-      pkt_ipv6 <= head.ipv6;
-      pkt_l3 <= head.l3;
-      pkt_l4 <= head.l4;
-      pkt_shift_a <= head.shift_a;
-      pkt_shift_b <= head.shift_b;
-      pkt_seq_offset <= head.seq_offset;
-      pkt_tag_offset <= head.tag_offset;
-      pkt_format <= head.format;
-      pkt_sa <= head.sa;
-      pkt_seq <= head.seq;
-      pkt_trailer <= head.trailer;
-      edge_a <= beat_edge(head.pos_a, slot_base);
-      edge_a4 <= beat_edge(head.pos_a + 14'd4, slot_base);
-      edge_b <= beat_edge(head.pos_b, slot_base);
-      edge_h <= beat_edge(head.pos_h, slot_base);
-      edge_e <= beat_edge(head.pos_e, slot_base);
-      edge_t <= beat_edge(head.pos_t, slot_base);
-      edge_l <= beat_edge(head.pos_l, slot_base);
-      edge_auth <= beat_edge(head.pos_auth, slot_base);
-      edge_l3 <= head.pos_l3;
-      header_word <= header_offset;
-    end
+  logic        issue_clk;
+
+  afu_clock_gate u_issue_gate (.clk(ctrl_clk), .en(issue), .test_en(scan_en), .gclk(issue_clk));
+
+  always_ff @(posedge issue_clk) begin
+    slot_first <= slot_next == 8'd0;
+    slot_second <= slot_next == 8'd1;
+    slot_emit <= slot_next < head.beats_out;
+    slot_last <= slot_next == head.beats_out - 8'd1;
+    slot_end <= slot_next == head.slots - 8'd1;
+    slot_error <= (slot_next >= head.beats_in - 8'd1) & error_now;
+    slot_crc_use <= ~head.bypass & (slot_next <= head.crc_last);
+    pkt_bypass <= head.bypass;
+    pkt_dir <= head.dir;
+    pkt_ipv6 <= head.ipv6;
+    pkt_l3 <= head.l3;
+    pkt_l4 <= head.l4;
+    pkt_shift_a <= head.shift_a;
+    pkt_shift_b <= head.shift_b;
+    pkt_seq_offset <= head.seq_offset;
+    pkt_tag_offset <= head.tag_offset;
+    pkt_format <= head.format;
+    pkt_sa <= head.sa;
+    pkt_seq <= head.seq;
+    pkt_trailer <= head.trailer;
+    edge_a <= beat_edge(head.pos_a, slot_base);
+    edge_a4 <= beat_edge(head.pos_a + 14'd4, slot_base);
+    edge_b <= beat_edge(head.pos_b, slot_base);
+    edge_h <= beat_edge(head.pos_h, slot_base);
+    edge_e <= beat_edge(head.pos_e, slot_base);
+    edge_t <= beat_edge(head.pos_t, slot_base);
+    edge_l <= beat_edge(head.pos_l, slot_base);
+    edge_auth <= beat_edge(head.pos_auth, slot_base);
+    edge_l3 <= head.pos_l3;
+    header_word <= header_offset;
   end
 
   assign busy = ~setup_idle | lookup_pending | stage_f | slot_valid;
