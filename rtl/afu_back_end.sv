@@ -202,6 +202,7 @@ module afu_back_end
   afu_sa_table #(.CTRL_GROUP(SA_GROUP)) u_sa_table (
     .clk              (clk_fifo),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .phase            (phase),
     .lookup_ready     (lookup_ready),
     .lookup_valid     (lookup_valid),

@@ -7,7 +7,7 @@
 // one start to free such a slot. A command write then goes out like a
 // write-back, through the pending and forward registers, which orders it
 // against the reads in flight, and also refreshes a held early entry of the
-// same SA.
+// same SA. The wide entry registers load behind clock gates of their own.
 module afu_sa_table
   import afu_pkg::*;
 #(
@@ -15,6 +15,7 @@ module afu_sa_table
 ) (
   input  logic [3:0]   clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         phase,
 
   // set-up side
@@ -156,13 +157,25 @@ module afu_sa_table
     end
   end
 
-  always_ff @(posedge ctrl_clk) begin
+  // pending and forward registers
+  logic        entry_update;
+  logic        update_clk;
+
+  assign entry_update = cmd_update | writeback_valid;
+
+  afu_clock_gate u_update_gate (.clk(ctrl_clk), .en(entry_update), .test_en(scan_en), .gclk(update_clk));
+
+  always_ff @(posedge update_clk) begin
     if (cmd_update) begin
       pending_index <= command_index;
       pending_entry <= command_entry;
-    end else if (writeback_valid) begin
+      forward_index <= command_index;
+      forward_entry <= command_entry;
+    end else begin
       pending_index <= writeback_index;
       pending_entry <= writeback_entry;
+      forward_index <= writeback_index;
+      forward_entry <= writeback_entry;
     end
   end
 
@@ -173,16 +186,6 @@ module afu_sa_table
       forward_valid <= 1'b0;
     end else if (writeback_valid | cmd_update) begin
       forward_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge ctrl_clk) begin
-    if (cmd_update) begin
-      forward_index <= command_index;
-      forward_entry <= command_entry;
-    end else if (writeback_valid) begin
-      forward_index <= writeback_index;
-      forward_entry <= writeback_entry;
     end
   end
 
@@ -296,14 +299,20 @@ module afu_sa_table
     end
   end
 
+  logic        peek_load;
+  logic        peek_refresh;
+  logic        peek_clk;
+
+  assign peek_load = read_kind_2 == READ_PEEK;
+  assign peek_refresh = cmd_update & (command_index == peek_entry_index);
+
   always_ff @(posedge ctrl_clk) begin
-    if (read_kind_2 == READ_PEEK) begin
-      peek_entry_index <= read_index_2;
-      peek_entry <= read_entry;
-    end else if (cmd_update & (command_index == peek_entry_index)) begin
-      peek_entry <= command_entry;
-    end
+    if (peek_load) peek_entry_index <= read_index_2;
   end
+
+  afu_clock_gate u_peek_gate (.clk(ctrl_clk), .en(peek_load | peek_refresh), .test_en(scan_en), .gclk(peek_clk));
+
+  always_ff @(posedge peek_clk) peek_entry <= peek_load ? read_entry : command_entry;
 
   // CSR command sequence
   always_ff @(posedge ctrl_clk) begin
@@ -360,9 +369,11 @@ module afu_sa_table
     if (sa_cmd_keep_seq) command_entry.seq = read_entry.seq;
   end
 
-  always_ff @(posedge ctrl_clk) begin
-    if (cmd_read_back) sa_cmd_rdata <= read_entry;
-  end
+  logic        command_clk;
+
+  afu_clock_gate u_command_gate (.clk(ctrl_clk), .en(cmd_read_back), .test_en(scan_en), .gclk(command_clk));
+
+  always_ff @(posedge command_clk) sa_cmd_rdata <= read_entry;
 
   assign sa_cmd_done = cmd_state == CMD_DONE;
 
