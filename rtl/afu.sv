@@ -255,6 +255,7 @@ module afu
   afu_parser #(.CTRL_GROUP(PARSER_GROUP)) u_parser (
     .clk       (clk_front),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
     .beat_last (beat_last),

@@ -3,7 +3,8 @@
 // stage 2 checks IPv4 or IPv6 and places UDP, and stage 3 reads the receive
 // header at ins = l4 + 8 out of a window of beats 0 and 1. With consecutive
 // beats the descriptor is pushed three cycles after beat 0 is in the ingress
-// register. If beat 1 is late, stage 2 holds until it has arrived.
+// register. If beat 1 is late, stage 2 holds until it has arrived. Each stage's
+// registers load behind a clock gate of their own.
 module afu_parser
   import afu_pkg::*;
 #(
@@ -11,6 +12,7 @@ module afu_parser
 ) (
   input  logic [3:0]   clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic         beat_first,
@@ -118,21 +120,23 @@ module afu_parser
     end
   end
 
+  logic        s1_clk;
+
+  afu_clock_gate u_s1_gate (.clk(clk[CTRL_GROUP]), .en(first_beat), .test_en(scan_en), .gclk(s1_clk));
+
   // A third tag fails here because its TPID is neither IP type
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (first_beat) begin
-      s1_l2_ok <= l3_type == 16'h0800 || l3_type == 16'h86DD;
-      s1_ipv4 <= l3_type == 16'h0800;
-      s1_ipv6 <= l3_type == 16'h86DD;
-      s1_vlans <= vlans;
-      s1_byte0 <= l3_byte0;
-      s1_byte6 <= l3_byte6;
-      s1_byte7 <= l3_byte7;
-      s1_byte9 <= l3_byte9;
-      s1_len <= beat_len;
-      s1_dir <= beat_dir;
-      s1_sa <= beat_sa;
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_l2_ok <= l3_type == 16'h0800 || l3_type == 16'h86DD;
+    s1_ipv4 <= l3_type == 16'h0800;
+    s1_ipv6 <= l3_type == 16'h86DD;
+    s1_vlans <= vlans;
+    s1_byte0 <= l3_byte0;
+    s1_byte6 <= l3_byte6;
+    s1_byte7 <= l3_byte7;
+    s1_byte9 <= l3_byte9;
+    s1_len <= beat_len;
+    s1_dir <= beat_dir;
+    s1_sa <= beat_sa;
   end
 
   // IP checks and UDP offset
@@ -148,44 +152,46 @@ module afu_parser
   assign l3 = 7'd14 + {3'd0, s1_vlans, 2'd0};
   assign l4 = l3 + (s1_ipv6 ? 7'd40 : {1'b0, s1_byte0[3:0], 2'd0});
 
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (s1_valid) begin
-      s2_layers_ok <= s1_l2_ok & (ipv4_ok | ipv6_ok);
-      s2_ipv6 <= s1_ipv6;
-      s2_vlans <= s1_vlans;
-      s2_ihl <= s1_ipv6 ? 4'd0 : s1_byte0[3:0];
-      s2_l4 <= l4;
-      s2_len <= s1_len;
-      s2_dir <= s1_dir;
-      s2_sa <= s1_sa;
-    end
+  logic        s2_clk;
+
+  afu_clock_gate u_s2_gate (.clk(clk[CTRL_GROUP]), .en(s1_valid), .test_en(scan_en), .gclk(s2_clk));
+
+  always_ff @(posedge s2_clk) begin
+    s2_layers_ok <= s1_l2_ok & (ipv4_ok | ipv6_ok);
+    s2_ipv6 <= s1_ipv6;
+    s2_vlans <= s1_vlans;
+    s2_ihl <= s1_ipv6 ? 4'd0 : s1_byte0[3:0];
+    s2_l4 <= l4;
+    s2_len <= s1_len;
+    s2_dir <= s1_dir;
+    s2_sa <= s1_sa;
   end
 
   // Header window, bytes 42 to 92 of the packet, one block per source lane.
-  // A one-beat packet has zeros in place of beat 1.
+  // A one-beat packet has zeros in place of beat 1. Beat 0 fills lanes 2 and 3
+  // and beat 1 lanes 0 and 1, each behind the gate of its group.
   logic [47:42][7:0] window_lane2;
   logic [63:48][7:0] window_lane3;
   logic [79:64][7:0] window_lane0;
   logic [92:80][7:0] window_lane1;
   logic              load_second;
+  logic [3:0]        window_clk;
 
   assign load_second = want_second & beat_valid | first_beat & beat_last;
 
-  always_ff @(posedge clk[2]) begin
-    if (first_beat) window_lane2 <= beat_data[8*42 +: 8*6];
+  for (genvar g = 0; g < 4; g++) begin : g_window
+    afu_clock_gate u_window_gate (
+      .clk    (clk[g]),
+      .en     (g >= 2 ? first_beat : load_second),
+      .test_en(scan_en),
+      .gclk   (window_clk[g])
+    );
   end
 
-  always_ff @(posedge clk[3]) begin
-    if (first_beat) window_lane3 <= beat_data[8*48 +: 8*16];
-  end
-
-  always_ff @(posedge clk[0]) begin
-    if (load_second) window_lane0 <= beat_first ? '0 : beat_data[0 +: 8*16];
-  end
-
-  always_ff @(posedge clk[1]) begin
-    if (load_second) window_lane1 <= beat_first ? '0 : beat_data[8*16 +: 8*13];
-  end
+  always_ff @(posedge window_clk[2]) window_lane2 <= beat_data[8*42 +: 8*6];
+  always_ff @(posedge window_clk[3]) window_lane3 <= beat_data[8*48 +: 8*16];
+  always_ff @(posedge window_clk[0]) window_lane0 <= beat_first ? '0 : beat_data[0 +: 8*16];
+  always_ff @(posedge window_clk[1]) window_lane1 <= beat_first ? '0 : beat_data[8*16 +: 8*13];
 
   assign window = {window_lane1, window_lane0, window_lane3, window_lane2};
 
@@ -203,20 +209,22 @@ module afu_parser
 
   assign fire = s2_valid & second_ready;
 
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (fire) begin
-      desc.reserved <= '0;
-      desc.len <= s2_len;
-      desc.dir <= s2_dir;
-      desc.sa <= s2_sa;
-      desc.layers_ok <= s2_layers_ok;
-      desc.ipv6 <= s2_ipv6;
-      desc.vlans <= s2_vlans;
-      desc.ihl <= s2_ihl;
-      desc.l4 <= s2_l4;
-      desc.rx_format <= rx_format;
-      desc.rx_sa <= rx_sa;
-    end
+  logic        desc_clk;
+
+  afu_clock_gate u_desc_gate (.clk(clk[CTRL_GROUP]), .en(fire), .test_en(scan_en), .gclk(desc_clk));
+
+  always_ff @(posedge desc_clk) begin
+    desc.reserved <= '0;
+    desc.len <= s2_len;
+    desc.dir <= s2_dir;
+    desc.sa <= s2_sa;
+    desc.layers_ok <= s2_layers_ok;
+    desc.ipv6 <= s2_ipv6;
+    desc.vlans <= s2_vlans;
+    desc.ihl <= s2_ihl;
+    desc.l4 <= s2_l4;
+    desc.rx_format <= rx_format;
+    desc.rx_sa <= rx_sa;
   end
 
   // Control
