@@ -297,6 +297,7 @@ module afu
   afu_desc_queue #(.CTRL_GROUP(DESC_GROUP)) u_desc_queue (
     .clk                  (clk_fifo),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .phase                (phase),
     .desc_push            (desc_push),
     .desc_in              (desc),

@@ -2,7 +2,8 @@
 // front. A descriptor pushed while the macro side is empty goes straight into
 // the buffer and is at desc_head in the next cycle. Otherwise it is staged,
 // written on phase 0 and read back on phase 1 as the buffer drains. The end
-// status of each packet sits in a separate queue of flip-flops.
+// status of each packet sits in a separate queue of flip-flops. The staging
+// register and the two buffer entries load behind clock gates of their own.
 module afu_desc_queue
   import afu_pkg::*;
 #(
@@ -10,6 +11,7 @@ module afu_desc_queue
 ) (
   input  logic [3:0] clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       phase,
 
   input  logic       desc_push,
@@ -67,7 +69,6 @@ module afu_desc_queue
   logic        pop;
   logic        load;
   desc_t       load_data;
-  desc_t       head_after_pop;
   logic        head_valid_after_pop;
   logic        next_valid_after_pop;
 
@@ -89,9 +90,14 @@ module afu_desc_queue
                   & ({1'b0, head_valid} + {1'b0, next_valid} + {1'b0, in_flight} < 2'd2 + {1'b0, pop});
   assign arriving = phase & in_flight;
 
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (desc_push & ~bypass) staged <= desc_in;
-  end
+  logic        stage_load;
+  logic        stage_clk;
+
+  assign stage_load = desc_push & ~bypass;
+
+  afu_clock_gate u_stage_gate (.clk(clk[CTRL_GROUP]), .en(stage_load), .test_en(scan_en), .gclk(stage_clk));
+
+  always_ff @(posedge stage_clk) staged <= desc_in;
 
   always_ff @(posedge clk[CTRL_GROUP]) begin
     if (!rst_n) begin
@@ -100,7 +106,7 @@ module afu_desc_queue
       read_ptr <= '0;
       in_flight <= 1'b0;
     end else begin
-      if (desc_push & ~bypass) staged_valid <= 1'b1;
+      if (stage_load) staged_valid <= 1'b1;
       else if (row_write) staged_valid <= 1'b0;
       if (row_write) write_ptr <= write_ptr + 8'd1;
       if (row_read) read_ptr <= read_ptr + 8'd1;
@@ -131,15 +137,22 @@ module afu_desc_queue
   assign load = bypass | arriving;
   assign load_data = bypass ? desc_in : desc_t'(macro_rdata);
 
-  assign head_after_pop = pop ? next_entry : desc_head;
   assign head_valid_after_pop = pop ? next_valid : head_valid;
   assign next_valid_after_pop = pop ? 1'b0 : next_valid;
 
-  always_ff @(posedge clk[CTRL_GROUP]) begin
-    if (load & ~head_valid_after_pop) desc_head <= load_data;
-    else desc_head <= head_after_pop;
-    if (load & head_valid_after_pop) next_entry <= load_data;
-  end
+  logic        head_load;
+  logic        head_clk;
+  logic        next_load;
+  logic        next_clk;
+
+  assign head_load = load & ~head_valid_after_pop;
+  assign next_load = load & head_valid_after_pop;
+
+  afu_clock_gate u_head_gate (.clk(clk[CTRL_GROUP]), .en(head_load | pop), .test_en(scan_en), .gclk(head_clk));
+  afu_clock_gate u_next_gate (.clk(clk[CTRL_GROUP]), .en(next_load), .test_en(scan_en), .gclk(next_clk));
+
+  always_ff @(posedge head_clk) desc_head <= head_load ? load_data : next_entry;
+  always_ff @(posedge next_clk) next_entry <= load_data;
 
   always_ff @(posedge clk[CTRL_GROUP]) begin
     if (!rst_n) begin
