@@ -41,8 +41,9 @@ placed-cells       standard cells, without macros, taps,    100,000 plus or minu
 reset-x            control outputs and macro enables after  no X or Z
                    reset, from an all-X start (netlist);
                    ``reset-x-rtl`` runs it on the RTL
-reset-gates        clock gate enables and gated registers   enables at 1, registers at zero
-                   in every core reset (RTL)
+reset-gates        gate enables and gated registers in      root gates open, stage gates
+                   every core reset, every gate in shift    closed, registers at zero;
+                   (RTL)                                    every gate open in shift
 egress-skid        afu_egress alone under every             no beat lost, repeated or
                    12-cycle egr_tready pattern and random   changed, and one beat a cycle
                    ones (RTL)                               while egr_tready is high
@@ -227,8 +228,8 @@ The sed script ties the D pin of ``u_csr.bvalid`` to its own QN on a copy of
 the netlist, so that the flop keeps its start value. It needs a netlist of a
 full layout, so it is not one of the bad inputs below.
 
-Clock gates in a core reset
----------------------------
+Clock gates in a core reset and in shift
+----------------------------------------
 
 Every functional root gate is forced open during a core reset by
 ``reset_active``, a register of the synchronized reset on the ungated clock.
@@ -239,19 +240,39 @@ because no gated register holds visible state when its gate closes
 runs the testbench on the RTL with the checkers of
 ``tests/reset_gates/reset_gate_checks.sv`` bound into it. Sign-off refuses a
 bench that binds into the design, so these runs are not in ``design.json``.
-Each of the 24 checkers prints how many edges or releases it judged, and a
-run fails unless all 24 print a number above zero, so a bind that misses its
-target cannot pass unseen.
+
+Below the root gates, 53 stage gates load the wide datapath registers of the
+units (*Plan of smaltite-afu*, section "Stage gates"), and 4 more the egress
+skid entry. Only registers
+without a reset sit behind them, so they need not open in a core reset. Their
+enables are made of control registers that the reset clears, so they close
+soon after the reset asserts, and a stage gate that stays open in a reset
+reads a port or a register without one. In shift, scan_en opens every gate,
+root or stage, and a gate that kept an edge from its flops would cut the
+chains through them.
+
+One checker is bound into every gate and one into each of the 8 units, 77 in
+all. Each prints how many edges or releases it judged, and a run fails unless
+all 77 print a number above zero, so a bind that misses its target cannot
+pass unseen. A gate checker tells a root gate from a stage gate by its
+instance name, since the root gates are the ``u_clock_gate_*`` instances of
+afu itself.
 
 The runs are reset_core, reset_both and shift, each of which also begins with
 the power-up reset. In every core reset the checkers require that:
 
-* the enable of each of the 12 root gates and the 4 skid gates of afu_egress
-  is 1 at every clock edge from the second edge after rst_n falls up to the
-  release edge (the first edge is left out because ``reset_active`` is a
-  register);
+* the enable of each of the 12 root gates is 1 at every clock edge from the
+  second edge after rst_n falls up to the release edge (the first edge is
+  left out because ``reset_active`` is a register);
+* the enable of each stage gate is 0 at every clock edge from the third edge
+  after rst_n falls up to the release edge (the FIFO read gates take a
+  register of the macro enables, which clears one edge after the rest);
 * the control registers of the gated domains are zero 10 ps after rst_n
   rises.
+
+In the shift run every gate's output must be high 10 ps after each rising
+edge at its input while scan_en is 1, and every gate must have been judged
+there at least once.
 
 ================ ================ ===============================================
 Domain           Unit             Registers
@@ -294,6 +315,20 @@ The register errors come from six of the eight units (all but afu_parser and
 afu_len_crc). Their pointers, room flags and flags such as ``fresh`` and
 ``adv`` keep their idle values through a reset that finds their gates closed.
 reset_core alone finds none, as row 15 of the review predicts.
+
+The stage gate checks have two bad inputs of their own, each a one-line
+change in ``afu_fifo``. Neither changes the function, so the testbench alone
+passes both. On the RTL that brought the stage gates they fail as below, with
+no register errors:
+
+=================================== =========== ============ ==============
+Case                                reset_core  reset_both   shift
+=================================== =========== ============ ==============
+``stage_gate_test_enable_low``      passes      passes       5,601 errors
+                                                             (4 gates)
+``stage_gate_open_in_reset``        1,056       6,104        264 errors
+                                    errors      errors       (8 gates)
+=================================== =========== ============ ==============
 
 Egress skid buffer
 ------------------
@@ -480,7 +515,7 @@ Bad inputs
 
 ``make check-scripts-fail`` runs each check on a bad input from
 ``tests/cases`` and passes only if every one of them fails with a FAIL line.
-The two patches are applied to a copy of ``rtl/`` in the build folder.
+The patches are applied to a copy of ``rtl/`` in the build folder.
 The power readers must also pass the good reports in ``tests/cases`` (``*_good.json``).
 
 ================================= ============================================
@@ -511,4 +546,7 @@ Case                              Fault
 ``reset_x_bvalid_unreset.patch``  the RTL with csr_bvalid out of the reset
 ``gates_not_forced_open.patch``   the RTL without the forced-open term of the
                                   root gate enables
+``stage_gate_test_enable_low``    the RTL with the test enable of the FIFO's
+                                  first-half gates tied low
+``stage_gate_open_in_reset``      the RTL with the FIFO read gates held open
 ================================= ============================================

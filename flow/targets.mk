@@ -170,13 +170,14 @@ reset-x:
 	python3 scripts/cell_wrappers.py $(CHECK_NETLIST) $(RESET_X_DIR)/netlist/cells.v $(CELL_MODELS)
 	$(call reset_x,$(RESET_X_DIR)/netlist,$(RESET_X_DIR)/netlist/cells.v $(CHECK_NETLIST))
 
-# Clock gates in a core reset
+# Clock gates in a core reset and in shift
 # The main testbench runs on the RTL with checkers bound into it. Sign-off's bench refuses binds
 # into the design, so these runs are ours. Each checker reports how often it judged, and a run
-# fails unless all 24 (12 root gates, 4 egress skid gates, 8 units) report and none judged nothing.
+# fails unless all 77 (12 root gates, 57 stage gates, 8 units) report and none judged nothing in
+# reset. In the shift run every gate must also have been judged in shift.
 RESET_GATES_DIR ?= $(OUT_DIR)/reset_gates
 RESET_GATES_TESTS ?= reset_core reset_both shift
-RESET_GATES_CHECKERS := 24
+RESET_GATES_CHECKERS := 77
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 reset-gates:
 	@mkdir -p $(RESET_GATES_DIR)
@@ -187,9 +188,12 @@ reset-gates:
 	    log=$(RESET_GATES_DIR)/$$test.log; \
 	    printf '%s\n' -f $(RESET_GATES_DIR)/files.f +test=$$test > $(RESET_GATES_DIR)/$$test.f; \
 	    $(call simulate_netlist,$(RESET_GATES_DIR)/$$test.f,afu_tb,$$log); result=$$?; \
-	    gates=$$(grep -c 'clock gate closed' $$log); registers=$$(grep -c 'at the core reset release' $$log); \
+	    gates=$$(grep -cE '(root|stage) gate (open|closed) during' $$log); \
+	    registers=$$(grep -c 'at the core reset release' $$log); \
 	    checkers=$$(grep '^reset gates: afu_tb\.' $$log | grep -vc ': 0 '); \
+	    unshifted=$$(grep '^reset gates: afu_tb\..* in shift' $$log | grep -c ', 0 in shift'); \
 	    [ $$checkers -eq $(RESET_GATES_CHECKERS) ] || result=1; \
+	    [ $$test != shift ] || [ $$unshifted -eq 0 ] || result=1; \
 	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || result=1; \
 	    if [ $$result -eq 0 ]; then echo "reset gates: $$test: PASS, $$checkers checkers"; \
 	    else echo "reset gates: $$test: FAIL, $$gates gate and $$registers register errors," \
@@ -253,6 +257,10 @@ check-scripts-fail:
 	$(call expect,fail,egress-skid-overrun,egress-skid RTL_DIR=$(OUT_DIR)/cases/egress_skid_overrun/rtl EGRESS_SKID_DIR=$(OUT_DIR)/cases/egress_skid_overrun/sim)
 	$(call patched_rtl,egress_skid_early_stall)
 	$(call expect,fail,egress-skid-early-stall,egress-skid RTL_DIR=$(OUT_DIR)/cases/egress_skid_early_stall/rtl EGRESS_SKID_DIR=$(OUT_DIR)/cases/egress_skid_early_stall/sim)
+	$(call patched_rtl,stage_gate_test_enable_low)
+	$(call expect,fail,reset-gates-shift,reset-gates RTL_DIR=$(OUT_DIR)/cases/stage_gate_test_enable_low/rtl RESET_GATES_DIR=$(OUT_DIR)/cases/reset_gates_shift)
+	$(call patched_rtl,stage_gate_open_in_reset)
+	$(call expect,fail,reset-gates-stage,reset-gates RTL_DIR=$(OUT_DIR)/cases/stage_gate_open_in_reset/rtl RESET_GATES_DIR=$(OUT_DIR)/cases/reset_gates_stage)
 	@test ! -f $(OUT_DIR)/cases/failed || { echo "check-scripts-fail: FAIL"; exit 1; }
 	@echo "check-scripts-fail: PASS, every check fails on its bad input"
 

@@ -122,11 +122,11 @@ module afu_egress #(
 
   // skid clock gates
   // The skid loads on every push, whatever egr_tready does, so its enable comes from registers
-  // alone. Like every gate it is held open in the core reset.
+  // alone. Nothing behind it has a reset, so it stays shut in a core reset like the other stage gates.
   logic [3:0] skid_clk;
   logic       skid_load;
 
-  assign skid_load = push | ~rst_n;
+  assign skid_load = push;
 
   for (genvar g = 0; g < 4; g++) begin : g_skid_gate
     afu_clock_gate u_clock_gate (

@@ -1,27 +1,57 @@
 // Core reset through the clock gates, bound into the RTL
 `timescale 1ns/1ps
 
-// Root gate enable
-// The forced-open term is a register of the synchronized reset, so the enable may still be low at
-// the first edge after the reset asserts. We check from the second edge up to the release edge.
-module afu_gate_open_check (
+// Clock gate in a core reset and in shift
+// Root gates must be open through a core reset. The forced-open term is a register of the
+// synchronized reset, so we check from the second edge up to the release edge.
+// Stage gates have only registers without a reset behind them and need not open. Their enables come
+// from registers that the reset clears, so a stage gate still open from the third edge on reads a
+// port or a register without a reset. The FIFO read gates take a register of the macro enables,
+// which clears one edge after the rest.
+// In shift scan_en opens every gate.
+module afu_gate_check (
   input logic clk,
   input logic en,
-  input logic rst_n
+  input logic gclk,
+  input logic rst_n,
+  input logic scan_en
 );
 
-  logic reset_before;
-  int   edges = 0;
+  bit root;
+  int edge_in_reset = 0;
+  int reset_edges = 0;
+  int shift_edges = 0;
+
+  // Root gates are the u_clock_gate_* instances of afu itself
+  function automatic bit names_root_gate(string path);
+    string key = ".u_clock_gate_";
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial root = names_root_gate($sformatf("%m"));
 
   always @(posedge clk) begin
-    if (reset_before && rst_n === 1'b0) edges++;
-    reset_before <= rst_n === 1'b0;
+    edge_in_reset = rst_n === 1'b0 ? edge_in_reset + 1 : 0;
+    if (edge_in_reset >= (root ? 2 : 3)) begin
+      reset_edges++;
+      if (root && en !== 1'b1) $error("%m: root gate closed during the core reset");
+      if (!root && en !== 1'b0) $error("%m: stage gate open during the core reset");
+    end
   end
 
-  gate_open: assert property (@(posedge clk) reset_before && rst_n === 1'b0 |-> en === 1'b1)
-    else $error("clock gate closed during the core reset");
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      #0.01;
+      shift_edges++;
+      if (gclk !== 1'b1) $error("%m: %s gate closed during shift", root ? "root" : "stage");
+    end
+  end
 
-  final $display("reset gates: %m: %0d edges in reset", edges);
+  final $display("reset gates: %m: %0d edges in reset, %0d in shift (%s gate)", reset_edges, shift_edges,
+                 root ? "root" : "stage");
 
 endmodule
 
@@ -48,8 +78,14 @@ module afu_reset_value_check #(
 
 endmodule
 
-// afu_clock_gate has no reset port, so the synchronized reset is taken from the top by name
-bind afu_clock_gate afu_gate_open_check u_gate_open_check (.clk(clk), .en(en), .rst_n(afu.rst_n));
+// afu_clock_gate has no reset port, so the synchronized reset and scan_en are taken from the top by name
+bind afu_clock_gate afu_gate_check u_gate_check (
+  .clk    (clk),
+  .en     (en),
+  .gclk   (gclk),
+  .rst_n  (afu.rst_n),
+  .scan_en(afu.scan_en)
+);
 
 // Front domain
 bind afu_parser afu_reset_value_check #(
