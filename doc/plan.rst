@@ -420,6 +420,72 @@ request and acknowledge pass through two-flop synchronizers (afu_sync), and
 the data is held while the request is up. The data paths are bounded at one
 clk_core period (941 ps) by set_max_delay.
 
+Stage gates
+~~~~~~~~~~~
+
+The flops we map to have no enable pin, so every enabled register bit used
+to take a hold mux in front, 13,654 of them at RTL freeze, with a buffer
+tree on each enable (see `Cells by unit`_). The wide datapath registers now
+load on a clock gate of their own instead. A stage gate is an
+afu_clock_gate inside the unit that holds the stage, one per stage and scan
+group, clocked from the unit's group clock clk[g] below its root gate. Its
+test enable is scan_en, as for the root gates, so shift reaches every flop.
+
+======================= ===================================== ======= ===============================
+Unit                    Stage                                 Gates   Opened by
+======================= ===================================== ======= ===============================
+afu_parser              stage 1, stage 2, descriptor          3       first beat, s1_valid, fire
+afu_parser              header window, one gate per lane      4       first beat (lanes 2 and 3),
+                                                                      second beat (lanes 0 and 1)
+afu_fifo                pair register, first and second half  8       phase and wr_valid,
+                                                                      take_arrival
+afu_fifo                read registers of each bank           8       an access of the bank in the
+                                                                      cycle before, or MBIST active
+afu_desc_queue          staging register, head, next entry    3       push that misses the bypass,
+                                                                      load or pop, load behind the head
+afu_sa_table            pending and forward, early entry,     3       write-back or command update,
+                        command read data                             early read or refresh, read
+                                                                      back
+afu_packet_setup        descriptor, offset stage, head, slot  4       pop_now, stage_e, stage_f or
+                                                                      queue_pop, issue
+afu_packet_setup        parameter queue, one gate per entry   4       write of the entry
+afu_len_patch           next-beat register and field values   4       move
+afu_shift_head          window (current, previous, slot)      4       move
+afu_shift_head          shift stage                           4       take
+afu_shift_head          merge stage                           4       adv and shift_valid
+total                                                         53
+======================= ===================================== ======= ===============================
+
+A stage's enable is built from registered state (adv is a register in
+afu_egress, the valids are registers), never from a port. The gate sits
+below the root gate near its own registers, so its enable loses only the
+latency of the small subtree below it. An enable that read a port would see
+it later still, by that same latency.
+
+Only registers without a reset sit behind a stage gate. The control
+registers with a synchronous reset stay on the group clock with their
+enables, so the forced-open root gates still bring them the reset. Stage
+gates are not forced open in a core reset, since nothing behind them needs
+it, and their enables close them within three edges of the reset.
+
+Two stages had no enable before. The FIFO read registers took the macro
+output in every cycle, and the set-up's queue head reloaded from the queue
+in every cycle. Both now load only when their value can change, so they hold
+the same value whenever it is used. A macro's output changes only after an
+access, and the head changes only with a new entry or a pop. The head keeps
+its old contents through a core reset where release 1.0 reloaded entry 0.
+Neither is valid then, and no slot is issued from it before the next entry
+loads it.
+
+These stages keep their hold muxes:
+
+* the ingress register, whose load reads ing_tvalid, the block's worst
+  setup path;
+* the egress output register and skid entries, whose loads read egr_tready;
+* afu_len_crc, which is not converted yet;
+* registers narrower than 32 bits, and the 32-bit CSR response of
+  afu_csr_regs, which loads once an access.
+
 Scan
 ----
 

@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# One tree for clk_core through the four group muxes and the twelve gates, and one for clk_csr
-# through its mux. The test clocks come in at the muxes, so they share the group trees below them.
+# One tree for clk_core through the four group muxes, the twelve root gates and the stage gates
+# below them, and one for clk_csr through its mux. The test clocks come in at the muxes, so they share the group trees below them.
 set tree_buffers [lmap size {4f 6f 8 12f 16f} { string cat BUFx${size}_ASAP7_75t_L }]
 # A wire of M4 or M5 longer than about 100 um (20 ohm and 0.18 fF a micron) alone gives over 60 ps
 # of slew at the slow corner, and the builder's -max_slew aims only at the registers' pins, so the
