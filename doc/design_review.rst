@@ -7,8 +7,15 @@ was reported with a failing case. Rows 1 to 11 are the findings on the first
 plan, and rows 12 to 15 those of a second review of the specification. Row 16
 records the check made when the implementation moved the length patch ahead
 of the head shifter. Rows 17 to 20 are findings on the implementation after
-RTL freeze, each shown by a test or check that failed before its fix. Every fix below is in the current *Plan of smaltite-afu*
-and *Interface of smaltite-afu*.
+RTL freeze, each shown by a test or check that failed before its fix.
+
+Rows 21 to 40 are the findings of a review of the changed plan for release
+1.1, by a reviewer who had only the specification and the changed plan. Each
+was checked against the RTL, the project checks and the run records. Some
+cases rest on a proposal of the plan that was built another way, and those
+rows say what was built. Where a finding needs a test or run that does not
+exist yet, its cover begins with "open". Every fix below is in the current
+*Plan of smaltite-afu* and *Interface of smaltite-afu*.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +260,215 @@ and *Interface of smaltite-afu*.
        the checkers. It fails on a copy of the RTL without the forced-open
        term (1,120 gate errors in reset_core). Sign-off's bench refuses
        binds into the design, so these runs are the project's.
+   * - 21
+     - The measures of the changed plan sum to 3,078 um2, 19.9% of run 20's
+       15,505 um2 and 23 um2 short of the 20% aim, and the gate row counts
+       the hold muxes of afu_len_crc, which stays on hold muxes.
+     - serious
+     - Plan corrected. The estimate is stated as short, and what was built
+       is recounted from its syntheses against release 1.0 (974.5 um2 for
+       the stage gates, 685.2 um2 for the skid). With every remaining
+       estimate the saving is at most about 17.9%, so 20% is not shown and
+       needs further measures.
+     - open: a synthesis of the combined RTL, and ``make area-breakdown`` on
+       a 1.1 layout.
+   * - 22
+     - With one beat register behind the bank mux, second_lane takes the
+       second half of a row in *c* + 2, after a write to the same bank in
+       *c* + 1 has changed the macro output, and beat 2 of the row leaves
+       corrupted.
+     - none
+     - Not built. The read registers stay at 8 x 256 bits and load in the
+       cycle after an access of their bank, so second_lane takes the
+       registered row in *c* + 2 as in release 1.0. The Plan now says so.
+     - The scoreboard of every bench run in ``make function``.
+   * - 23
+     - A 1.1 layout places about 82,000 cells and fails ``make
+       placed-cells`` (90,000 to 110,000), while the plan still gives
+       release 1.0's planned size.
+     - minor
+     - Plan corrected. Planned size gives the syntheses of the stage gates
+       (73,729 cells) and the skid (78,949), and the planned counts and the
+       band are derived again at the 1.1 freeze.
+     - ``make placed-cells``, which fails on a 1.1 layout until then. open:
+       the new plan and band at the 1.1 freeze.
+   * - 24
+     - The plan carries no +15 ps hold margin at FF on the port paths, and a
+       second gate level may raise the insertion delay so that input hold
+       falls by as much.
+     - minor
+     - The specification asks for no such margin. Port budgets now says that
+       port hold is timed at FF with a minimum external delay of zero from
+       the mean arrival, that hold repair keeps 20 ps (run 19, +16.6 ps at
+       FF in run 20), and that the port margins of 1.1 are read again
+       against those of release 1.0.
+     - Sign-off timing at FF in ``make signoff``, and ``make
+       handoff-compare``. open: both on a 1.1 layout.
+   * - 25
+     - The plan states the reset rule of the stage gates three ways. If a
+       register with a reset sat behind a stage gate, such as a merge-stage
+       valid bit behind the merge gate during an egress stall, it would keep
+       its 1 through a core reset and send a beat of a lost packet.
+     - minor
+     - Plan corrected to the one rule the RTL has had since commit 5c40bb4.
+       Stage gates, the skid gates included, are not forced open, and only
+       registers without a reset sit behind them. The skid gates no longer
+       take rst_n.
+     - ``make reset-gates`` (root gates open from the second edge of a core
+       reset, stage gates closed from the third, every reset register of
+       the gated domains at zero at the release, 77 checkers) and ``make
+       reset-x-rtl``.
+   * - 26
+     - 17 stage gates serve a whole stage. A flop behind one of them that
+       sits on a chain of another group shifts on the wrong test clock, and
+       the chain flush fails.
+     - none
+     - Each such gate is clocked from the group of its unit's CTRL_GROUP, or
+       of its entry in SETUP_QUEUE_GROUPS. A flop's scan group is the group
+       of its clock, so every flop behind the gate is in the gate's group.
+       The Plan now says so.
+     - ``make scan-chains``, which traces the test clock at every flop's
+       clock pin and fails a flop of another group, and ``make scan-flush``
+       on the netlist in ``make signoff``.
+   * - 27
+     - The setup loss of a stage-gate enable is given as about 80 ps, without
+       the gate's own clock-to-output delay and setup. take_arrival, pop_now,
+       the early-entry refresh and adv have the longest cones.
+     - minor
+     - Plan corrected. Sign-off times every gate enable pin at SS, and these
+       four are read first on a 1.1 layout. Gating the egress output register
+       is decided only on placed timing with the gate's delay counted.
+     - Sign-off timing at SS in ``make signoff``. open: the slack at all 57
+       stage-gate enables on a 1.1 layout.
+   * - 28
+     - Registers copied straight from another register lose the AO32's delay,
+       and a copy from an ungated register into one two gates down also sees
+       the skew between the branches. Hold buffers grow toward the 8% limit
+       and eat into the area saving.
+     - minor
+     - The Plan notes these paths in Stage gates and takes the added hold
+       buffers off the area estimate.
+     - ``make cell-usage`` (hold buffers under 8% of cell area) and sign-off
+       hold at FF. open: both, and ``make area-breakdown``, on a 1.1 layout.
+   * - 29
+     - The shift clocks pulse at 0, 2.5, 5 and 7.5 ns. If scan_en falls inside
+       the last shift cycle, at 4 ns, the gates of groups 2 and 3 follow their
+       functional enables and their flops miss the last shift edge.
+     - minor
+     - No design change. scan_en is held by case analysis in both test modes
+       and not timed, and the Plan now says it may change only in a tester
+       cycle with no test clock pulse. The 12 root gates of release 1.0 rely
+       on the same rule.
+     - open: a netlist run of shift, capture and shift with scan_en switched
+       in such a cycle. ``make scan-flush`` holds scan_en at 1 throughout.
+   * - 30
+     - With the read registers gone, the MBIST compare would have to read the
+       raw macro outputs a cycle earlier, and +test=mbist, which only checks
+       a pass, would not see a compare in the wrong cycle.
+     - none
+     - The read registers were kept and each wrapper's compare is unchanged.
+       mbist_active opens the read gates in every cycle of a run, and a gate
+       that stayed shut would fail the compare. The Plan now says so.
+     - +test=mbist on the RTL in ``make function`` and in sign-off's gate
+       simulation. A compare that never fails is caught by no test, as in
+       release 1.0. open: an mbist run with one stuck bit in a macro model.
+   * - 31
+     - The edge decoder between the CRC delay line and the egress, and the
+       CRC write that loses its trailer marks, may each need a register,
+       which puts the first beat at 16 cycles with no margin.
+     - minor
+     - Not in the RTL yet, since afu_len_crc is unchanged. The Plan asks for
+       both paths to be timed on a layout before the change is taken, and
+       keeps the first beat at 15 cycles.
+     - ``FIGURE first_beat_latency`` of +test=workload in ``make function``
+       (15 at commit 269c681, and sign-off fails only above 16). open: timing
+       of the decoder and the CRC write once the afu_len_crc change lands.
+   * - 32
+     - The skid gate opens on every pushed beat, in about 74% of the cycles
+       at full load, so the clock-pin saving that the gate row counts for the
+       skid (about 1.2 mW) does not come.
+     - minor
+     - Plan corrected. Power no longer falls in every row, and the limit of
+       78.8 mW is shown only by sign-off power on the 1.1 layout.
+     - open: sign-off power on the workload window of a 1.1 layout.
+   * - 33
+     - Full-load power falls while idle power hardly moves, so the idle ratio
+       rises by about 16%, and a release 1.0 ratio above 12.9% would fail
+       the 15% limit.
+     - none
+     - Release 1.0's ratio is 4.1% (run 20), so a rise of 16% leaves it under
+       5%. The Plan now gives it.
+     - ``make idle-power`` in ``make signoff``.
+   * - 34
+     - If shifted.seq carries the receive pick, dropping it loses the
+       received sequence number, such as 0x0123456789ABCDEF of a format 2
+       receive packet, on egr_tuser_seq.
+     - none
+     - The receive pick goes into shift_seq, which carries it to the egress.
+       shifted.seq feeds only the header build and equals shift_seq on
+       transmit. It has not been dropped yet.
+     - The scoreboard compares egr_tuser_seq on every beat of every run, and
+       +test=formats sends all four formats in both directions.
+   * - 35
+     - The parameter-queue head now loads only on stage_f or a pop. A field
+       written into an entry after it became the head would leave a stale
+       head and a wrong header or egr_tuser_seq.
+     - none
+     - Each entry is written whole in the one cycle of its stage_f and never
+       again, so no field comes later. The Plan now says so.
+     - The scoreboard of every bench run in ``make function``, with SA
+       accesses around packet starts in +test=workload and +test=sa_collision.
+   * - 36
+     - Flop removals land in single groups, and the 2% chain balance fails.
+     - minor
+     - Confirmed for the skid. At commit 269c681 group 2 holds 4,191
+       registers against 4,452 to 4,484 in the others, and the placed chains
+       run from 1,047 to 1,121 flops. The control registers must be shared
+       out again through CTRL_GROUP before 1.1, and after each later removal.
+       The Plan now says so.
+     - The floorplan check of ``make ci-place``, which failed on it at commit
+       269c681, and ``make scan-chains``. open: the new sharing of the
+       control registers.
+   * - 37
+     - On a 1.1 outline derived by the freeze method (about 290 x 181 um),
+       the full-load drop rises toward the 2.4% limit, and the bump grid may
+       lose a column or row over the block.
+     - none
+     - The plan does not shrink the outline. Release 1.1 is laid out on
+       release 1.0's outline until its freeze, and a smaller one would have
+       its IR drop read on a trial layout first. The Plan now says so.
+     - Sign-off IR at the workload activity (limit 2.4%) and ``make
+       shift-ir`` in ``make signoff``, on whichever outline is used.
+   * - 38
+     - On the same smaller outline the band between the FIFO rows narrows to
+       about 88 um and the gap to the SA pair to about 11 um, while the
+       beat-wide buses and the 913 east pins stay.
+     - none
+     - As row 37. A smaller outline would have its routing overflow read on
+       a trial layout first.
+     - Sign-off's routing and DRC checks in ``make signoff``, on whichever
+       outline is used.
+   * - 39
+     - The equivalence check proves each netlist against its own RTL, and
+       nothing proves that each new gate enable equals the hold-mux select it
+       replaced.
+     - minor
+     - No change. The conversions are committed unit by unit (e4deff8 to
+       20f7700), apart from the skid (269c681), but two of them also change
+       when a register loads (the FIFO read registers and the set-up's queue
+       head).
+     - The bench scoreboard and mutants in ``make function``, ``make
+       reset-gates``, and the equivalence of ``make ci-place``. open: an
+       eqcheck run of each conversion's RTL against its parent.
+   * - 40
+     - Smaller contradictions: about 55 gates against 53 and 4, two different
+       width rules, the skid both gated and on hold muxes, egr_tready on 1,900
+       enables or on 990 flops, the skid loading when free or on every push,
+       a saving called an addition, and the 1.0 outline with no word on 1.1.
+     - minor
+     - Plan corrected to what was built. There are 53 stage gates and 4 skid
+       gates, registers narrower than 32 bits keep their muxes, the skid
+       loads on every pushed beat, and egr_tready reaches only the output
+       register and the occupancy. RTL freeze says that 1.1 keeps the
+       outline.
+     - None needed, since the fixes change only text.

@@ -407,13 +407,13 @@ not the whole tree above the leaves. A gate near the clock root, fed from a
 port with 376 ps of input delay, would miss setup by about 45 ps and lose the
 first beat after an idle period. The test enable of every gate is scan_en.
 
-Every gate is also forced open while the core is in reset. A flop on the
-ungated group 0 clock holds a registered copy of the synchronized core reset
-(reset_active), and it is ORed into all twelve enables. We need this because
-the control flops use a synchronous reset, and a gate that was closed when the
-reset came would keep that reset from its flops. The skid gates of afu_egress
-are held open by the unit's own rst_n. Nothing behind them has a reset, so
-this only keeps the rule the same for every gate.
+Every root gate is also forced open while the core is in reset. A flop on
+the ungated group 0 clock holds a registered copy of the synchronized core
+reset (reset_active), and it is ORed into all twelve enables. We need this
+because the control flops use a synchronous reset, and a gate that was closed
+when the reset came would keep that reset from its flops. The stage gates
+below the root gates, the skid gates of afu_egress among them, follow the
+rule in `Stage gates`_ instead.
 
 Crossings between clk_csr and clk_core go only through afu_csr_bridge. The
 request and acknowledge pass through two-flop synchronizers (afu_sync), and
@@ -427,9 +427,14 @@ The flops we map to have no enable pin, so every enabled register bit used
 to take a hold mux in front, 13,654 of them at RTL freeze, with a buffer
 tree on each enable (see `Cells by unit`_). The wide datapath registers now
 load on a clock gate of their own instead. A stage gate is an
-afu_clock_gate inside the unit that holds the stage, one per stage and scan
-group, clocked from the unit's group clock clk[g] below its root gate. Its
-test enable is scan_en, as for the root gates, so shift reaches every flop.
+afu_clock_gate inside the unit that holds the stage, clocked from a group
+clock clk[g] below the root gate. A stage that spans the byte lanes has one
+gate per scan group, each loading its own group's lanes. A stage that lies
+wholly in one group, such as the parser's stages or a parameter-queue entry,
+has one gate on that group's clock (CTRL_GROUP, or the entry's group in
+SETUP_QUEUE_GROUPS). A flop's scan group is the group of its clock, so every
+flop behind a gate is in the gate's group. Its test enable is scan_en, as for
+the root gates, so shift reaches every flop.
 
 ======================= ===================================== ======= ===============================
 Unit                    Stage                                 Gates   Opened by
@@ -456,32 +461,49 @@ afu_shift_head          merge stage                           4       adv and sh
 total                                                         53
 ======================= ===================================== ======= ===============================
 
+afu_egress adds four more for its skid entry, one per group, opened by every
+pushed beat (see `Port budgets`_), which makes 57 gates below the root gates.
+
 A stage's enable is built from registered state (adv is a register in
 afu_egress, the valids are registers), never from a port. The gate sits
-below the root gate near its own registers, so its enable loses only the
-latency of the small subtree below it. An enable that read a port would see
-it later still, by that same latency.
+below the root gate near its own registers. Its enable must arrive earlier
+than a D pin would need it by the latency of the small subtree below the gate,
+plus the gate's own clock-to-output delay and the difference between its
+setup and a flop's. An enable that read a port would see it later still, by
+that same amount. Sign-off times every enable pin as a setup end at SS. The
+enables with the longest cones (take_arrival, pop_now, the early-entry
+refresh, and adv, which now reaches about two dozen gates) are read first on
+a 1.1 layout.
 
-Only registers without a reset sit behind a stage gate. The control
-registers with a synchronous reset stay on the group clock with their
-enables, so the forced-open root gates still bring them the reset. Stage
-gates are not forced open in a core reset, since nothing behind them needs
-it, and their enables close them within three edges of the reset.
+A gated register copied straight from another one no longer passes the hold
+mux's AO32, and a copy from an ungated register into one behind two gates
+also sees the skew between the branches. Hold repair buffers these paths,
+and the buffers count against the 8% limit and against the area saving.
+
+One reset rule holds for every stage gate, the skid gates included. Only
+registers without a reset sit behind a stage gate, and stage gates are not
+forced open in a core reset. The control registers with a synchronous reset
+stay on the group clock with their enables, so the forced-open root gates
+bring them the reset. The stage-gate enables are built from those control
+registers, so the gates close within three edges of the reset. ``make
+reset-gates`` checks the rule (*Project checks of the afu layout*, section
+"Clock gates in a core reset and in shift").
 
 Two stages had no enable before. The FIFO read registers took the macro
 output in every cycle, and the set-up's queue head reloaded from the queue
 in every cycle. Both now load only when their value can change, so they hold
 the same value whenever it is used. A macro's output changes only after an
-access, and the head changes only with a new entry or a pop. The head keeps
-its old contents through a core reset where release 1.0 reloaded entry 0.
-Neither is valid then, and no slot is issued from it before the next entry
-loads it.
+access, and the head changes only with a new entry or a pop. Each
+parameter-queue entry is written whole in the one cycle of its stage_f and
+never again, so the head cannot keep a stale copy. The head keeps its old
+contents through a core reset where release 1.0 reloaded entry 0. Neither is
+valid then, and no slot is issued from it before the next entry loads it.
 
 These stages keep their hold muxes:
 
 * the ingress register, whose load reads ing_tvalid, the block's worst
   setup path;
-* the egress output register and skid entries, whose loads read egr_tready;
+* the egress output register, whose load reads egr_tready;
 * afu_len_crc, which is not converted yet;
 * registers narrower than 32 bits, and the 32-bit CSR response of
   afu_csr_regs, which loads once an access.
@@ -499,12 +521,26 @@ control registers are placed to offset them.
 Each group has four chains, 16 in all (scan_in and scan_out bits 4\ *g* to
 4\ *g* + 3), and the chains are balanced within 2%. No chain leaves its group.
 
+The one-entry skid took 988 registers out of the block, more of them from
+group 2, the egress control group, than from the others. At commit 269c681
+group 2 holds 4,191 registers against 4,452 to 4,484 in the others, and the placed chains run from 1,047 to 1,121
+flops, so the floorplan check fails on the 2% balance. The control registers
+must be shared out again before release 1.1, and every later change that
+removes registers from one group needs the same count.
+
 In shift mode the four test clocks are staggered by a quarter period, at 0,
 2.5, 5 and 7.5 ns. Each edge then switches only about a quarter of the flops,
 so the package never sees every flop switch on one edge. In capture mode
 all four clocks pulse together, so paths between groups see the skew between
 the group trees. Hold on those paths is checked at the fast corner, and the
 balanced trees through the muxes keep that skew small.
+
+scan_en is held by case analysis in both test modes (1 in shift, 0 in
+capture) and is not timed as a signal. It reaches the test enable of every
+root and stage gate and the SE pin of every flop. With the shift clocks
+staggered, some group still has an edge to come at any point of a shift
+cycle, so scan_en must change only in a tester cycle in which no test clock
+pulses, between the last shift and the capture pulse and again after it.
 
 Resets
 ------
@@ -532,6 +568,14 @@ is started by a CSR write and only on a quiet pipeline. The MBIST mode times
 the controller's paths through the wrapper muxes into the macros. Start
 conditions and the state after a run are in *Interface of smaltite-afu*,
 section "MBIST".
+
+Each wrapper compares its own registered read data, one fail bit per macro.
+The FIFO read registers now sit behind stage gates, and mbist_active opens
+those gates in every cycle of a run, so the compare sees the same data in the
+same cycle as in release 1.0. A gate that stayed shut would leave an earlier
+word in the register, and the first read that expects the other value would
+fail. Note that +test=mbist only checks that every macro passes, so a compare
+that never fails would pass it as well.
 
 Memories
 --------
@@ -581,6 +625,16 @@ layout of record (run 13). The hierarchical run gives the same 82,997 standard
 cells, 18,598 registers and 11 macros as the flat synthesis of run 13, and
 every cell in it belongs to a module. The counts below are standard cells, so
 the macros are left out.
+
+These are the figures of release 1.0. Release 1.1 synthesizes far fewer
+cells. Each measured against release 1.0's 83,614, the stage gates take the
+synthesis to 73,729 cells (commits e4deff8 to 20f7700) and the one-entry skid
+to 78,949 (commit 269c681). If the two savings add, 1.1 synthesizes about
+69,000 cells and places about 83,000 by the ratio of 1.20 below, and ``make
+placed-cells`` fails on it as the band stands. The
+planned synthesized and placed counts and the band (``PLACED_CELLS_PLAN`` and
+``PLACED_CELLS_BAND``) must be derived again at the 1.1 freeze from the
+synthesis of its RTL, in the way this section derives them for 1.0.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -759,7 +813,8 @@ specification's estimate. Release 1.1 must keep the function and place at least
 20% less, so at most 15,505 x 0.8 = 12,404 um2, which means removing about
 3,100 um2. Its standard-cell power on the full-load workload window must not
 exceed that of 1.0, which is 149.9 mW less 71.0 mW of macros, or 78.8 mW. The
-figures below are estimates from the files of run 20. No RTL has changed yet.
+estimates below were made from the files of run 20 before any RTL changed,
+and the end of `Measures`_ sets them against what was built.
 
 Where the area is
 ~~~~~~~~~~~~~~~~~
@@ -849,20 +904,23 @@ Measures
 ~~~~~~~~
 
 **Clock gates for the hold muxes.** A stage whose enable comes from registered
-state gets one afu_clock_gate (ICGx2, test enable scan_en) per scan group,
-placed beside its registers, and loses its hold muxes. Its enable then reaches
-the gate earlier by the latency of the tree below the gate, about two buffer
-levels or 80 ps at SS, less the mux it no longer passes. A timing report of
-run 20's final database with its SS parasitics gives 149 to 265 ps of slack on
-the enables of every internal stage, so all of them qualify, and adv drops from
+state loads behind afu_clock_gate cells (ICGx2, test enable scan_en) placed
+beside its registers, and loses its hold muxes. Its enable must then reach the
+gate earlier by the latency of the tree below the gate, about two buffer levels
+or 80 ps at SS, and by the gate's own delay and setup, less the mux it no
+longer passes. A timing report of run 20's final database with its SS
+parasitics gives 149 to 265 ps of slack on the enables of every internal stage
+at their D pins, so all of them qualify on this count, and adv drops from
 thousands of mux selects to about two dozen gates. Two stages read a port. The ingress
 register's enable reads ing_tvalid, whose path to it is the worst of the block
 (+37 ps at sign-off), so it keeps its mux. The egress output register and the
 skid entries read egr_tready and leave 115 to 131 ps at their D pins. The
-output register keeps its mux, and the skid entry loads on registered state
-whenever it is free, as `Port budgets`_ already proposed, so it takes gates like
-the other stages. We count 36 registers of 64 bits or more, about 55 gates, and
-leave out counters and the CRC state, whose own-output logic is not a hold.
+output register keeps its mux, and the skid entry loads every pushed beat,
+whatever egr_tready does, so it takes gates like the other stages. The
+estimate below counts 36 registers of 64 bits or more, about 55 gates,
+afu_len_crc's among them, and leaves out counters and the CRC state, whose
+own-output logic is not a hold. What was built is in `Stage gates`_, 53 gates
+in seven units and 4 on the skid, with afu_len_crc not converted yet.
 
 **Inverters behind flops.** The SEQ library has no scan flop with a true output.
 SDFH and SDFL have only QN, and DFFHQx4 has Q but no scan twin, so the scan swap
@@ -884,6 +942,13 @@ each entry. One decoder after the line (afu_mask with keep and trailer marks)
 takes 1,305 cells and 122 um2 in a trial synthesis. The skid entry can carry
 the same edges, with the decoder in front of the output register.
 
+This change is made apart from the stage gates and is not in the RTL yet.
+The CRC write then needs its trailer marks from the decoder or its own decode
+of edge_t and edge_l. Both paths and the decoder must be timed on a layout
+before the change is taken, because a register added on either would put the
+first beat at 16 cycles, the limit. Release 1.1 keeps the first beat at 15
+cycles (``FIGURE first_beat_latency``).
+
 **Egress skid entries.** adv is set from the occupancy after each cycle, so
 it falls as soon as the egress is full, and a push is never lost. With the
 output register and one skid entry, adv = (occupancy_next < 2) still lets a beat
@@ -893,16 +958,23 @@ falls for the next cycle. When egr_tready rises again the skid entry moves to
 the output register and the push of the next cycle goes straight behind it, so
 no cycle is lost. The second entry adds nothing to the rate.
 
-**FIFO registers.** The eight read registers (2,048 bits) keep both banks, but
-only the bank of the returning row is read, and flight_bank is registered
-before the data come back. With the bank mux (row_rdata) moved in front of
-them, one beat register takes the first half every cycle, and second_lane takes
-the second half straight from the mux on take_arrival, as it now takes it from
-the registers. The macro's 240 ps and the wires to the band then share a cycle
-with one mux and stay well inside it, and run 20's worst hold path (rd_out to
-rdata_low, +28 ps at SS) goes. The MBIST compare reads the macro outputs. The
-pair register stays at 512 bits, because a row is written whole on phase 0 and
-the macros have no write mask.
+As built (commit 269c681), the skid entry keeps the data, keep, mask, last,
+tag and error, 834 flops behind four gates opened by every pushed beat. The
+other packet fields come from registers of the first beat, which cannot change
+while the skid holds a beat because no beat is pushed then. At full load the
+back end pushes in about 74% of the cycles, and the skid loads as often.
+
+**FIFO registers.** The estimate proposed one beat register behind the bank
+mux (row_rdata) in place of the eight read registers (2,048 bits), with
+second_lane taking the second half straight from the mux on take_arrival. That
+was not built. For a read in cycle *c*, take_arrival falls in *c* + 2, and the
+same bank can be written in *c* + 1, after which the macro output no longer
+holds the row. The read registers stay at 8 x 256 bits and now load only in
+the cycle after an access of their bank or during a memory test (see `Stage
+gates`_). That saves clock power but no area. The MBIST compare is unchanged
+(see `MBIST`_), and so is run 20's worst hold path (rd_out to rdata_low, +28
+ps at SS on the typical-only macro view). The pair register stays at 512 bits,
+because a row is written whole on phase 0 and the macros have no write mask.
 
 **Sideband.** The sequence number, tag, SA index, format and direction (205
 bits) ride the shift stage, the merge stage, three delay entries and the skid
@@ -912,7 +984,10 @@ queue of packet fields beside the stages would need five entries against seven
 beat stages, since packets start at least two slots apart. It saves about 270
 bits but needs pointers and a five-way read mux, some 70 um2 net, and we leave
 it. The header build can take the sequence number from shift_seq, which equals
-shifted.seq on transmit, so shifted.seq (64 bits) goes.
+shifted.seq on transmit, so shifted.seq (64 bits) can go. The receive sequence
+number is picked from the window into shift_seq, which carries it on to the
+egress, so egr_tuser_seq of a receive packet does not depend on shifted.seq.
+This change is not made yet.
 
 Each measure is estimated on its own from the placed cells of run 20, with
 the hold muxes of the skid entry and the delay-line edges counted under the
@@ -941,13 +1016,14 @@ still.
      - 1,383
      - 8.9%
      - -5.4 mW (clock pins -4.0, muxes -1.6, gates +0.1)
-     - enables lose about 80 ps and have 149 to 265 ps; adv and the skid
-       enable lose their buffer trees
-     - one gate per scan group, SE from scan_en, so the stagger in shift holds
+     - enables lose about 80 ps and the gate's delay and setup, and have 149
+       to 265 ps at D; adv and the skid enable lose their buffer trees
+     - one gate per scan group on a wide stage, one on the group clock of a
+       stage in one group, SE from scan_en, so the stagger in shift holds
      - gates are instantiated in the RTL, proved as enables as the root gates
        are
-     - reset_active ORed into every enable; reset-gates checkers for the new
-       gates
+     - not forced open, only registers without a reset behind them;
+       reset-gates checks them closed in a reset
      - none
    * - Enable buffer trees that feed only hold muxes
      - up to 2,772
@@ -976,7 +1052,8 @@ still.
      - -0.9 mW
      - decoder (five to six levels) between the line and the egress; to be
        timed
-     - 597 + 135 fewer flops, even over the groups
+     - 597 + 135 fewer flops; the edges are control bits, so group counts
+       to be checked
      - RTL change, proved as usual
      - none
      - none
@@ -985,12 +1062,13 @@ still.
      - 581
      - 3.7%
      - -1.2 mW
-     - egr_tready drives about 1,900 enables instead of 2,814
-     - 912 fewer flops, even over the groups
+     - egr_tready drives the output register (990 flops) and the occupancy
+       instead of 2,814 enables
+     - 912 fewer flops (988 as built, unevenly over the groups)
      - RTL change, proved as usual
-     - skid_count and adv keep their reset
+     - skid_valid and adv keep their reset
      - none
-   * - FIFO read registers of one beat
+   * - FIFO read registers of one beat (not built)
      - 2,028
      - 594
      - 3.8%
@@ -1006,11 +1084,11 @@ still.
      - 0.2%
      - none
      - none
-     - 64 fewer flops
+     - 64 fewer flops, all from one group
      - RTL change
      - none
      - none
-   * - total
+   * - total of the estimates
      - about 20,800
      - 3,078
      - 19.9%
@@ -1021,14 +1099,47 @@ still.
      -
      -
 
-The total reaches the aim only just, and only if the enable buffer trees go
-with the muxes. Its margin is smaller than the spread of repair between
-layouts (15,165 to 15,289 um2 of cells without taps in runs 17 to 20, 0.8%), so
-we can't promise 20% from these measures before 1.1 is laid out. No measure
-here cuts function, and the first-beat latency stays at 15 cycles. Gating the
-egress output register as well would add about 96 um2 (0.6%) if placed timing
-shows that egr_tready still meets the gate. Power falls in every row, so the
-limit of 78.8 mW holds with about 11 mW to spare.
+The total of the estimates, 3,078 um2 or 19.9%, falls 23 um2 short of the aim
+even with the enable buffer trees. It also counts the hold muxes of
+afu_len_crc in the gate row and the one-beat FIFO registers, and neither was
+built. The spread of repair between layouts (15,165 to 15,289 um2 of cells
+without taps in runs 17 to 20, 0.8%) is larger than any margin it could show.
+
+The table gives what was built, each change synthesized against release 1.0's
+RTL. Neither a synthesis of both together nor a layout of 1.1 has been made
+yet.
+
+=========================== ================== ====== ========== ==========
+Change                      Commits            Cells  Area (um2) Less (um2)
+=========================== ================== ====== ========== ==========
+release 1.0 (run 20)        4f8cefe            83,614 12,184.0
+53 stage gates              e4deff8 to 20f7700 73,729 11,209.5   974.5
+one-entry skid on 4 gates   269c681            78,949 11,498.8   685.2
+=========================== ================== ====== ========== ==========
+
+Together they take about 1,660 um2 of synthesized cells, 13.6% of release
+1.0's. On the placed scale of the aim the 988 registers that went also take
+their scan swap (about 72 um2), so what is built comes to about 1,730 um2 of
+the 3,101 um2 needed. The enable buffer trees (up to 219 um2), the delay-line
+edges (267), shifted.seq (34) and gates on afu_len_crc (at most its 519.9 um2
+of hold muxes, part of which the edges already take) would bring that to at
+most about 2,770 um2, or 17.9%. The new gates add clock subtrees and the direct
+copies add hold buffers, which come off that figure. 20% is therefore not
+shown, and on these estimates it is not reached without further measures.
+Release 1.1 is judged on ``make area-breakdown`` of its layout, not on a sum of
+estimates.
+
+Power no longer falls in every row. The skid loads on every pushed beat, so
+the gate row's clock-pin saving for it (about 910 x 1.28 uW, or 1.2 mW) does
+not come, and its flops now take new data with each beat. The limit of 78.8 mW
+is therefore shown only by sign-off power on the 1.1 layout. Idle power in
+release 1.0 is 4.1% of full load (run 20). It hardly moves while full-load
+power falls, so a fall of 15% at full load leaves the ratio under 5%, against
+the limit of 15%.
+
+No measure here cuts function. Gating the egress output register as well
+would save about 96 um2 (0.6%) more, if placed timing shows that egr_tready
+still meets the gate with the gate's own delay counted.
 
 Polarity trial
 ~~~~~~~~~~~~~~
@@ -1080,6 +1191,12 @@ At an aspect ratio of 1.6 the height is sqrt(58,264.6 / 1.6) = 190.83 um and
 the width 305.33 um. Rounded up to whole rows (0.27 um) and sites (0.054 um),
 the core is 707 rows high (190.89 um) and 5,655 sites wide (305.37 um), and
 its utilization is 49.98%. The design is laid out on this outline.
+
+Release 1.1 is laid out on the same outline until its own freeze. A smaller
+one would be derived there from the 1.1 synthesis in the same way, and it
+would narrow the band between the FIFO rows and change how the bump grid
+falls over the block. Its IR drop and routing overflow would then be read on
+a trial layout before it is taken.
 
 Floorplan
 ---------
@@ -1184,6 +1301,17 @@ occupancy says whether it holds one. Its load waits on no port, which leaves
 only the output register (990 flops) and the occupancy behind egr_tready. With
 two skid entries on hold muxes the first synthesis put 2,814 flops there.
 
+Hold at the ports is timed at FF with a minimum external delay of zero,
+counted from the same mean arrival, so every port path must hold on the
+block's own delay. Hold repair works with a margin of 20 ps (run 19), and run
+20 met hold at FF by +16.6 ps, on a path from ing_tdata into the ingress
+register. The plan sets no further margin at the ports. The second gate level
+moves the mean arrival that the budgets count from, while the ingress register
+stays ungated and the output register one gate from the root. The port
+margins of release 1.1 are therefore read again with ``make handoff-compare``
+and set against those of release 1.0 in *Integration of smaltite-afu*,
+section "Port budgets and margins".
+
 Sign-off targets
 ----------------
 
@@ -1196,9 +1324,10 @@ Sign-off targets
    * - Setup and hold in the func, shift, capture and mbist modes at SS
        (0.63 V, 100 C), hold also at FF, with the port budgets above
      - Sign-off timing with extracted parasitics and 5% OCV
-   * - Cell count, planned at about 100,000 placed (82,997 synthesized)
-     - ``make placed-cells`` on the final database, 90,000 to 110,000, and
-       sign-off's size check on the synthesized cells
+   * - Cell count, planned at about 100,000 placed (82,997 synthesized) for
+       release 1.0, and derived again at the 1.1 freeze (see `Planned size`_)
+     - ``make placed-cells`` on the final database, 90,000 to 110,000 for
+       release 1.0, and sign-off's size check on the synthesized cells
    * - *n* input beats leave within *n* + 1 cycles
      - Bench line ``FIGURE extra_cycles`` in +test=workload, goal
        bench_extra_cycles at most 1
@@ -1215,8 +1344,10 @@ Sign-off targets
    * - Static IR drop at most 3% in shift
      - Sign-off IR on the +test=shift activity, ratio by project script
    * - Hold buffers under 8% of cell area
-     - Project script on the final database
+     - ``make cell-usage`` on the final database
    * - 16 chains balanced within 2%, each within one group
-     - Project script on the chain definition file
+     - ``make scan-chains`` on the database, which also traces the test clock
+       at every flop's clock pin, and the floorplan check of ``make
+       ci-place``
    * - MBIST passes on all macros
      - +test=mbist in gate simulation of the final netlist
