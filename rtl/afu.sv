@@ -67,9 +67,9 @@ module afu
   // carries about twice as many flops as each of the others.
   localparam int INGRESS_GROUP = 2;
   localparam int PARSER_GROUP = 0;
-  localparam int FIFO_GROUP = 1;
+  localparam int FIFO_GROUP = 3;
   localparam int DESC_GROUP = 3;
-  localparam int BRIDGE_GROUP = 0;
+  localparam int BRIDGE_GROUP = 3;
   localparam int REGS_GROUP = 1;
   localparam int MBIST_GROUP = 2;
   localparam int TOP_GROUP = 0;

@@ -3,12 +3,12 @@ module afu_back_end
   import afu_pkg::*;
 #(
   parameter int SETUP_GROUP = 0,
-  parameter logic [7:0] SETUP_QUEUE_GROUPS = 8'b11_01_00_00,
+  parameter logic [7:0] SETUP_QUEUE_GROUPS = 8'b10_01_00_00,
   parameter int SA_GROUP = 1,
   parameter int EGRESS_GROUP = 2,
   parameter int CRC_GROUP = 2,
   parameter int SHIFT_GROUP = 3,
-  parameter int PATCH_GROUP = 2
+  parameter int PATCH_GROUP = 3
 ) (
   input  logic [3:0]    clk_back,
   input  logic [3:0]    clk_fifo,
