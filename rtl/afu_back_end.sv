@@ -357,6 +357,7 @@ module afu_back_end
   afu_len_crc #(.CTRL_GROUP(CRC_GROUP)) u_len_crc (
     .clk         (clk_back),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .adv         (adv),
     .in_valid    (merge_valid),
     .in_first    (merge_first),
