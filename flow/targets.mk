@@ -173,11 +173,11 @@ reset-x:
 # Clock gates in a core reset and in shift
 # The main testbench runs on the RTL with checkers bound into it. Sign-off's bench refuses binds
 # into the design, so these runs are ours. Each checker reports how often it judged, and a run
-# fails unless all 77 (12 root gates, 57 stage gates, 8 units) report and none judged nothing in
+# fails unless all 92 (12 root gates, 72 stage gates, 8 units) report and none judged nothing in
 # reset. In the shift run every gate must also have been judged in shift.
 RESET_GATES_DIR ?= $(OUT_DIR)/reset_gates
 RESET_GATES_TESTS ?= reset_core reset_both shift
-RESET_GATES_CHECKERS := 77
+RESET_GATES_CHECKERS := 92
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 reset-gates:
 	@mkdir -p $(RESET_GATES_DIR)
