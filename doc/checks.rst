@@ -242,8 +242,8 @@ runs the testbench on the RTL with the checkers of
 bench that binds into the design, so these runs are not in ``design.json``.
 
 Below the root gates, 53 stage gates load the wide datapath registers of the
-units (*Plan of smaltite-afu*, section "Stage gates"), and 4 more the egress
-skid entry. Only registers
+units (*Plan of smaltite-afu*, section "Stage gates"), 4 more the egress skid
+entry and 15 the stages of afu_len_crc. Only registers
 without a reset sit behind them, so they need not open in a core reset. Their
 enables are made of control registers that the reset clears, so they close
 soon after the reset asserts, and a stage gate that stays open in a reset
@@ -251,9 +251,9 @@ reads a port or a register without one. In shift, scan_en opens every gate,
 root or stage, and a gate that kept an edge from its flops would cut the
 chains through them.
 
-One checker is bound into every gate and one into each of the 8 units, 77 in
+One checker is bound into every gate and one into each of the 8 units, 92 in
 all. Each prints how many edges or releases it judged, and a run fails unless
-all 77 print a number above zero, so a bind that misses its target cannot
+all 92 print a number above zero, so a bind that misses its target cannot
 pass unseen. A gate checker tells a root gate from a stage gate by its
 instance name, since the root gates are the ``u_clock_gate_*`` instances of
 afu itself.

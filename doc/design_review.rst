@@ -310,7 +310,7 @@ exist yet, its cover begins with "open". Every fix below is in the current
        valid bit behind the merge gate during an egress stall, it would keep
        its 1 through a core reset and send a beat of a lost packet.
      - minor
-     - Plan corrected to the one rule the RTL has had since commit 5c40bb4.
+     - Plan corrected to the one rule the RTL has had since commit 4b0f214.
        Stage gates, the skid gates included, are not forced open, and only
        registers without a reset sit behind them. The skid gates no longer
        take rst_n.
@@ -381,7 +381,7 @@ exist yet, its cover begins with "open". Every fix below is in the current
        both paths to be timed on a layout before the change is taken, and
        keeps the first beat at 15 cycles.
      - ``FIGURE first_beat_latency`` of +test=workload in ``make function``
-       (15 at commit 269c681, and sign-off fails only above 16). open: timing
+       (15 at commit 07c8a9f, and sign-off fails only above 16). open: timing
        of the decoder and the CRC write once the afu_len_crc change lands.
    * - 32
      - The skid gate opens on every pushed beat, in about 74% of the cycles
@@ -421,13 +421,13 @@ exist yet, its cover begins with "open". Every fix below is in the current
    * - 36
      - Flop removals land in single groups, and the 2% chain balance fails.
      - minor
-     - Confirmed for the skid. At commit 269c681 group 2 holds 4,191
+     - Confirmed for the skid. At commit 07c8a9f group 2 holds 4,191
        registers against 4,452 to 4,484 in the others, and the placed chains
        run from 1,047 to 1,121 flops. The control registers must be shared
        out again through CTRL_GROUP before 1.1, and after each later removal.
        The Plan now says so.
      - The floorplan check of ``make ci-place``, which failed on it at commit
-       269c681, and ``make scan-chains``. open: the new sharing of the
+       07c8a9f, and ``make scan-chains``. open: the new sharing of the
        control registers.
    * - 37
      - On a 1.1 outline derived by the freeze method (about 290 x 181 um),
@@ -453,8 +453,8 @@ exist yet, its cover begins with "open". Every fix below is in the current
        nothing proves that each new gate enable equals the hold-mux select it
        replaced.
      - minor
-     - No change. The conversions are committed unit by unit (e4deff8 to
-       20f7700), apart from the skid (269c681), but two of them also change
+     - No change. The conversions are committed unit by unit (ba75f4f to
+       180303c), apart from the skid (07c8a9f), but two of them also change
        when a register loads (the FIFO read registers and the set-up's queue
        head).
      - The bench scoreboard and mutants in ``make function``, ``make

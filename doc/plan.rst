@@ -522,7 +522,7 @@ Each group has four chains, 16 in all (scan_in and scan_out bits 4\ *g* to
 4\ *g* + 3), and the chains are balanced within 2%. No chain leaves its group.
 
 The one-entry skid took 988 registers out of the block, more of them from
-group 2, the egress control group, than from the others. At commit 269c681
+group 2, the egress control group, than from the others. At commit 07c8a9f
 group 2 holds 4,191 registers against 4,452 to 4,484 in the others, and the placed chains run from 1,047 to 1,121
 flops, so the floorplan check fails on the 2% balance. The control registers
 must be shared out again before release 1.1, and every later change that
@@ -628,8 +628,8 @@ the macros are left out.
 
 These are the figures of release 1.0. Release 1.1 synthesizes far fewer
 cells. Each measured against release 1.0's 83,614, the stage gates take the
-synthesis to 73,729 cells (commits e4deff8 to 20f7700) and the one-entry skid
-to 78,949 (commit 269c681). If the two savings add, 1.1 synthesizes about
+synthesis to 73,729 cells (commits ba75f4f to 180303c) and the one-entry skid
+to 78,949 (commit 07c8a9f). If the two savings add, 1.1 synthesizes about
 69,000 cells and places about 83,000 by the ratio of 1.20 below, and ``make
 placed-cells`` fails on it as the band stands. The
 planned synthesized and placed counts and the band (``PLACED_CELLS_PLAN`` and
@@ -958,7 +958,7 @@ falls for the next cycle. When egr_tready rises again the skid entry moves to
 the output register and the push of the next cycle goes straight behind it, so
 no cycle is lost. The second entry adds nothing to the rate.
 
-As built (commit 269c681), the skid entry keeps the data, keep, mask, last,
+As built (commit 07c8a9f), the skid entry keeps the data, keep, mask, last,
 tag and error, 834 flops behind four gates opened by every pushed beat. The
 other packet fields come from registers of the first beat, which cannot change
 while the skid holds a beat because no beat is pushed then. At full load the
@@ -1113,8 +1113,8 @@ yet.
 Change                      Commits            Cells  Area (um2) Less (um2)
 =========================== ================== ====== ========== ==========
 release 1.0 (run 20)        4f8cefe            83,614 12,184.0
-53 stage gates              e4deff8 to 20f7700 73,729 11,209.5   974.5
-one-entry skid on 4 gates   269c681            78,949 11,498.8   685.2
+53 stage gates              ba75f4f to 180303c 73,729 11,209.5   974.5
+one-entry skid on 4 gates   07c8a9f            78,949 11,498.8   685.2
 =========================== ================== ====== ========== ==========
 
 Together they take about 1,660 um2 of synthesized cells, 13.6% of release
