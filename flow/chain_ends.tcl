@@ -26,7 +26,7 @@ proc next_links {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} {
             if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $iterm }
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             lappend found {*}[next_links [[$inst findITerm Y] getNet]]
         }
     }
@@ -41,7 +41,7 @@ proc chain_tail {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $pin }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return $pin }
         set pin [$driver findITerm A]
         set net [$pin getNet]
         if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} { return $pin }

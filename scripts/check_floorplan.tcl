@@ -173,7 +173,7 @@ proc next_links {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop [[$inst findITerm QN] getNet]]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             lappend found [list buffer [[$inst findITerm Y] getNet]]
         }
     }

@@ -49,7 +49,7 @@ for statement in body.split(";"):
     if cell.startswith("SDF") and "SI" in pins:
         loads.setdefault(pins["SI"], []).append(("flop", inst))
         outputs[inst] = pins.get("QN")
-    elif re.match(r"(BUF|HB|INV)", cell) and "A" in pins:
+    elif re.match(r"(BUF|HB|INV|CKINV)", cell) and "A" in pins:
         loads.setdefault(pins["A"], []).append(("inverter" if cell.startswith("INV") else "buffer", inst))
         outputs[inst] = pins.get("Y")
 
