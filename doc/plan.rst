@@ -1105,17 +1105,26 @@ afu_len_crc in the gate row and the one-beat FIFO registers, and neither was
 built. The spread of repair between layouts (15,165 to 15,289 um2 of cells
 without taps in runs 17 to 20, 0.8%) is larger than any margin it could show.
 
-The table gives what was built, each change synthesized against release 1.0's
-RTL. Neither a synthesis of both together nor a layout of 1.1 has been made
-yet.
+The table gives what was built. The first three rows are each change
+synthesized against release 1.0's RTL, and the last is the synthesis of all
+three together, the RTL on main after commit 009482e.
 
-=========================== ================== ====== ========== ==========
-Change                      Commits            Cells  Area (um2) Less (um2)
-=========================== ================== ====== ========== ==========
-release 1.0 (run 20)        4f8cefe            83,614 12,184.0
-53 stage gates              ba75f4f to 180303c 73,729 11,209.5   974.5
-one-entry skid on 4 gates   07c8a9f            78,949 11,498.8   685.2
-=========================== ================== ====== ========== ==========
+=============================== ================== ====== ========== ==========
+Change                          Commits            Cells  Area (um2) Less (um2)
+=============================== ================== ====== ========== ==========
+release 1.0 (run 20)            4f8cefe            83,614 12,184.0
+53 stage gates                  ba75f4f to 180303c 73,729 11,209.5   974.5
+one-entry skid on 4 gates       07c8a9f            78,949 11,498.8   685.2
+afu_len_crc delay line, 15      009482e            76,256 11,286.2   897.8
+gates
+all three together              009482e            61,599 9,636.3    2,547.7
+=============================== ================== ====== ========== ==========
+
+Together the changes take 2,547.7 um2 of synthesized cells, 20.9% of release
+1.0's, and 1,756 registers with their scan swap (128 um2) besides. Whether
+that holds at 20% of the placed area depends on what repair, the clock trees
+and hold repair add to the smaller netlist, which only a layout shows. The
+paragraph below was written before the CRC change and the joint synthesis.
 
 Together they take about 1,660 um2 of synthesized cells, 13.6% of release
 1.0's. On the placed scale of the aim the 988 registers that went also take
