@@ -1201,11 +1201,40 @@ the width 305.33 um. Rounded up to whole rows (0.27 um) and sites (0.054 um),
 the core is 707 rows high (190.89 um) and 5,655 sites wide (305.37 um), and
 its utilization is 49.98%. The design is laid out on this outline.
 
-Release 1.1 is laid out on the same outline until its own freeze. A smaller
-one would be derived there from the 1.1 synthesis in the same way, and it
-would narrow the band between the FIFO rows and change how the bump grid
-falls over the block. Its IR drop and routing overflow would then be read on
-a trial layout before it is taken.
+RTL freeze of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 is frozen at commit 009482e, where the stage gates,
+the one-entry skid and the narrow CRC delay line are all in and the locked
+testbench, coverage, mutants, the reset and gate checks and the equivalence
+of the placed netlist pass. The outline is derived from its synthesis as
+above.
+
+=================================================== ==============
+Figure                                              Area (um2)
+=================================================== ==============
+Synthesis, cells and macros                         24,871.3
+Macros (Liberty)                                    15,235.0
+Standard cells                                      9,636.3
+Scan swap, 16,841 x 0.0729                          1,227.7
+Standard cells after the swap                       10,864.0
+Macros (LEF)                                        15,619.7
+Cells and macros                                    26,483.7
+Core at 50% utilization                             52,967.4
+=================================================== ==============
+
+At an aspect ratio of 1.6 the height is sqrt(52,967.4 / 1.6) = 181.95 um and
+the width 291.12 um. Rounded up, the core is 674 rows high (181.98 um) and
+5,392 sites wide (291.168 um), and its utilization is 49.98%. With 5.13 um
+to the die edge on every side the die is 301.428 x 192.24 um, 57,946.5 um2,
+8.7% less than release 1.0's 63,489 um2. Sign-off holds it as a goal of its
+own (57,950 um2) beside the specification's 63,500 um2.
+
+The edges stay as they were (ingress west, egress east, CSR and test south),
+and the floorplan script places the macros and pins from the core edges by
+query, so nothing else moves by hand. The band between the FIFO rows falls
+from 97.3 to 88.4 um, and the bump grid over the smaller die is derived
+again from the final DEF (*Integration of smaltite-afu*).
 
 Floorplan
 ---------

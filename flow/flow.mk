@@ -17,9 +17,10 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIVALENCE_LIBS = $(foreach vt,L R SL,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))
 MACRO_LIBS = $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 
-# Floorplan, derived in flow/README.rst
-export CORE_WIDTH ?= 305.37
-export CORE_HEIGHT ?= 190.89
+# Floorplan of release 1.1, derived in the Plan ("RTL freeze of release 1.1"). Release 1.0 had
+# 305.37 x 190.89, derived in flow/README.rst.
+export CORE_WIDTH ?= 291.168
+export CORE_HEIGHT ?= 181.98
 export CORE_MARGIN ?= 5.13
 export MACRO_CHANNEL ?= 10.0
 export MACRO_PAIR_GAP ?= 4.0

@@ -45,6 +45,12 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# Outline of release 1.1: core 291.168 x 181.98 um, 50% utilization at the 1.1 freeze, 5.13 um to the
+# die edge (Plan, "RTL freeze of release 1.1"). The locked goal of 63,500 um2 holds as well.
+[[goal]]
+figure = "die_area_um2"
+max = 57950
+
 # Modes, each with its own SDC
 [[mode]]
 name = "func"
