@@ -41,7 +41,10 @@ export SPARE_PITCH ?= 30
 
 # Clock trees, routing and the final files
 export CLOCK_SLEW ?= 50
-export CLOCK_SKEW ?= 30
+# No skew on purpose. With the stage gates, a limit of 30 ps sat below the builder's own reserve of
+# 75 ps, so it did not bind, and the tree spent skew and 110 ps of latency that hold repair then paid
+# for (run 24).
+export CLOCK_SKEW ?= 0
 export HOLD_MARGIN ?= 20
 export HOLD_SETUP_MARGIN ?= 30
 export MACRO_CLOCK_LEAD ?= 90
