@@ -49,8 +49,16 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 20    release3         4f8cefe make signoff from      +37.0     0       +16.6     3,494     0     102,825  15,289 um2
                                a clean checkout,
                                PASS, release 1.0
+21    release4         0b16ce4 make signoff from      +37.0     0       +16.6     3,494     0     102,825  15,289 um2
+                               a clean checkout,
+                               PASS, release 1.0.1
 22    eco_case         a1051b0 ECO on a broken copy   +9.8      0       +4.5      n/a       0     n/a      n/a
                                of run 20's layout
+23    afu (trial)      5bd7088 routed, 1.1 RTL on     +14.1     0       +9.2      4,807     0     88,315   13,260 um2
+                               the smaller outline,   (flow)            (flow)
+                               no sign-off
+24    afu (trial)      5bd7088 routed, as run 23 with +20.1     0       +12.7     4,850     0     84,123   12,912 um2
+                               no skew on purpose     (flow)            (flow)
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -93,10 +101,16 @@ Records
 * ``19_hold_margin_20.rst``: hold repair margin 20 ps, FF hold from +8.0 to
   +16.6 ps on run 18's placement
 * ``20_release_run.rst``: release run of commit 4f8cefe, release 1.0
+* ``21_release_run.rst``: release run of commit 0b16ce4, release 1.0.1,
+  sign-off's time-outs times four, audit times
 * ``22_eco_stage.rst``: the ECO stage on a broken copy of run 20's layout,
   setup -26.9 to +9.8 ps and FF hold -12.0 to +4.5 ps, no other cell moved
+* ``23_release_1_1_trial.rst``: the 1.1 RTL on the smaller outline, 13.2%
+  less standard-cell area, hold buffers at 9.9%
+* ``24_clock_skew_zero.rst``: no skew on purpose in the tree, hold buffers
+  from 9.9% to 7.9%, 15.4% less standard-cell area than release 1.0
 
-``runs/signoff.csv`` holds the figures of run 20, written by sign-off's
+``runs/signoff.csv`` holds the figures of run 20 (run 21 wrote the same file), written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 20's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
 made by ``make layout-picture``.
