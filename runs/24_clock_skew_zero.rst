@@ -35,3 +35,27 @@ that the integration notes give the top level, the area saving is 15.4%
 against the aim of 20%, and ``make placed-cells`` still fails against release
 1.0's band. No sign-off run was made on this layout. ``CLOCK_SKEW`` is 0 in
 the flow from this run on.
+
+Sign-off on this layout
+-----------------------
+
+Sign-off run ``trial24`` (``--only slack,electrical,power,ir``, 8 jobs, bump
+feed points written from this layout's ``final.def``, 18 bumps) took 21
+minutes:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 686 s
+   PASS  slack        90 of 90 items passed, 688 s
+   PASS  power        4 of 4 items passed, 877 s
+   PASS  ir           2 of 2 items passed, 1273 s
+   drop/VDD  1.5361 % (at most 2.4), 10.8 mV at u_desc_queue.u_sram.u_macro (25.49, 176.256)
+   drop/VSS  2.0406 % (at most 2.4), 14.3 mV at u_desc_queue.u_sram.u_macro (25.49, 175.872)
+
+Setup is +20.8 ps and FF hold +12.9 ps in sign-off. Standard-cell power at
+full load, summed from sign-off's cell powers over the workload window, is
+63.2 mW against release 1.0's 78.8 mW, with clock power at 10.3 mW. The
+static drop of the smaller die stays inside its limit with the M8 and M9
+mesh unchanged, 2.04% on VSS against 1.93% in release 1.0, so the margin
+falls from 0.47 to 0.36 points. Its worst point is again at a macro whose
+power is the specification's estimate. The other checks were not run.
