@@ -187,7 +187,7 @@ repair_design
 unset_dont_use *_SL
 set_dont_use $never_used
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use [concat $never_used {*_SL}]
 
 # Limits after hold repair
@@ -196,7 +196,7 @@ set_dont_use [concat $never_used {*_SL}]
 # a margin just under zero, because with a margin of zero or more a pass on global routes pads again
 # every end that meets hold narrowly.
 repair_design
-repair_timing -hold -hold_margin -1 -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_hold -hold_margin -1 -setup_margin $::env(HOLD_SETUP_MARGIN)
 
 detailed_placement
 optimize_mirroring

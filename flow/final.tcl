@@ -1,8 +1,8 @@
-# Final database, DEF and netlist, then timing on extracted wires
+# Final database, DEF and netlist from the ECO's database, then timing on extracted wires
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage $::env(OUT_DIR)/route.odb
+load_stage $::env(OUT_DIR)/eco.odb
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis. These are the extraction
 # rules' values for the mesh.

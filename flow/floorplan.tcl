@@ -27,18 +27,21 @@ set channel $::env(MACRO_CHANNEL)
 set pair_gap $::env(MACRO_PAIR_GAP)
 set edge_gap $::env(MACRO_EDGE_GAP)
 
-proc place_pair {left right x y} {
+proc place_pair {left right x y channel} {
     set width [ord::dbu_to_microns [[$left getMaster] getWidth]]
     place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
-    place_macro -macro_name [$right getName] -location [list [expr {$x + $width + $::channel}] $y] -orientation R0
+    place_macro -macro_name [$right getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
 }
 
 # FIFO, bank 0 along the north edge and bank 1 along the south edge, centred in x
+# A FIFO pair's channel takes the pins of both macros, about 520 each, and every wire to them leaves
+# through its two ends, so it is wider than the SA table's.
+set fifo_channel $::env(FIFO_CHANNEL)
 set fifo [macros_of fakeram7_64x256]
 set fifo_master [[lindex $fifo 0] getMaster]
 set fifo_width [ord::dbu_to_microns [$fifo_master getWidth]]
 set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
-set pair_width [expr {2 * $fifo_width + $channel}]
+set pair_width [expr {2 * $fifo_width + $fifo_channel}]
 set fifo_left [expr {($core_left + $core_right - 2 * $pair_width - $pair_gap) / 2}]
 # place_macro moves a macro onto the pin tracks, by up to half a track, so the north row starts a
 # little below the core's top edge.
@@ -46,8 +49,8 @@ set north_slack 0.1
 set rows [list [expr {$core_top - $fifo_height - $north_slack}] $core_bottom]
 foreach bank {0 1} y $rows {
     set macros [lrange $fifo [expr {4 * $bank}] [expr {4 * $bank + 3}]]
-    place_pair [lindex $macros 0] [lindex $macros 1] $fifo_left $y
-    place_pair [lindex $macros 2] [lindex $macros 3] [expr {$fifo_left + $pair_width + $pair_gap}] $y
+    place_pair [lindex $macros 0] [lindex $macros 1] $fifo_left $y $fifo_channel
+    place_pair [lindex $macros 2] [lindex $macros 3] [expr {$fifo_left + $pair_width + $pair_gap}] $y $fifo_channel
 }
 
 # SA table, upright at the east end of the north row
@@ -56,7 +59,7 @@ set table_master [[lindex $table 0] getMaster]
 set table_width [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set table_left [expr {$core_right - $edge_gap - 2 * $table_width - $channel}]
-place_pair [lindex $table 0] [lindex $table 1] $table_left [expr {$core_top - $table_height - $north_slack}]
+place_pair [lindex $table 0] [lindex $table 1] $table_left [expr {$core_top - $table_height - $north_slack}] $channel
 
 # Descriptor queue at the west end of the north row, pins towards the FIFO
 set descriptor [lindex [macros_of fakeram7_128x64] 0]

@@ -23,15 +23,16 @@ export CORE_WIDTH ?= 291.168
 export CORE_HEIGHT ?= 181.98
 export CORE_MARGIN ?= 5.13
 export MACRO_CHANNEL ?= 10.0
+export FIFO_CHANNEL ?= 16.0
 export MACRO_PAIR_GAP ?= 4.0
 export MACRO_EDGE_GAP ?= 12.0
 export MACRO_HALO ?= 2.0
 FLOORPLAN_SETTINGS = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) \
-    MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_PAIR_GAP=$(MACRO_PAIR_GAP) MACRO_EDGE_GAP=$(MACRO_EDGE_GAP) \
+    MACRO_CHANNEL=$(MACRO_CHANNEL) FIFO_CHANNEL=$(FIFO_CHANNEL) MACRO_PAIR_GAP=$(MACRO_PAIR_GAP) MACRO_EDGE_GAP=$(MACRO_EDGE_GAP) \
     MACRO_HALO=$(MACRO_HALO)
 
 # Placement and repair
-export PLACE_DENSITY ?= 0.62
+export PLACE_DENSITY ?= 0.40
 export UTILIZATION_MAX ?= 0.60
 export SLVT_SHARE_MAX ?= 0.28
 # Spare clusters on a grid of this pitch (um), and more over the control logic, up to this share of
@@ -47,6 +48,8 @@ export CLOCK_SLEW ?= 50
 export CLOCK_SKEW ?= 0
 export HOLD_MARGIN ?= 20
 export HOLD_SETUP_MARGIN ?= 30
+# Delay cells that hold repair may use (flow/setup.tcl)
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export MACRO_CLOCK_LEAD ?= 90
 export CLOCK_BUFFER_DISTANCE ?= 60
 export MACRO_CLOCK_HOP ?= 50
@@ -54,7 +57,7 @@ export CLOCK_TREE_SLEW ?= 50
 CLOCK_SETTINGS = CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
     HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
     CLOCK_BUFFER_DISTANCE=$(CLOCK_BUFFER_DISTANCE) MACRO_CLOCK_HOP=$(MACRO_CLOCK_HOP) \
-    CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)
+    CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
 export ROUTE_ADJUSTMENT ?= 0.25
 # From the clock tree on, every stage times the three modes that hold all paths at both corners.
 # The functional mode is the memory test mode less the MBIST paths, so it needs no scenes of its own.
@@ -65,9 +68,12 @@ FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 ECO_TIMING = CORNERS="slow fast typical" TIMING_MODES="func mbist shift capture"
 
 # Timing ECO on the routed layout
-ECO_DB ?= $(OUT_DIR)/final.odb
+# The ECO is the stage between routing and the final files: it closes what routing left, and the
+# final files are written from its database. Its hold margin is the +15 ps at FF that the integration
+# notes give the top level, and 2 ps for the difference between the flow's extraction and sign-off's.
+ECO_DB ?= $(OUT_DIR)/route.odb
 export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= -0.1
+export ECO_HOLD_MARGIN ?= 17
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
@@ -162,14 +168,14 @@ $(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs
 
 # Global and detailed routing, fill
 $(OUT_DIR)/route.inputs: $(OUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN))
+	$(call hash_inputs,ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)")
 
 $(OUT_DIR)/route.odb: $(OUT_DIR)/route.inputs
 	$(ROUTED_TIMING) $(call run_stage,flow/route.tcl,$(OUT_DIR)/route.log)
 	grep -E '^scene|GRT-0(096|101|103|115)|DRT-0(199|267)|Total wire' $(OUT_DIR)/route.log
 
 # Final files and timing on extracted wires
-$(OUT_DIR)/final.inputs: $(OUT_DIR)/route.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+$(OUT_DIR)/final.inputs: $(OUT_DIR)/eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,)
 
 $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
@@ -179,7 +185,7 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 # Timing ECO on the routed layout
 # The parasitics of the database come from a session of their own (flow/extract.tcl).
 $(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)")
 
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
 	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \
@@ -220,6 +226,17 @@ layout-picture: $(OUT_DIR)/final.def
 	    $(VIEWER) flow/image.tcl
 	$(PICTURE) $(OUT_DIR)/layout.png \( $(OUT_DIR)/layout_pins.png -transparent black \) -composite \
 	    -resize 800x -colors 256 -strip runs/layout.png
+
+# The global router's congestion map in runs/, beside the layout picture
+# It draws the last global route's report (route.log names its totals) over the die, with the macros.
+CONGESTION_REPORT ?= $(OUT_DIR)/congestion.rpt
+CONGESTION_DEF ?= $(OUT_DIR)/final.def
+CONGESTION_PICTURE ?= runs/congestion.png
+.PHONY: congestion-picture
+congestion-picture:
+	python3 scripts/congestion_map.py $(CONGESTION_REPORT) $(CONGESTION_DEF) $(CONGESTION_PICTURE) \
+	    $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --bin 2 --scale 3 --full-scale 10
 
 # Sign-off timing of the final layout
 signoff-timing: $(OUT_DIR)/final.def

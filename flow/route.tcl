@@ -24,7 +24,7 @@ global_route -start_incremental
 unset_dont_use *_SL
 set_dont_use $never_used
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use [concat $never_used {*_SL}]
 # Limits after hold repair, as in cts.tcl. Slews on global routes read lower than on the extracted
 # wires, so a tenth of each limit is kept. The clock tree moves the root gates away from the scan_en
@@ -33,7 +33,7 @@ set_dont_use [concat $never_used {*_SL}]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
-repair_timing -hold -hold_margin -1 -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_hold -hold_margin -1 -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -38,6 +38,21 @@ foreach file $macro_library_files {
 set never_used {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*}
 set_dont_use [concat $never_used {*_SL}]
 
+# Hold repair
+# The kit's delay cells (HOLD_DELAY_CELLS) fall under the fractional drives above, which stay out
+# of every other repair. Hold repair may use them: one gives the delay of two or three buffers in
+# less area, and hold buffers must stay under 8% of the cell area.
+proc repair_hold {args} {
+    set cells $::env(HOLD_DELAY_CELLS)
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold {*}$args
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
+}
+
 # Instances of a macro master, in name order
 proc macros_of {master} {
     set found {}

@@ -11,7 +11,7 @@ HOLD_AREA_MAX ?= 0.08
 CLOCK_SLEW_MAX ?= 60
 IDLE_POWER_MAX ?= 0.15
 SHIFT_IR_MAX ?= 3.0
-PLACED_CELLS_PLAN ?= 100000
+PLACED_CELLS_PLAN ?= 83000
 PLACED_CELLS_BAND ?= 0.10
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage spare-cells clock-tree idle-power idle-power-run sram-models \
@@ -249,6 +249,8 @@ check-scripts-fail:
 	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
 	$(call expect,fail,ir-maps,handoff-ir-full FULL_RUN=tests/cases/ir_other_layout/ IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
 	$(call expect,fail,reset-x,reset-x CHECK_NETLIST=tests/cases/reset_x_bad.v RESET_X_DIR=$(OUT_DIR)/cases/reset_x)
+	$(call expect,fail,congestion-picture,congestion-picture CONGESTION_REPORT=tests/cases/congestion_bad.rpt \
+	    CONGESTION_DEF=tests/cases/cell_usage_bad.def CONGESTION_PICTURE=$(OUT_DIR)/cases/congestion.png)
 	$(call patched_rtl,reset_x_bvalid_unreset)
 	$(call expect,fail,reset-x-rtl,reset-x-rtl RTL_DIR=$(OUT_DIR)/cases/reset_x_bvalid_unreset/rtl RESET_X_DIR=$(OUT_DIR)/cases/reset_x_rtl)
 	$(call patched_rtl,gates_not_forced_open)

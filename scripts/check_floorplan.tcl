@@ -69,7 +69,7 @@ foreach edge {north south} {
         expect {[$left getOrient] eq "MY" && [$right getOrient] eq "R0"} \
             "$edge pair [$left getName], [$right getName] does not face one channel"
         set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-        expect {abs($channel - $::env(MACRO_CHANNEL)) < 0.5} [format "$edge pin channel %.2f um wide" $channel]
+        expect {abs($channel - $::env(FIFO_CHANNEL)) < 0.5} [format "$edge pin channel %.2f um wide, not %s" $channel $::env(FIFO_CHANNEL)]
     }
     if {[llength $row] == 4} {
         set left_space [um [expr {[[[lindex $row 0] getBBox] xMin] - [$core xMin]}]]
