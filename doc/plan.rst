@@ -627,14 +627,8 @@ every cell in it belongs to a module. The counts below are standard cells, so
 the macros are left out.
 
 These are the figures of release 1.0. Release 1.1 synthesizes far fewer
-cells. Each measured against release 1.0's 83,614, the stage gates take the
-synthesis to 73,729 cells (commits ba75f4f to 180303c) and the one-entry skid
-to 78,949 (commit 07c8a9f). If the two savings add, 1.1 synthesizes about
-69,000 cells and places about 83,000 by the ratio of 1.20 below, and ``make
-placed-cells`` fails on it as the band stands. The
-planned synthesized and placed counts and the band (``PLACED_CELLS_PLAN`` and
-``PLACED_CELLS_BAND``) must be derived again at the 1.1 freeze from the
-synthesis of its RTL, in the way this section derives them for 1.0.
+cells, and its plan is derived again below, in the same way, from the
+synthesis of the 1.1 freeze (see `Planned size of release 1.1`_).
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -777,6 +771,39 @@ plan, so the band leaves room for the spread of repair between runs. A count out
 means that about 10,000 cells came or went, as many as all the repair buffers
 of run 13 or the whole of afu_egress, and the cause must be found before the
 layout is used. Run 13 places 99,582 cells, 0.4% under the plan.
+
+Planned size of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the 1.1 freeze (commit 009482e) synthesizes to 61,599 cells,
+16,847 of them registers. The layout of record of release 1.1 is run 25. Its
+cells, counted by instance name in its placed and final DEF as above:
+
+================================ ========= ====== ======
+Cells                            Synthesis Placed Routed
+================================ ========= ====== ======
+synthesized cells still in place 61,599    61,250 61,196
+timing and electrical repair     -         7,931  8,175
+port buffers                     -         1,592  1,591
+clock tree buffers               -         -      1,478
+hold buffers                     -         -      10,990
+scan-out buffers                 -         14     8
+placed cells                     61,599    70,787 83,438
+spare cells, not counted         -         1,044  1,044
+taps and end caps, not counted   -         7,068  7,068
+================================ ========= ====== ======
+
+The routed layout holds 1.35 times the synthesized count, against 1.20 in
+release 1.0. The difference is the hold buffers: the stage gates put the
+registers of each stage on a subtree of their own, and the direct register
+copies and scan links between subtrees need hold cells that one tree did not
+(4,138 of them in front of scan inputs and 4,449 in front of data inputs).
+The plan is 61,600 x 1.35, about 83,000 placed cells, and ``make
+placed-cells`` fails a layout outside 83,000 plus or minus 10%, 74,700 to
+91,300 cells (``PLACED_CELLS_PLAN``, ``PLACED_CELLS_BAND``). Run 25 places
+83,438 cells, 0.5% over the plan. As for release 1.0, a count outside the
+band means that about 8,000 cells came or went, as many as the timing repair
+of run 25, and the cause must be found before the layout is used.
 
 Shifter reach
 ~~~~~~~~~~~~~
@@ -1282,6 +1309,31 @@ mirrored pair with a channel like the FIFO pairs (43.4 um wide), 12 um inside
 the east edge. They are 84 um tall and reach about 37 um below the north row
 into the band, and the 12 um strip beside them takes the north end of the
 egress register.
+
+Floorplan of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 outline (see `RTL freeze of release 1.1`_) keeps the edges, the
+macro rows and the pin sides. Two settings changed after its global route
+was read (run 25's record):
+
+* The FIFO pairs' pin channels are 16 um wide instead of 10. Each channel
+  takes about 1,040 pins, whose wires leave through its two ends, and the
+  mouths of the north-west and south-west channels were among the hottest
+  spots of the route. A row is now 2 x (2 x 33.25 + 16) + 4 = 169 um, centred
+  in x, and 5.6 um remain between the north row and the SA pair, whose
+  channel stays at 10 um.
+* The placement density is 0.40 instead of 0.62. The standard cells fill
+  about a third of the free core at global placement, and at 0.62 the
+  placer packed afu_shift_head, the set-up queue and the FIFO lane registers
+  under the north-west FIFO pair while the south-west quarter stood empty.
+
+With both, the global route went from 4,850 tracks over the adjusted
+capacity to 721 on 706 gcell edges, and what is left sits on the macros'
+pin strips and at the north-west channel's mouth. A density of 0.30 took it
+to 440 tracks, all on the pin strips, but lost 26 ps of setup at the tree
+stage. Every pin of a fakeram is on one 46.8 um edge, about eleven a
+micrometre, and no placement changes that.
 
 Power
 -----

@@ -1,6 +1,6 @@
 # Timing ECO on the routed layout, with new and resized cells and only their nets routed again
 
-# Sign-off also checks the typical corner, which setup.tcl does not know.
+# The typical corner may be named in CORNERS as well; setup.tcl knows only slow and fast.
 array set corner_tag {typical TT}
 source flow/load_routed.tcl
 set block [ord::get_db_block]

@@ -64,8 +64,11 @@ export ROUTE_ADJUSTMENT ?= 0.25
 ROUTED_TIMING = CORNERS="slow fast" TIMING_MODES="mbist shift capture"
 # The final report adds the functional mode, which sign-off times apart from the memory test mode.
 FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
-# The ECO also times the typical corner, where sign-off checks hold as well.
-ECO_TIMING = CORNERS="slow fast typical" TIMING_MODES="func mbist shift capture"
+# The ECO times what the final report times. With the typical corner loaded as well, the port
+# budgets at FF read 5.8 ps better than with FF alone, as sign-off times it, and the ECO left the
+# egress outputs at +11.7 ps of hold (run 25). Hold at TT, which sign-off checks too, lies above
+# that at FF on every end so far (+22.5 ps in run 25).
+ECO_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 
 # Timing ECO on the routed layout
 # The ECO is the stage between routing and the final files: it closes what routing left, and the
@@ -185,7 +188,7 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 # Timing ECO on the routed layout
 # The parasitics of the database come from a session of their own (flow/extract.tcl).
 $(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)")
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
 
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
 	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \
