@@ -36,7 +36,7 @@ scan-flush         a flush through all 16 chains            no mismatch
 spare-cells        spare inputs on their own tie cells,     every spare
                    outputs open and placement fixed, with
                    the list in ``spares.csv``
-placed-cells       standard cells, without macros, taps,    100,000 plus or minus 10%
+placed-cells       standard cells, without macros, taps,    83,000 plus or minus 10%
                    end caps, fill, decap and spares
 reset-x            control outputs and macro enables after  no X or Z
                    reset, from an all-X start (netlist);
@@ -114,10 +114,12 @@ Placed cells
 LEF class of each master, leaving out macros, taps, end caps, fill and decap.
 On run 13 it gives 99,582, the same as sign-off's placed_cells. The plan and
 the band (``PLACED_CELLS_PLAN``, ``PLACED_CELLS_BAND``) are derived in *Plan of
-smaltite-afu*, "Planned size". The plan is for the routed layout, so the
-figure that counts is the one on ``final.odb`` or ``final.def``. A placed
-database has no clock trees or hold buffers yet, and in run 13 it held 92,611
-cells against 99,582 routed.
+smaltite-afu*, "Planned size" for release 1.0 (100,000) and "Planned size
+of release 1.1" for the present RTL (83,000). The plan is for the routed
+layout, so the figure that counts is the one on ``final.odb`` or
+``final.def``. A placed database has no clock trees or hold buffers yet: in
+run 13 it held 92,611 cells against 99,582 routed, and in run 25 70,787
+against 83,438.
 
 The spare cells are counted on a line of their own and left out of the figure,
 because the plan is for the design's own logic. Sign-off's placed_cells counts
@@ -414,7 +416,18 @@ tlast reset to x (4f8cefe)          equivalent         no answer, stopped at
 ing_tready x in reset (4f8cefe)     equivalent         no proof (exit 2), 20 min
 same, reset held 4 cycles in the    not run            no proof (exit 2), 17 min
 job (4f8cefe)
+csr_bresp[0], a constant 0 at the   equivalent         no proof (exit 2), 15 min
+port, as x (755bc89, run 26's
+``global.v``)
 =================================== ================== ================================
+
+The last case has no register between the x and the port, and the strict job
+still ends with "no relation between the registers was found"
+(``tests/cases/equivalence_x_bresp.sed``, ``make equivalence-x-case
+X_CASE_FILE=afu_csr.sv X_CASE_SED=tests/cases/equivalence_x_bresp.sed``). So
+the strict job of this design stops before it looks at the x at all: it finds
+no register relation with the golden's x free, wherever the x stands, and no
+placement of the x gives a counterexample (exit 1).
 
 In the last two the tool reports that its runs made paired registers differ
 but no port showed it, and that 232 golden registers stayed unknown. The x

@@ -59,6 +59,14 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                no sign-off
 24    afu (trial)      5bd7088 routed, as run 23 with +20.1     0       +12.7     4,850     0     84,123   12,912 um2
                                no skew on purpose     (flow)            (flow)
+25    afu, run25       eab8e95 routed, GDS, full      +14.9     0       +15.2     702       0     84,482   12,757 um2
+                               sign-off without
+                               record (drc not run)
+26    afu26            755bc89 ECO and final files    +15.1     0       +17.2     702       0     84,529   12,759 um2
+                               again on run 25's      (flow)            (flow)
+                               routes
+28    eco_case26       755bc89 ECO on a broken copy   +9.7      0       +17.2     n/a       0     n/a      n/a
+                               of run 26's layout     (flow)            (flow)
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -109,6 +117,14 @@ Records
   less standard-cell area, hold buffers at 9.9%
 * ``24_clock_skew_zero.rst``: no skew on purpose in the tree, hold buffers
   from 9.9% to 7.9%, 15.4% less standard-cell area than release 1.0
+* ``25_release_1_1_layout.rst``: density 0.40, FIFO channels of 16 um and
+  delay cells for hold; global route 4,850 to 702 tracks, hold cells at
+  5.7%, 16.4% less standard-cell area, the congestion map
+* ``26_eco_two_corners.rst``: the ECO on the corners of the final report,
+  FF hold from +12.0 to +17.2 ps in the flow
+* ``28_eco_case_1_1.rst``: the ECO on a broken copy of the 1.1 layout,
+  setup -37.7 to +9.7 ps and FF hold -10.4 to +17.2 ps, no other cell
+  moved; strict x at a constant port, still no proof
 
 ``runs/signoff.csv`` holds the figures of run 20 (run 21 wrote the same file), written by sign-off's
 ``--record``. ``runs/layout.png`` is the floorplan of run 20's routed layout (macros,

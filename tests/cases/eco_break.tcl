@@ -22,7 +22,7 @@ proc hold_buffer {inst} {
 proc worsen {delay scene target choose change} {
     set changed 0
     while {[worst_slack -$delay -scene $scene] > $target} {
-        set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20 -sort_by_slack]
+        set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -sort_by_slack]
         set found ""
         foreach end [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] {
             foreach point [get_property [lindex $end 1] points] {
