@@ -8,8 +8,9 @@ reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
 smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
-The figures below come from the release run of commit 4f8cefe, run 20 (flow
-build ``build/afu``, sign-off runs ``afu`` and ``afu.shift``), through the
+The figures below come from the release run of release 1.1, commit 755bc89,
+run 27 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
+and ``afu.shift``), through the
 hand-off views that ``make handoff`` writes from its final database. A later
 layout will change them, so every table here is printed from a build by
 ``scripts/handoff_tables.py`` (see `Regenerating the figures`_). A figure
@@ -19,13 +20,13 @@ macro power estimates.
 Outline and keep-outs
 ---------------------
 
-The block is 315.63 x 201.15 um. Its rows and macros stay 5.13 um inside
+The block is 301.428 x 192.24 um (release 1.0: 315.63 x 201.15 um). Its rows and macros stay 5.13 um inside
 that outline, and the pins sit on the outline itself, so the top level can
 place its own cells right up to the block without a halo.
 
 The LEF abstract blocks M1 to M9 over the whole outline. The top level must
 route around the block on those layers and reach it only at its pins. V9 and
-the Pad layer above M9 are left free. The only supply connections are the 24
+the Pad layer above M9 are left free. The only supply connections are the 18
 bump pads in `Power`_, so no other bump of the top level may land on the
 block.
 
@@ -41,33 +42,33 @@ the LEF.
 ===== ======= ===== ===== ===========================
 Edge  Ports   Layer Pins  Span along the edge (um)
 ===== ======= ===== ===== ===========================
-West  ing\_   M4    302   5.2 to 195.9
-West  ing\_   M6    301   5.2 to 195.9
-East  egr\_   M4    457   25.2 to 137.6
-East  egr\_   M6    456   25.2 to 137.6
-South scan\_  M5    34    5.2 to 76.5
-South rst\_   M5    2     76.6 to 76.7
-South clk\_   M5    6     76.8 to 77.3
-South csr\_   M5    114   238.4 to 310.4
+West  ing\_   M4    302   5.2 to 187.0
+West  ing\_   M6    301   5.2 to 187.0
+East  egr\_   M4    457   33.1 to 125.9
+East  egr\_   M6    456   33.1 to 125.9
+South scan\_  M5    34    5.2 to 63.4
+South rst\_   M5    2     63.5 to 63.6
+South clk\_   M5    6     63.7 to 64.1
+South csr\_   M5    114   237.2 to 296.2
 ===== ======= ===== ===== ===========================
 
-The engine should put its egr\_ pins within the same 112 um band of its own
+The engine should put its egr\_ pins within the same 93 um band of its own
 west edge, so that the 913 wires between the two blocks run straight across
 the channel.
 
 Power
 -----
 
-The block takes VDD and VSS from 24 bumps over its own area, in 6 columns
-(x = 32.63, 82.63, 132.63, 182.63, 232.63 and 282.63 um) and 4 rows
-(y = 25.575, 75.575, 125.575 and 175.575 um). The pitch is 50 um both ways,
+The block takes VDD and VSS from 18 bumps over its own area, in 6 columns
+(x = 25.13, 75.13, 125.13, 175.13, 225.13 and 275.13 um) and 3 rows
+(y = 46.12, 96.12 and 146.12 um). The pitch is 50 um both ways,
 and VDD and VSS alternate like a chessboard with VDD at the lower left. Each
 pad is 16 um square.
 
 The LEF gives the supply pins only under these pads. Under each pad lie three
 M9 straps of the pad's net (1.4 um wide, running north to south) and three M8
 straps beneath them (east to west), and each of them is a pin shape 16 um
-long. That makes 36 shapes per net on each layer. The static drop was signed
+long. That makes 27 shapes per net on each layer. The static drop was signed
 off with the supply fed at exactly these points, so a bump that moves, or a
 grid of the top level that feeds the straps elsewhere, needs a new IR run.
 The block routes signals on M1 to M7 only, and M8 and M9 carry only its own
@@ -76,31 +77,32 @@ supply mesh.
 The specification allows 3% of static drop at 1.25 times full load and 3% in
 shift. At full load that is checked as 2.4%. The block's own drop takes the
 share below, and the package, the bumps and any grid of the top level have to
-fit in the rest. At 1.25 times full load the VDD drop inside the block is
-1.25 x 13.5 = 16.9 mV of the 21 mV limit, which leaves 4.1 mV for everything
-outside the block.
+fit in the rest. At 1.25 times full load the VSS drop inside the block is
+1.25 x 15.5 = 19.4 mV of the 21 mV limit, which leaves only 1.6 mV for
+everything outside the block on that net, and the VDD drop 1.25 x 12.4 =
+15.5 mV, which leaves 5.5 mV. The worst VSS point is at the descriptor macro,
+whose power is the specification's estimate, so a real macro view may move
+it either way.
 
 ========= === ============ ====== ===== ====================== =========
 Load      Net Drop         Limit  Share Worst point (um)       Run
 ========= === ============ ====== ===== ====================== =========
-Full load VDD 1.93% (est.) 2.4%   81%   descriptor macro,      afu
-              13.5 mV                   (25.49, 185.14)
-Full load VSS 1.47% (est.) 2.4%   61%   clock buffer of SA     afu
-              10.3 mV                   bank 1, beside its
+Full load VDD 1.77% (est.) 2.4%   74%   clock buffer of SA     afu
+              12.4 mV                   bank 0, beside its
                                         macro,
-                                        (279.18, 195.75)
-Shift     VDD 0.86% (est.) 3%     29%   descriptor macro,      afu.shift
-              6.0 mV                    (25.49, 185.14)
-Shift     VSS 0.58% (est.) 3%     19%   FIFO bank 1 macro,     afu.shift
-              4.0 mV                    (139.19, 28.22)
+                                        (261.04, 186.84)
+Full load VSS 2.21% (est.) 2.4%   92%   descriptor macro,      afu
+              15.5 mV                   (25.49, 175.87)
+Shift     VDD 0.74% (est.) 3%     25%   descriptor macro,      afu.shift
+              5.2 mV                    (25.49, 176.26)
+Shift     VSS 0.92% (est.) 3%     31%   descriptor macro,      afu.shift
+              6.5 mV                    (25.49, 175.87)
 ========= === ============ ====== ===== ====================== =========
 
 The drop rests on the specification's macro power estimates of 3 mW per
 fakeram7_64x256, 5 mW per fakeram_256x128 and 2 mW per fakeram7_128x64,
-which sign-off takes from ``signoff/afu.limits.toml``. At full load the IR run
-drew 6.1 to 6.5 mW for each FIFO macro, 8.0 mW for each SA bank and 5.0 mW
-for the descriptor macro, and all four worst points lie at or beside a
-macro. Each run's power is taken over its own window, which is the 800
+which sign-off takes from ``signoff/afu.limits.toml``, and all four worst
+points lie at or beside a macro. Each run's power is taken over its own window, which is the 800
 back-to-back packets at full load and the 1,400 shift cycles in shift.
 
 Clocks
@@ -111,32 +113,32 @@ top level delivers each clock to its pin and balances its own registers
 against the insertion delay below. The Liberty models carry the same delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so
 the top level's tree builder can see it. The figures are the clock arrival
-at the registers, from the clock tree check of run 20 on the hand-off
+at the registers, from the clock tree check of run 27 on the hand-off
 parasitics (``clock_tree_MODE_CORNER.log``).
 
 ============ ============= ========= ====== ============== ===============
 Clock        Frequency     Source    Corner Mean (ps)      Range (ps)
 ============ ============= ========= ====== ============== ===============
-clk_core     1.0625 GHz    NIC PLL,  SS     506.4          421.8 to 535.4
-                           core tree FF     303.4          254.4 to 320.8
-clk_csr      531.25 MHz    same PLL, SS     346.5          299.3 to 347.2
-                           fabric    FF     212.0          183.2 to 213.6
+clk_core     1.0625 GHz    NIC PLL,  SS     497.0          396.6 to 529.2
+                           core tree FF     291.8          234.3 to 312.2
+clk_csr      531.25 MHz    same PLL, SS     333.7          282.5 to 336.2
+                           fabric    FF     200.4          172.8 to 202.6
                            tree
-clk_test0..3 100 MHz       tester    SS     470.9 to 506.1 387.5 to 518.8
-                                     FF     284.8 to 305.3 235.9 to 313.9
+clk_test0..3 100 MHz       tester    SS     495.2 to 507.7 392.5 to 529.8
+                                     FF     289.8 to 298.7 234.9 to 312.9
 ============ ============= ========= ====== ============== ===============
 
 The mean is that of the late arrivals, and the range runs from the earliest
 early arrival to the latest late one. The eleven macros are left out. In the
-functional mode their clock pins see 360.1 to 498.5 ps at SS and 211.5 to
-299.4 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
+functional mode their clock pins see 350.8 to 543.5 ps at SS and 212.3 to
+332.7 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
 two need no phase relation at the top level.
 
 In capture all four test clocks pulse together, and a skew between their
 pins adds to the hold paths between scan groups. With each pin timed as a
 clock of its own, the worst hold slack from one group into another in capture
-is +24.3 ps at FF (clk_test1 into clk_test0) and +32.3 ps at SS (clk_test1
-into clk_test3). The four test clock pins must therefore arrive within 24 ps
+is +19.4 ps at FF (clk_test2 into clk_test0) and +47.0 ps at SS (clk_test3
+into clk_test0). The four test clock pins must therefore arrive within 19 ps
 of each other at FF. One source and matched routes to the four pins are the
 simplest way to meet that.
 
@@ -181,30 +183,31 @@ the hand-off SDC on the routed block and sign-off's parasitics.
 ========== ========================= ============= ======== ======== ========
 Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
 ========== ========================= ============= ======== ======== ========
-Stream in  ing\_                     376 ps        +47.3    +39.2    +12.1
-Stream out egr\_                     424 ps        +53.6    +48.5    +20.0
-AXI4-Lite  csr\_                     940 ps of     +349.1   +63.0    +22.8
+Stream in  ing\_                     376 ps        +13.3    +55.7    +27.4
+Stream out egr\_                     424 ps        +52.1    +51.3    +11.1
+AXI4-Lite  csr\_                     940 ps of     +398.9   +46.4    +20.0
                                      clk_csr
-Scan       scan_in, scan_out         470 ps in     +71.6    +30.0    +12.8
+Scan       scan_in, scan_out         470 ps in     +82.3    +65.8    +22.4
                                      func
 ========== ========================= ============= ======== ======== ========
 
-Slack is in ps, from ``make handoff-compare`` on the views of run 20. No port
+Slack is in ps, from ``make handoff-compare`` on the views of run 27. No port
 path behind these margins crosses a macro, so none rests on the typical-only
 SRAM timing. Note that the worst setup paths of the whole block start at the
-stream inputs. At SS sign-off's worst one starts at ing_tvalid (+37.0 ps),
-and at TT and FF at egr_tready, which drives about 1,800 flop enables inside
-the block. The packet pipeline and the engine must therefore meet their
-budgets of 376 and 424 ps.
+stream inputs. At SS sign-off's worst one starts at ing_tuser_len[2]
+(+14.9 ps) and ends at the ingress ready register. The packet pipeline and
+the engine must therefore meet their budgets of 376 and 424 ps.
 
-Hold at FF gives the smallest margins of this layout, on the ing\_ and
-scan ports. Sign-off's worst hold at FF in func and mbist is also a port
-path, from ing_tdata[307] into the ingress lane registers, at +16.6 ps. In
-shift and capture it is +16.8 ps, on a chain link inside the shift head
-rather than at a port. The hand-off SDC reads the ing\_ margin in func 4.5 ps
-lower than sign-off does. A top level can lose a few picoseconds of these
-margins to its own parasitics, so it must time hold at FF on the scan_in and
-ing\_ pins with its own extraction.
+Hold at FF gives the smallest margin of this layout on the egr\_ ports,
++11.1 ps in the hand-off frame. Sign-off, with its own port budgets, reads
+the block's worst hold at FF as +15.2 ps, on a scan link inside the block
+(``u_back_end.u_egress.out_side[3]`` to ``u_back_end.u_shift_head.current_q[333]``),
+the same in every mode. The flow's own timing read the egress outputs at
++12.0 ps before its ECO stage, which then padded them and sized 11 of their
+port buffers down to delay cells (HB1xp67). A top level can lose a few
+picoseconds of these margins to its own parasitics, so it must time hold at
+FF on the egr\_ pins with its own extraction, and give them the delay that
+its own budget needs.
 
 Timing models
 -------------
@@ -241,48 +244,48 @@ Interface  Port         Setup   Setup   Hold FF Hold FF Largest    Without
                         SS      SS      routed  model   difference derate
                         routed  model
 ========== ============ ======= ======= ======= ======= ========== =========
-Stream in  ing_tvalid   +544.3  +543.9  -237.0  -236.9  -0.4       -0.4
-Stream in  ing_tdata[0] +711.7  +711.9  -217.6  -217.8  -0.2       -0.2
-Stream in  ing_tready   -273.4  -273.8  +351.8  +351.8  -0.6       +37.7
-Stream out egr_tready   +550.5  +550.6  -238.3  -238.5  -0.2       -0.2
-Stream out egr_tdata[0] -217.4  -218.1  +335.6  +335.4  -0.7       +32.6
-Stream out egr_tvalid   -356.7  -357.7  +349.9  +349.9  -1.0       +38.9
-AXI4-Lite  csr_awvalid  +808.7  +808.8  -157.4  -157.6  -0.2       -0.2
-AXI4-Lite  csr_wdata[0] +966.0  +963.6  -142.0  -140.1  -2.4       -2.4
-AXI4-Lite  csr_rdata[0] +203.6  +202.9  +308.8  +308.5  -0.7       +31.3
-AXI4-Lite  csr_bvalid   +76.1   +75.4   +298.9  +298.7  -0.7       +37.3
-Scan       scan_in[0]   +641.4  +641.5  -228.8  -229.0  -0.3       -0.3
-Scan       scan_in[15]  +699.5  +699.6  -245.5  -245.7  -0.3       -0.3
-Scan       scan_out[0]  -319.2  -319.8  +380.7  +380.6  -0.6       +35.3
-Scan       scan_out[15] -338.9  -339.8  +395.6  +395.5  -0.9       +35.9
+Stream in  ing_tvalid   +542.7  +542.8  -221.5  -221.5  +0.1       +0.1
+Stream in  ing_tdata[0] +755.8  +756.0  -223.7  -223.9  +0.2       +0.2
+Stream in  ing_tready   -331.8  -332.6  +319.5  +319.3  -0.8       +40.2
+Stream out egr_tready   +551.6  +551.7  -224.3  -224.4  -0.2       -0.2
+Stream out egr_tdata[0] -240.6  -241.4  +334.6  +334.5  -0.8       +33.6
+Stream out egr_tvalid   -305.1  -305.5  +357.8  +357.5  -0.5       +37.1
+AXI4-Lite  csr_awvalid  +879.1  +879.2  -151.1  -151.3  -0.2       -0.2
+AXI4-Lite  csr_wdata[0] +996.8  +996.9  -149.5  -149.7  -0.2       -0.2
+AXI4-Lite  csr_rdata[0] +237.2  +236.7  +292.2  +292.0  -0.5       +29.9
+AXI4-Lite  csr_bvalid   +187.8  +187.1  +268.4  +268.3  -0.7       +32.1
+Scan       scan_in[0]   +668.0  +668.1  -233.9  -234.1  -0.2       -0.2
+Scan       scan_in[15]  +602.2  +602.3  -204.8  -205.0  -0.2       -0.2
+Scan       scan_out[0]  -251.6  -252.5  +330.7  +330.6  -0.9       +31.8
+Scan       scan_out[15] -290.5  -291.3  +356.6  +356.5  -0.8       +33.7
 ========== ============ ======= ======= ======= ======= ========== =========
 
-Slack is in ps. A difference is the model's slack less the routed one, the
-largest over setup and hold at SS and FF. With the derate, the model is within
-2.4 ps of the routed block on all 56 figures. It is optimistic on 14 of them,
-by 1.9 ps at most (csr_wdata[0] at hold, at SS and FF) and by 0.3 ps or
-less on the other twelve, and it matches or errs on the safe side on the
-remaining 42. None of the sample paths crosses a macro.
+Slack is in ps, from the comparison of run 27's views. A difference is the
+model's slack less the routed one, the largest over setup and hold at SS and
+FF. With the derate, the model is within 0.9 ps of the routed block on all
+14 ports. Its largest difference is on the safe side on 12 of them and
+optimistic on two, by 0.1 ps (ing_tvalid) and 0.2 ps (ing_tdata[0]). None of
+the sample paths crosses a macro.
 
 Test
 ----
 
 The block is tested through 16 scan chains in four groups. Group *g* holds
 chains 4\ *g* to 4\ *g* + 3 and is clocked by clk_test\ *g*. The chains of
-one group must not be joined with those of another at the top level. Every
-chain is inverting except chains 0 to 2, as the chain file's count of
-inversions gives.
+one group must not be joined with those of another at the top level. Chains
+0, 1, 2, 8, 9, 10 and 15 invert and the others do not, as the chain file's
+count of inversions gives.
 
 ===== ===== ========== =========== ============ =====
 Chain Group Test clock Scan in     Scan out     Flops
 ===== ===== ========== =========== ============ =====
-0-3   0     clk_test0  scan_in[0]  scan_out[0]  1,164, and 1,163
+0-3   0     clk_test0  scan_in[0]  scan_out[0]  1,055, and 1,054
                        to [3]      to [3]       on chain 3
-4-7   1     clk_test1  scan_in[4]  scan_out[4]  1,157
+4-7   1     clk_test1  scan_in[4]  scan_out[4]  1,056
                        to [7]      to [7]
-8-11  2     clk_test2  scan_in[8]  scan_out[8]  1,163
-                       to [11]     to [11]
-12-15 3     clk_test3  scan_in[12] scan_out[12] 1,165, and 1,163
+8-11  2     clk_test2  scan_in[8]  scan_out[8]  1,045, and 1,042
+                       to [11]     to [11]      on chain 11
+12-15 3     clk_test3  scan_in[12] scan_out[12] 1,056, and 1,055
                        to [15]     to [15]      on chain 15
 ===== ===== ========== =========== ============ =====
 
@@ -291,7 +294,7 @@ The tester enters test mode in this order:
 1. Hold clk_core and clk_csr low. The test modes are timed with both at 0.
 2. Set scan_mode to 1. The group muxes then select the test clocks, and the
    reset synchronizers are bypassed.
-3. Set scan_en to 1 and shift. It takes 1,165 cycles to load every chain.
+3. Set scan_en to 1 and shift. It takes 1,056 cycles to load every chain.
 4. Set scan_en to 0 and give one pulse on all four test clocks together to
    capture.
 
@@ -335,7 +338,7 @@ started and read through the CSRs:
 
 A core reset clears the result, and SA_COMMAND returns SLVERR while a run is
 busy. MBIST passes on the final netlist in sign-off's gate simulation of run
-20.
+27.
 
 Spare cells
 -----------
@@ -343,8 +346,8 @@ Spare cells
 The layout carries clusters of spare cells for metal-only changes, one on each
 point of a 30 um grid and more over the control logic (the SA table, the
 descriptor queue, the packet set-up and the CSR units). They take 1% of the
-standard-cell area, which made 73 clusters on the placed database of commit
-dea6139 with the spares added. Each cluster holds these RVT cells:
+standard-cell area, which makes 58 clusters on the layout of release 1.1
+(1,044 cells, 116.7 um2 or 0.92% of the cell area, run 27). Each cluster holds these RVT cells:
 
 =================== ===== ==================================================
 Cell                Count What a change can build from it
@@ -381,38 +384,38 @@ Hand-off views
 ``make handoff`` writes the views into ``build/afu/handoff/`` from the final
 database and checks them as it goes. The layout views are copies of the final
 files, so a later run of the flow leaves a hand-off unchanged until it is made
-again. Sizes are those of run 20.
+again. Sizes are those of run 27.
 
 ===================== ======================== ========= ===================================
 View                  Files                    Size      Use and origin
 ===================== ======================== ========= ===================================
-Routed database       ``afu.odb``,             424.1 MB, Copies of ``final.odb`` and
-                      ``afu.def``              215.6 MB  ``final.def``
-Layout                ``afu.gds``              228.6 MB  ``final.gds``, streamed with the
+Routed database       ``afu.odb``,             360.3 MB, Copies of ``final.odb`` and
+                      ``afu.def``              181.5 MB  ``final.def``
+Layout                ``afu.gds``              192.0 MB  ``final.gds``, streamed with the
                                                          PDK's cell layouts merged in
-Netlist               ``afu.v``                47.4 MB   Scan-inserted netlist,
+Netlist               ``afu.v``                41.1 MB   Scan-inserted netlist,
                                                          ``final.v``
-Netlist with supplies ``afu_pg.v``             70.9 MB   For LVS at the top level. VDD and
+Netlist with supplies ``afu_pg.v``             61.8 MB   For LVS at the top level. VDD and
                                                          VSS on every instance, macros,
                                                          taps and fill included
-Physical abstract     ``afu.lef``              271.8 kB  Pins, supply pins under the bumps,
+Physical abstract     ``afu.lef``              271.4 kB  Pins, supply pins under the bumps,
                                                          M1 to M9 blocked
-Parasitics            ``afu_SS.spef``,         265.2 MB  Sign-off's extraction of the full
+Parasitics            ``afu_SS.spef``,         211.3 MB  Sign-off's extraction of the full
                       ``afu_FF.spef``          each      run
 Timing abstract       ``afu_SS.lib``,          4.2 MB    Written one corner a session, from
                       ``afu_FF.lib``           each      the SDC without its driving cell
-Constraints           ``afu_MODE.sdc``         0.73 to   func, shift, capture and mbist, as
+Constraints           ``afu_MODE.sdc``         0.74 to   func, shift, capture and mbist, as
                                                0.75 MB   the timer read them
                                                each
-Chains and groups     ``afu_scan_chains.json`` 3.1 MB    Every chain, its pins, group, test
+Chains and groups     ``afu_scan_chains.json`` 2.8 MB    Every chain, its pins, group, test
                                                          clock and flop order
-Tester timing         ``afu_scan_test.json``   15.7 kB   Clocks, pin states and pin windows
+Tester timing         ``afu_scan_test.json``   15.8 kB   Clocks, pin states and pin windows
                                                          of shift and capture, per chain
-Spare cells           ``afu_spares.csv``       87 kB at  Every spare cell, its place and tie
-                                               placement net (`Spare cells`_)
-IR maps               ``ir/afu_full_NET.png``, 44 to     Static drop of sign-off's runs
-                      ``ir/afu_shift_NET.png`` 102 kB,   ``afu`` and ``afu.shift``
-                      and their voltage CSV    46.4 MB
+Spare cells           ``afu_spares.csv``       68.7 kB   Every spare cell, its place and tie
+                                                         net (`Spare cells`_)
+IR maps               ``ir/afu_full_NET.png``, 42 to     Static drop of sign-off's runs
+                      ``ir/afu_shift_NET.png`` 93 kB,    ``afu`` and ``afu.shift``
+                      and their voltage CSV    41.1 MB
 ===================== ======================== ========= ===================================
 
 The GDS comes from ``flow/stream.py``, which reads the final DEF with the
@@ -426,7 +429,7 @@ them, so the top level's merge must supply those cells or treat them as
 black boxes.
 
 ``scripts/check_pg_netlist.py`` matches ``afu_pg.v`` with the DEF instance by
-instance (953,558 in run 20, 11 of them macros) and fails on any instance
+instance (841,102 in run 27, 11 of them macros) and fails on any instance
 without both VDD and VSS.
 
 The parasitics are sign-off's own extraction (``parasitics/SS.spef`` and
@@ -480,7 +483,7 @@ Not checked
   controller's paths into the macros, is not modelled, and neither are shift
   and capture.
 * The comparison covers 14 sample ports, not every port.
-* The capture skew of 24 ps between the test clock pins is the block's own
+* The capture skew of 19 ps between the test clock pins is the block's own
   hold slack. It was not run in a top level.
-* Hold at FF on the scan_in and ing\_ pins has not been timed with a top
-  level's parasitics.
+* Hold at FF on the egr\_ pins (+11.1 ps in the hand-off frame) has not been
+  timed with a top level's parasitics.

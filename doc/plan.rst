@@ -1335,6 +1335,16 @@ to 440 tracks, all on the pin strips, but lost 26 ps of setup at the tree
 stage. Every pin of a fakeram is on one 46.8 um edge, about eleven a
 micrometre, and no placement changes that.
 
+The M8 and M9 mesh is release 1.0's, with 18 bumps over the smaller die
+against 24. The plan was to measure the drop at placement with estimated
+power and to change the mesh where that asked for it. Sign-off's IR check
+needs routed nets, and the flow's own drop analysis was not set up, so the
+drop was measured on each routed layout instead, which takes about eleven
+minutes from the RTL: 2.04% on VSS in run 24 and 2.21% in the release run of
+1.1 (run 27), against the limit of 2.4% at full load. No change to the mesh
+was needed, but the margin is 0.19 points, at the descriptor macro, whose
+power is the specification's estimate.
+
 Power
 -----
 

@@ -65,6 +65,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 26    afu26            755bc89 ECO and final files    +15.1     0       +17.2     702       0     84,529   12,759 um2
                                again on run 25's      (flow)            (flow)
                                routes
+27    release5         755bc89 make signoff from      +14.9     0       +15.2     702       0     84,529   12,759 um2
+                               a clean checkout,
+                               PASS, release 1.1
 28    eco_case26       755bc89 ECO on a broken copy   +9.7      0       +17.2     n/a       0     n/a      n/a
                                of run 26's layout     (flow)            (flow)
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
@@ -122,11 +125,16 @@ Records
   5.7%, 16.4% less standard-cell area, the congestion map
 * ``26_eco_two_corners.rst``: the ECO on the corners of the final report,
   FF hold from +12.0 to +17.2 ps in the flow
+* ``27_release_run.rst``: release run of commit 755bc89, release 1.1,
+  SIGNOFF PASS, 16.4% less standard-cell area and 19.0% less power than
+  release 1.0
 * ``28_eco_case_1_1.rst``: the ECO on a broken copy of the 1.1 layout,
   setup -37.7 to +9.7 ps and FF hold -10.4 to +17.2 ps, no other cell
   moved; strict x at a constant port, still no proof
 
-``runs/signoff.csv`` holds the figures of run 20 (run 21 wrote the same file), written by sign-off's
-``--record``. ``runs/layout.png`` is the floorplan of run 20's routed layout (macros,
+``runs/signoff.csv`` holds the figures of run 27, written by sign-off's
+``--record`` (run 20's, for release 1.0, are in the file at tag ``v1.0.1``).
+``runs/layout.png`` is the floorplan of run 27's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
-made by ``make layout-picture``.
+made by ``make layout-picture``, and ``runs/congestion.png`` the congestion
+map of run 25's first global route, made by ``make congestion-picture``.

@@ -13,16 +13,16 @@ afu,bench_load_end_ns,24252
 afu,bench_load_start_ns,22726
 afu,bench_shift_end_ns,14028
 afu,bench_shift_start_ns,28
-afu,cell_area_um2,15288.9
-afu,core_area_um2,58292.1
-afu,die_area_um2,63489
-afu,excepted_endpoints,630
+afu,cell_area_um2,12759.4
+afu,core_area_um2,52986.8
+afu,die_area_um2,57946.5
+afu,excepted_endpoints,2314
 afu,exceptions,22
-afu,hold_slack_ns,0.016595
+afu,hold_slack_ns,0.015224
 afu,max_delays_ns,5.504
 afu,period_ns,0.941
-afu,power_mw,149.852
-afu,setup_slack_ns,0.036999
-afu,synth_cells,83603
-afu,timed_endpoints,162537
-afu,wire_length_um,1.45182e+06
+afu,power_mw,133.564
+afu,setup_slack_ns,0.014906
+afu,synth_cells,61588
+afu,timed_endpoints,148427
+afu,wire_length_um,1.37566e+06
