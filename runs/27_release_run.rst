@@ -77,6 +77,22 @@ The area by class (``make area-breakdown`` with this run's cell powers):
    tie cells              219    9.6        0.1%   0.00
    total                  91,597 12,965.5   100.0% 63.78
 
+Layout and congestion
+---------------------
+
+.. image:: layout.png
+   :alt: Floorplan of release 1.1 (run 27): the eleven SRAM macros in green, placed cells, the M8 and M9 mesh in blue and the signal pins in yellow
+   :width: 400
+
+.. image:: congestion.png
+   :alt: Congestion map of the first global route of this layout's routes (run 25): excess tracks per 2 um bin over the die, with the macros outlined
+   :width: 400
+
+This run's global route, the same as run 25's: 721 tracks over the
+adjusted capacity at the first global route and 702 after repair, at the
+mouth of the north-west FIFO channel and on the macros' pin strips, with no
+violation left by the detailed router.
+
 ``runs/signoff.csv`` holds this run's figures, written by ``--record``.
 ``runs/layout.png`` was drawn by ``make layout-picture`` from run 26's build,
 whose ``final.def`` equals this run's, and ``runs/congestion.png`` is the map
