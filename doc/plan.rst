@@ -1338,12 +1338,14 @@ micrometre, and no placement changes that.
 The M8 and M9 mesh is release 1.0's, with 18 bumps over the smaller die
 against 24. The plan was to measure the drop at placement with estimated
 power and to change the mesh where that asked for it. Sign-off's IR check
-needs routed nets, and the flow's own drop analysis was not set up, so the
-drop was measured on each routed layout instead, which takes about eleven
-minutes from the RTL: 2.04% on VSS in run 24 and 2.21% in the release run of
-1.1 (run 27), against the limit of 2.4% at full load. No change to the mesh
-was needed, but the margin is 0.19 points, at the descriptor macro, whose
-power is the specification's estimate.
+needs routed nets, so the drop was measured on each routed layout instead,
+which takes about eleven minutes from the RTL: 2.04% on VSS in run 24 and
+2.21% in the release run of 1.1 (run 27), against the limit of 2.4% at full
+load. No change to the mesh was needed, but the margin is 0.19 points, at
+the descriptor macro, whose power is the specification's estimate. The
+estimate before routing (``make ir-estimate``, written after the release
+run) reads 1.54% on VSS at the same macro on the release layout's clock tree
+database (run 29).
 
 Power
 -----

@@ -230,6 +230,19 @@ layout-picture: $(OUT_DIR)/final.def
 	$(PICTURE) $(OUT_DIR)/layout.png \( $(OUT_DIR)/layout_pins.png -transparent black \) -composite \
 	    -resize 800x -colors 256 -strip runs/layout.png
 
+# Static drop before routing, with estimated power (flow/ir_estimate.tcl)
+# The bump feed points are those of the committed signoff/power_sources.toml, which the last
+# routed layout wrote; they follow the die and the mesh, not the cells.
+IR_DB ?= $(OUT_DIR)/cts.odb
+IR_ACTIVITY ?= 0.2
+IR_SOURCE_SIZE ?= 1.4
+.PHONY: ir-estimate
+ir-estimate: $(IR_DB)
+	IR_DB=$(IR_DB) CORNERS=typical SDC=constraints/func.sdc IR_ACTIVITY=$(IR_ACTIVITY) \
+	    IR_SOURCES=signoff/power_sources.toml IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) \
+	    $(call run_stage,flow/ir_estimate.tcl,$(OUT_DIR)/ir_estimate.log)
+	grep -E '^(Total   |Net  |Percentage drop|ir estimate)' $(OUT_DIR)/ir_estimate.log
+
 # The global router's congestion map in runs/, beside the layout picture
 # It draws the last global route's report (route.log names its totals) over the die, with the macros.
 CONGESTION_REPORT ?= $(OUT_DIR)/congestion.rpt

@@ -70,6 +70,8 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                PASS, release 1.1
 28    eco_case26       755bc89 ECO on a broken copy   +9.7      0       +17.2     n/a       0     n/a      n/a
                                of run 26's layout     (flow)            (flow)
+29    afu26            see 29  drop before routing,   n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               clock tree database
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -131,6 +133,8 @@ Records
 * ``28_eco_case_1_1.rst``: the ECO on a broken copy of the 1.1 layout,
   setup -37.7 to +9.7 ps and FF hold -10.4 to +17.2 ps, no other cell
   moved; strict x at a constant port, still no proof
+* ``29_ir_estimate.rst``: static drop before routing with estimated power,
+  1.41% VDD and 1.54% VSS on the release layout's clock tree database
 
 ``runs/signoff.csv`` holds the figures of run 27, written by sign-off's
 ``--record`` (run 20's, for release 1.0, are in the file at tag ``v1.0.1``).
