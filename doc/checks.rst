@@ -17,8 +17,8 @@ Checks
 Every check reads ``CHECK_DB`` (default ``build/afu/placed.odb``) or
 ``CHECK_NETLIST`` (default ``build/afu/placed.v``). Set them to the clock
 tree or final files as those stages land. ``make project-checks`` runs the
-seven that need only the layout. reset-x-rtl, reset-gates and egress-skid
-need only the sources and run in ``make ci``.
+eight that need only the layout. reset-x-rtl, reset-gates, egress-skid and
+mbist-stuck-bit need only the sources and run in ``make ci``.
 
 ================== ======================================== =================================
 Target             Judges                                   Limit
@@ -33,6 +33,9 @@ clock-tree         slew at every clock tree pin, in each    ``set_max_transition
 idle-power         standard-cell power with no traffic      15% of the workload's
 shift-ir           static drop of the shift power run       3% of the supply
 scan-flush         a flush through all 16 chains            no mismatch
+scan-capture       shift, capture and shift again, with     every flop at its shifted value,
+                   scan_en switched between test clock      captured changes in every group,
+                   pulses                                   unload equal to the capture
 spare-cells        spare inputs on their own tie cells,     every spare
                    outputs open and placement fixed, with
                    the list in ``spares.csv``
@@ -49,6 +52,8 @@ egress-skid        afu_egress alone under every             no beat lost, repeat
                    ones (RTL)                               while egr_tready is high
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
+mbist-stuck-bit    +test=mbist on the RTL with one bit of   the bench fails on the MBIST
+                   the descriptor macro stuck at 0          status alone, MBIST_FAIL 0x400
 eco-case           the ECO stage on a copy of the final     no other cell moved, every scene
                    layout that misses setup and hold        met after the ECO
 ================== ======================================== =================================
@@ -172,6 +177,114 @@ into every ``scan_in`` on each falling edge of its group's clock. After
 rising edge n, ``scan_out`` of a chain of L flops must show the bit driven
 before edge n - L + 1, inverted once for every inversion on the chain. Every
 chain is checked for 200 shifts beyond the longest chain.
+
+Scan capture
+------------
+
+``make scan-capture`` runs a load, one capture and an unload on the netlist,
+with the cell models and wrappers of the scan flush. Besides the chain
+lengths, ``scripts/netlist_chains.py --flops`` writes an include that names
+every scan flop in chain order, with the inversions from ``scan_in`` to its
+SI and the number of clock gates between its clock pin and the clock mux
+(none, a root gate, or a root and a stage gate). The include also has a task
+that fills every macro word and read output with random data, because the
+macros are not on the chains and the read registers would otherwise capture
+X. The functional
+inputs hold random values, the resets are released and scan_mode is 1.
+
+A tester cycle is 10 ns. In a shift cycle the four test clocks rise at 0,
+2.5, 5 and 7.5 ns and stay high for 5 ns, and in the capture cycle all four
+pulse together at 0 ns. The run goes as follows:
+
+#. The load shifts random bits into all 16 chains for as many cycles as the
+   longest chain has flops.
+#. scan_en falls ``SCAN_EN_FALL`` ps after the start of the last load cycle,
+   by default 15,000, which is 5 ns into the cycle after it. That cycle has no
+   rising edge.
+#. At the end of that cycle the QN of every scan flop is read by its
+   hierarchical name and compared with the bit that the load put there.
+   Every flop must hold it.
+#. After the macros are filled, one capture cycle runs. The captured QN of
+   every flop is recorded, and each group must have flops that changed and
+   none that are unknown.
+#. scan_en rises 5 ns into the next cycle, again with no edge in it, and the
+   unload shifts for as many cycles as the longest chain. Each bit on
+   ``scan_out`` must equal the recorded state of its flop, through the
+   inversions after its QN.
+
+The load line of each group splits the flops that are off by their clock
+gates and counts those that hold the value of the shift before, which is
+what a flop that missed the last edge shows. On ``final.v`` of release 1.1
+the run passes in about 10 s:
+
+========= ======= ========= =========== ============ ================
+Group     Flops   Ungated   Root gate   Stage gate   Changed by the
+                            only                     capture
+========= ======= ========= =========== ============ ================
+0         4,219   130       218         3,871        1,146
+1         4,224   404       489         3,331        1,143
+2         4,177   207       468         3,502        1,179
+3         4,223   320       399         3,504        1,349
+========= ======= ========= =========== ============ ================
+
+With ``SCAN_EN_FALL=4000``, scan_en falls between the pulses of groups 1 and
+2 in the last load cycle, the case of row 29 of *Design review of
+smaltite-afu*. Groups 0 and 1 still load correctly. Groups 2 and 3 have 2,228
+and 2,264 flops off their shifted value, about half of every class:
+
+========= ============== ============= ============== ==================
+Group     Ungated        Root gate     Stage gate     At the value of
+                         only                         the shift before
+========= ============== ============= ============== ==================
+2         101 of 207     245 of 468    1,882 of       1,564 of 2,228
+                                       3,502
+3         164 of 320     241 of 399    1,859 of       1,461 of 2,264
+                                       3,504
+========= ============== ============= ============== ==================
+
+The ungated flops fail as often as the gated ones. Their SE pins see scan_en
+low at the 5 and 7.5 ns edges, so they take their functional data in place of
+the chain's. The gates add the flops that miss the edge, which is why more of
+the wrong flops hold the value of the shift before than the half that chance
+would give. Either way the load is lost, so the rule of *Plan of
+smaltite-afu*, section "Scan", that scan_en changes only in a tester cycle
+with no test clock pulse, covers the SE pins as well as the gates.
+
+The run needs a netlist of a full layout, so it runs in ``make signoff`` on
+``final.v``. ``make check-scripts-fail`` runs it on
+``tests/cases/scan_capture_small.v``, four flops a chain with an ungated flop
+whose D is its SI inverted, a flop under an open root gate that toggles on
+capture, and two under a closed stage gate. That netlist must pass with the
+default timing and fail with ``SCAN_EN_FALL=4000``.
+
+MBIST with a stuck bit
+----------------------
+
++test=mbist checks only that every macro passes, so a compare that never
+fails would pass it too (*Plan of smaltite-afu*, section "MBIST"). ``make
+mbist-stuck-bit`` runs the locked testbench's +test=mbist on the RTL with
+``tests/cases/fakeram7_128x64_stuck_bit.v`` in place of the descriptor
+macro's model. In the copy, bit 63 of word 5 always reads 0. That bit is
+reserved in the descriptor and always written 0, so no packet can show the
+fault, and only the memory test, which writes ones, can find it.
+
+The target passes only if the bench fails with exactly its two MBIST errors:
+STATUS without MBIST_PASS after the run, and MBIST_FAIL reading 0x400, the
+bit of the descriptor macro (``MBIST_STUCK_FAIL``). On the RTL of release 1.1
+it prints, in under a second:
+
+.. code-block:: text
+
+   BENCH ERROR at 6117.741 ns: STATUS 00000004 after the run, expected done, pass and not busy
+   BENCH ERROR at 6138.443 ns: register 0010 reads 00000400, expected 00000000
+   BENCH FAIL: 2 errors in test mbist
+   mbist stuck bit: PASS, the bench fails on the MBIST status alone, MBIST_FAIL 00000400
+
+With the unmodified model the bench passes and the target fails, which
+``make check-scripts-fail`` requires. ``MBIST_STUCK_MACRO`` and
+``MBIST_STUCK_MODEL`` choose another model. The SA and FIFO models are each
+shared by several macros, so a stuck bit in one of them fails every macro of
+that kind.
 
 Four-state reset
 ----------------
@@ -518,6 +631,7 @@ scan-chains        on ``final.odb``
 cell-usage         on ``final.odb``
 clock-tree         on ``final.odb``, with the hand-off's SPEF files
 scan-flush         on ``final.v``
+scan-capture       on ``final.v``
 idle-power         the full run against the idle run
 shift-ir           the shift run
 floorplan-check    ``scripts/check_floorplan.tcl`` on ``final.odb``
@@ -543,6 +657,11 @@ Case                              Fault
 ``power_idle_not_run.json``       power and IR not run
 ``power_shift_high.json``         3.4% drop in shift
 ``scan_flush_bad.v``              a flop of chain 6 on the clock of group 2
+``scan_capture_small.v`` with     scan_en falling at 4 ns into the last load
+``SCAN_EN_FALL=4000``             cycle of a small netlist, which passes with
+                                  the default timing
+``tb/sram/fakeram7_128x64.v``     the unmodified descriptor macro model, on
+                                  which the bench of mbist-stuck-bit passes
 ``sram_model_or_write.v``         a fakeram_256x128 model that ORs each write
                                   into the old word, as the kit's model does
 ``ir_other_layout/report.json``   a sign-off run that read another DEF, for

@@ -197,8 +197,8 @@ handoff-checks-fail:
 # would count the fill as cells.
 SIGNOFF_JOBS := 8
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
-SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush placed-cells reset-x \
-    idle-power shift-ir floorplan-check
+SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush scan-capture placed-cells \
+    reset-x idle-power shift-ir floorplan-check
 
 signoff-full:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)

@@ -15,9 +15,10 @@ PLACED_CELLS_PLAN ?= 83000
 PLACED_CELLS_BAND ?= 0.10
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage spare-cells clock-tree idle-power idle-power-run sram-models \
-    shift-ir shift-ir-run scan-flush placed-cells reset-x reset-x-rtl reset-gates egress-skid check-scripts-fail
+    shift-ir shift-ir-run scan-flush scan-capture placed-cells reset-x reset-x-rtl reset-gates egress-skid mbist-stuck-bit \
+    check-scripts-fail
 
-project-checks: scan-chains cell-usage spare-cells clock-tree scan-flush placed-cells reset-x
+project-checks: scan-chains cell-usage spare-cells clock-tree scan-flush scan-capture placed-cells reset-x
 
 # require(file, label)
 define require
@@ -147,6 +148,27 @@ scan-flush:
 	    [ $$status -eq 0 ] || { tail -5 $(SCAN_FLUSH_DIR)/sim.log; echo "scan flush: FAIL, exit status $$status"; }; \
 	    exit $$status
 
+# Shift, capture and shift again on the netlist
+# scan_en falls SCAN_EN_FALL ps after the last load cycle starts, by default in the cycle after it,
+# and rises in the cycle after the capture. Neither cycle has a test clock edge.
+SCAN_CAPTURE_DIR ?= $(OUT_DIR)/scan_capture
+SCAN_EN_FALL ?= 15000
+scan-capture: SIMULATION_THREADS ?= 4
+scan-capture:
+	$(call require,$(CHECK_NETLIST),scan capture)
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	python3 scripts/netlist_chains.py $(CHECK_NETLIST) $(SCAN_CAPTURE_DIR)/chains.svh --flops $(SCAN_CAPTURE_DIR)/flops.svh \
+	    > $(SCAN_CAPTURE_DIR)/chains.log || { cat $(SCAN_CAPTURE_DIR)/chains.log; exit 1; }
+	python3 scripts/cell_wrappers.py $(CHECK_NETLIST) $(SCAN_CAPTURE_DIR)/cells.v $(CELL_MODELS)
+	printf '%s\n' +incdir+$(SCAN_CAPTURE_DIR) $(CELL_MODELS) $(SCAN_CAPTURE_DIR)/cells.v $(MACRO_MODELS) \
+	    $(CHECK_NETLIST) tests/scan_capture/scan_capture_tb.sv +scan_en_fall=$(SCAN_EN_FALL) > $(SCAN_CAPTURE_DIR)/files.f
+	@$(call simulate_netlist,$(SCAN_CAPTURE_DIR)/files.f,scan_capture_tb,$(SCAN_CAPTURE_DIR)/sim.log); \
+	    status=$$?; grep -h '^scan capture' $(SCAN_CAPTURE_DIR)/sim.log; \
+	    grep -q '^scan capture: PASS' $(SCAN_CAPTURE_DIR)/sim.log || status=1; \
+	    grep -qE '^scan capture: (PASS|FAIL)' $(SCAN_CAPTURE_DIR)/sim.log || tail -5 $(SCAN_CAPTURE_DIR)/sim.log; \
+	    [ $$status -eq 0 ] || echo "scan capture: FAIL, exit status $$status, log $(SCAN_CAPTURE_DIR)/sim.log"; \
+	    exit $$status
+
 # Four-state reset on the RTL and on the netlist
 RESET_X_DIR ?= $(OUT_DIR)/reset_x
 
@@ -201,6 +223,31 @@ reset-gates:
 	done; \
 	exit $$status
 
+# MBIST with a stuck bit
+# The locked bench runs +test=mbist on the RTL with one macro model replaced by a copy that has one
+# bit stuck. The target passes only if the bench fails on the MBIST status alone and MBIST_FAIL
+# names the macro (bit 10, the descriptor macro). With the unmodified model the bench passes, so the
+# target fails (check-scripts-fail).
+MBIST_STUCK_DIR ?= $(OUT_DIR)/mbist_stuck_bit
+MBIST_STUCK_MACRO ?= fakeram7_128x64
+MBIST_STUCK_MODEL ?= tests/cases/fakeram7_128x64_stuck_bit.v
+MBIST_STUCK_FAIL ?= 00000400
+mbist-stuck-bit: SIMULATION_THREADS ?= 4
+mbist-stuck-bit:
+	$(call require,$(MBIST_STUCK_MODEL),mbist stuck bit)
+	@mkdir -p $(MBIST_STUCK_DIR)
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(patsubst tb/sram/$(MBIST_STUCK_MACRO).v,$(MBIST_STUCK_MODEL),$(BENCH_FILES)) \
+	    +test=mbist > $(MBIST_STUCK_DIR)/files.f
+	@log=$(MBIST_STUCK_DIR)/sim.log; \
+	    $(call simulate_netlist,$(MBIST_STUCK_DIR)/files.f,afu_tb,$$log); status=$$?; \
+	    grep -h '^BENCH' $$log; \
+	    errors=$$(grep -c '^BENCH ERROR' $$log); \
+	    seen=$$(grep -cE 'STATUS [0-9a-f]+ after the run, expected done, pass|register 0010 reads $(MBIST_STUCK_FAIL), expected 00000000' $$log); \
+	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ $$seen -eq 2 ] && [ $$errors -eq 2 ]; then \
+	        echo "mbist stuck bit: PASS, the bench fails on the MBIST status alone, MBIST_FAIL $(MBIST_STUCK_FAIL)"; \
+	    elif grep -q '^BENCH PASS' $$log; then echo "mbist stuck bit: FAIL, the bench passed"; exit 1; \
+	    else echo "mbist stuck bit: FAIL, the bench did not fail on the MBIST status alone, log $$log"; exit 1; fi
+
 # Egress skid buffer alone
 # afu_egress runs against a source that stops on adv, under fixed, random and all 12-cycle patterns
 # of egr_tready. Every pushed beat must leave once and in order, and while the source always has a
@@ -218,7 +265,9 @@ egress-skid:
 
 # Every check on its bad input
 # Each case must end non-zero with a FAIL line. The power readers must also pass their good
-# reports, so that a failure comes from the figure and not from the reader.
+# reports, and the scan capture its small netlist with scan_en switched in time, so that a failure
+# comes from the figure or the timing and not from the reader. The bad input of mbist-stuck-bit is
+# the unmodified macro model, on which the bench passes.
 # expect(outcome, label, make arguments)
 define expect
 	@if $(MAKE) --no-print-directory $(3) CHECK_LOGS=$(OUT_DIR)/cases > $(OUT_DIR)/cases/$(2).log 2>&1; then outcome=pass; else outcome=fail; fi; \
@@ -246,6 +295,12 @@ check-scripts-fail:
 	$(call expect,pass,shift-ir-fixture,shift-ir SHIFT_REPORT=tests/cases/power_shift_good.json)
 	$(call expect,fail,shift-ir,shift-ir SHIFT_REPORT=tests/cases/power_shift_high.json)
 	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
+	$(call expect,pass,scan-capture-fixture,scan-capture CHECK_NETLIST=tests/cases/scan_capture_small.v \
+	    SCAN_CAPTURE_DIR=$(OUT_DIR)/cases/scan_capture_fixture)
+	$(call expect,fail,scan-capture,scan-capture CHECK_NETLIST=tests/cases/scan_capture_small.v SCAN_EN_FALL=4000 \
+	    SCAN_CAPTURE_DIR=$(OUT_DIR)/cases/scan_capture)
+	$(call expect,fail,mbist-stuck-bit,mbist-stuck-bit MBIST_STUCK_MODEL=tb/sram/fakeram7_128x64.v \
+	    MBIST_STUCK_DIR=$(OUT_DIR)/cases/mbist_stuck_bit)
 	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
 	$(call expect,fail,ir-maps,handoff-ir-full FULL_RUN=tests/cases/ir_other_layout/ IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
 	$(call expect,fail,reset-x,reset-x CHECK_NETLIST=tests/cases/reset_x_bad.v RESET_X_DIR=$(OUT_DIR)/cases/reset_x)
