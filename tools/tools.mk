@@ -103,3 +103,74 @@ equivalence-x-case:
 	    [ $$loose -eq 0 ] && [ $$strict -ne 0 ] && [ $$strict -le 2 ] \
 	        || { echo "equivalence x case: FAIL, expected 0 and then 1 or 2"; exit 1; }; \
 	    echo "equivalence x case: PASS, strict x rejects the netlist that don't care lets through"
+
+# Gate conversions against their parents
+# eqcheck reads word-level cells on the golden side only and pairs no register of a reference by
+# name, so each side is synthesized with its registers kept and proved against its own RTL as the
+# block's netlist is. The two netlists are then compared register by register, with each clock gate
+# read as the enable of the flip-flops behind it. The parent has no scan_en, so the child's netlist
+# ties it low and the gates' test enables stay shut. eqcheck takes the four group clocks for four
+# clocks, and it will not read a gate as an enable when the enable comes from a register of another
+# group, so the conversion job needs control_rule: off like the block's own job.
+CONVERSION_LIBS = $(EQUIVALENCE_LIBS) $(MACRO_LIBS)
+CONVERSION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CONVERSION_CLOCKS := 'clk[0]', 'clk[1]', 'clk[2]', 'clk[3]'
+CONVERSION_PERIOD := 941
+
+# unit_netlist(folder, top, parameters, sources): reference, netlist and stages, sources relative to the folder
+define unit_netlist
+	@cd $(1) && $(SYNTHESIS) ref --top $(2) $(foreach lib,$(CONVERSION_LIBS),--lib $(lib)) $(foreach parameter,$(3),-G $(parameter)) \
+	    -o ref.v $(4) > ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	@cd $(1) && $(SYNTHESIS) --top $(2) $(foreach lib,$(CONVERSION_LIBS),--lib $(lib)) $(foreach parameter,$(3),-G $(parameter)) \
+	    $(foreach cell,$(CONVERSION_DONT_USE),--dont-use '$(cell)') --registers keep --same-polarity \
+	    --period $(CONVERSION_PERIOD) --threads $(THREADS) --stages stages -o net.v $(4) > synth.log 2>&1 \
+	    || { tail -5 $(1)/synth.log; exit 1; }
+endef
+
+# conversion_jobs(folder, top): parent.yaml and child.yaml, each RTL against its netlist, and
+# conversion.yaml, parent netlist against child netlist
+define conversion_jobs
+	@python3 scripts/tie_ports.py scan_en < $(1)/child/net.v > $(1)/child/tied.v
+	@for side in parent child; do \
+	    printf '%s\n' \
+	        "input_paths:" \
+	        "  - ['$$side/ref.v', '$$side/ref.v.boxes']" \
+	        "  - ['$$side/net.v', '$$side/ref.v.boxes']" \
+	        "verilog_design1_top: '$(2)'" \
+	        "verilog_design2_top: '$(2)'" \
+	        "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(CONVERSION_LIBS)))]" \
+	        "mode: replace" \
+	        "golden_x: free" \
+	        "coarse_cells: true" \
+	        "clock: [$(CONVERSION_CLOCKS)]" \
+	        "control_rule: off" \
+	        "hints: ['$$side/stages']" \
+	        "threads: $(THREADS)" \
+	        "budget_wall_s: $(CONVERSION_BUDGET)" \
+	        "report_json: '$$side.json'" > $(1)/$$side.yaml; \
+	done
+	@echo "constants: {scan_en: 0}" >> $(1)/child.yaml
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['parent/net.v']" \
+	    "  - ['child/tied.v']" \
+	    "verilog_design1_top: '$(2)'" \
+	    "verilog_design2_top: '$(2)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(CONVERSION_LIBS)))]" \
+	    "registers: paired" \
+	    "clock: [$(CONVERSION_CLOCKS)]" \
+	    "clock_gates: as_enables" \
+	    "control_rule: off" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(CONVERSION_BUDGET)" \
+	    "report_json: 'conversion.json'" > $(1)/conversion.yaml
+endef
+
+# prove_conversion(folder): runs the three jobs and prints one line each, as
+# "job JOB: exit N, POINTS points, SECONDS s" and the first difference if there is one
+define prove_conversion
+	cd $(1) && for job in parent child conversion; do \
+	    rm -f $$job.json; $(EQUIVALENCE) --config $$job.yaml > $$job.log 2>&1; status=$$?; \
+	    echo "job $$job: exit $$status, $$(python3 $(CURDIR)/tools/equivalence_summary.py $$job.json)"; \
+	done
+endef
