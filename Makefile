@@ -50,5 +50,6 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	exit $$status
 
 include flow/targets.mk
+include flow/conversions.mk
 
 include flow/handoff.mk

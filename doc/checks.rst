@@ -547,6 +547,79 @@ but no port showed it, and that 232 golden registers stayed unknown. The x
 at ing_tready is in the reference (a mux with an x arm), so the search, not
 the case, is what fails to end.
 
+Gate conversions
+----------------
+
+Release 1.1 put the wide registers of seven units on stage clock gates in
+place of their hold muxes, one unit per commit. ``make
+conversion-equivalence`` proves each unit after its commit equal to the same
+unit at the parent commit, at the unit's ports and macro pins and register
+by register.
+Both versions come from git with ``git show``, so the check needs the full
+history. Each takes afu_pkg, the unit and the modules it instantiates, with
+the parameters that the block gives the unit. Each side is synthesized and
+proved against its own RTL, and the two netlists are then compared with
+every stage gate read as the enable of the flip-flops behind it and scan_en
+held low. Every commit added a scan_en input to its unit, which the parent
+lacks, and none changed a parameter.
+
+Two commits also changed when a register loads, so those registers are not
+equal cycle by cycle. Their child copy gets the register back as the parent
+had it, from a sed script in ``tests/conversions``, and the proof covers the
+other gates of the unit. Without the copy both proofs end in a difference.
+
+======= ================= ============================================ ===============================
+Commit  Unit              Register                                     Copy
+======= ================= ============================================ ===============================
+ba75f4f afu_fifo          the 8 read registers of the macro wrappers,  ``fifo_read_clocks.sed``, read
+                          now loaded only in the cycle after an        registers on the group clocks
+                          access of their bank or in a memory test
+3ba5208 afu_packet_setup  the parameter-queue head, now loaded only    ``setup_head_every_cycle.sed``,
+                          on a new entry or a pop                      head loaded in every cycle
+======= ================= ============================================ ===============================
+
+The testbench covers these registers. Every FIFO row reaches the egress
+through a read register, and the scoreboard compares every egress beat of the
+12 runs of ``make function`` with the model. The mbist run reads the macros
+through the same registers during a memory test. The head carries the
+parameters of every packet, so the same scoreboard judges it, with packets
+back to back in +test=workload, SA accesses around packet starts in
++test=sa_collision and core resets with packets in flight in +test=reset_core
+and +test=reset_both. ``make reset-gates`` checks the read gates and
+the head gate closed in every core reset and open in shift. Sign-off's
+mutants are chosen by sign-off and are not aimed at these registers.
+
+The egress skid (07c8a9f) is not a gate conversion alone. It keeps one skid
+entry in place of two, and adv falls at an occupancy of two instead of
+three. Its proof must end in a difference, and the first one is at adv. The
+skid is covered by ``make egress-skid`` (see `Egress skid buffer`_) and the
+testbench.
+
+The results below were taken on 4 threads. The compare points are those of
+the netlist comparison, and the time covers the two syntheses and all three
+proofs.
+
+======= ================= ===================================== ============== =====
+Commit  Unit              Result                                Compare points Time
+======= ================= ===================================== ============== =====
+ba75f4f afu_fifo          equivalent, read registers as before  8,892          7 s
+fa2603d afu_len_patch     equivalent                            2,144          6 s
+d200524 afu_shift_head    equivalent                            8,161          18 s
+3ba5208 afu_packet_setup  equivalent, head as before            3,455          8 s
+beaaeba afu_sa_table      equivalent                            2,089          4 s
+115c184 afu_parser        equivalent                            682            4 s
+180303c afu_desc_queue    equivalent                            861            4 s
+07c8a9f afu_egress        differs at adv, as expected           6,545          7 s
+======= ================= ===================================== ============== =====
+
+The proof does not see glitches on the gated clocks, and it holds scan_en
+low, so shift is left to ``make reset-gates`` and the scan flush. A bad
+input (``tests/cases/conversion_head_no_pop.sed``) opens the descriptor
+queue's head gate on a load only. Each netlist still matches its
+own RTL, and the comparison ends in a difference at desc_head[12] (exit 1),
+which ``make conversion-equivalence-case`` requires. An unproved comparison
+(exit 2) fails both targets.
+
 ECO stage
 ---------
 
@@ -644,6 +717,8 @@ Bad inputs
 ``tests/cases`` and passes only if every one of them fails with a FAIL line.
 The patches are applied to a copy of ``rtl/`` in the build folder.
 The power readers must also pass the good reports in ``tests/cases`` (``*_good.json``).
+The conversion case passes instead when its bad input ends in a difference
+(see `Gate conversions`_).
 
 ================================= ============================================
 Case                              Fault
@@ -681,4 +756,6 @@ Case                              Fault
 ``stage_gate_test_enable_low``    the RTL with the test enable of the FIFO's
                                   first-half gates tied low
 ``stage_gate_open_in_reset``      the RTL with the FIFO read gates held open
+``conversion_head_no_pop.sed``    the descriptor queue of commit 180303c with
+                                  its head gate opened by a load only
 ================================= ============================================
