@@ -1,11 +1,15 @@
 # Scan chain ends by clock arrival, once the trees stand
 
-set_mode mbist
 set arrival_scene mbist_slow
-set mean_arrival [mean_clock_arrival clk_core $arrival_scene]
+set_mode $arrival_scene
+set ::port_scene $arrival_scene
+array unset ::port_windows
+lassign [clock_window clk_core] early late
+set mean_arrival [expr {($early + $late) / 2}]
+unset ::port_scene
 puts [format "scan chains: clk_core arrives at %.1f ps on average in %s" $mean_arrival $arrival_scene]
 
-# Midway between early and late, as the SDC takes it. A clk_csr flop gets none.
+# Midway between early and late, as the mean counts it. A clk_csr flop gets none.
 proc core_arrival {flop} {
     with_output_to_variable text {
         report_arrival -scene $::arrival_scene -digits 3 [get_pins [$flop getName]/CLK]

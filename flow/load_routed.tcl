@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 read_db $::env(ROUTED_DB)
+keep_port_buffers
 read_constraints
 source $platform/setRC.tcl
 read_spef $::env(ROUTED_SPEF)

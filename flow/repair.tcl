@@ -6,8 +6,22 @@ load_stage $::env(OUT_DIR)/global.odb
 # Port buffers
 # Sign-off wants a buffer at every port. On an input it also gives hold repair a place on the
 # port's own branch, where the padding for the port's zero hold budget leaves the other paths into
-# the same gate alone.
+# the same gate alone. Each output buffer then takes the fixed strength PORT_BUFFER, which later
+# stages keep (keep_port_buffers in flow/setup.tcl).
 buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        replace_cell [get_cells [$inst getName]] [get_lib_cells $::env(PORT_BUFFER)]
+        incr port_buffers
+    }
+}
+puts "port buffers: $port_buffers outputs driven by $::env(PORT_BUFFER)"
+keep_port_buffers
 
 # Limits
 # scan_en is held by case analysis in every mode, so repair_design would pass its tree by, while

@@ -64,29 +64,57 @@ proc macros_of {master} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
+# Output port buffers
+# Every output is driven by one buffer of PORT_BUFFER, put in by repair.tcl. Repair and the ECO
+# neither size, move off nor buffer past it, so hold padding on an output path goes before it.
+proc keep_port_buffers {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq $::env(PORT_BUFFER)} {
+                set_dont_touch [get_cells [$inst getName]]
+                set_dont_touch [get_nets [$net getName]]
+            }
+        }
+    }
+}
+
 proc load_stage {odb} {
     read_db $odb
+    keep_port_buffers
     read_constraints
     source $::platform/setRC.tcl
 }
 
-# Constraints of one mode, or of every mode in TIMING_MODES with a scene at each corner. A second call
-# reads the files again into the same scenes.
+# Constraints of one mode, or of every mode in TIMING_MODES at each corner. A second call reads the
+# files again into the same scenes.
+# The port budgets count from a corner's own mean clock arrival (port_delay in
+# constraints/environment.sdc), so every scene is a mode of its own, read with port_scene naming it,
+# as sign-off reads one corner a session.
 proc read_constraints {} {
     if {![info exists ::env(TIMING_MODES)]} {
         read_sdc $::env(SDC)
         return
     }
-    foreach mode $::env(TIMING_MODES) {
-        read_sdc -mode $mode constraints/$mode.sdc
-    }
-    if {[info exists ::scenes]} return
-    foreach mode $::env(TIMING_MODES) {
-        foreach corner $::corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [concat $::library_files($corner) $::macro_library_files]
-            lappend ::scenes ${mode}_$corner
+    if {![info exists ::scenes]} {
+        foreach mode $::env(TIMING_MODES) {
+            foreach corner $::corners {
+                set_mode ${mode}_$corner
+                define_scene ${mode}_$corner -mode ${mode}_$corner \
+                    -liberty [concat $::library_files($corner) $::macro_library_files]
+                lappend ::scenes ${mode}_$corner
+            }
         }
+        set_mode [lindex $::scenes 0]
     }
+    foreach scene $::scenes {
+        set ::port_scene $scene
+        read_sdc -mode $scene constraints/[regsub {_(slow|fast)$} $scene {}].sdc
+    }
+    unset ::port_scene
 }
 
 # Setup and hold of every scene
