@@ -172,6 +172,9 @@ repair_tree_slew $::env(CLOCK_TREE_SLEW) $tree_buffers
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+source flow/port_skew.tcl
+read_constraints
+estimate_parasitics -placement
 
 # Scan chain ends
 # place.tcl chose each chain's ends by location, before any tree existed, and some fell on late

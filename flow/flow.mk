@@ -33,6 +33,9 @@ FLOORPLAN_SETTINGS = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MA
 
 # Placement and repair
 export PLACE_DENSITY ?= 0.40
+# The outputs' driver, the cell that the specification's limits give the outside as every input's
+# driver, for the 4 fF load of the SDC and a top-level route (Integration, "Port drivers")
+export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 export UTILIZATION_MAX ?= 0.60
 export SLVT_SHARE_MAX ?= 0.28
 # Spare clusters on a grid of this pitch (um), and more over the control logic, up to this share of
@@ -41,20 +44,28 @@ export SPARE_SHARE ?= 0.01
 export SPARE_PITCH ?= 30
 
 # Clock trees, routing and the final files
-export CLOCK_SLEW ?= 50
+export CLOCK_SLEW ?= 44
 # No skew on purpose. With the stage gates, a limit of 30 ps sat below the builder's own reserve of
 # 75 ps, so it did not bind, and the tree spent skew and 110 ps of latency that hold repair then paid
 # for (run 24).
 export CLOCK_SKEW ?= 0
 export HOLD_MARGIN ?= 20
-export HOLD_SETUP_MARGIN ?= 30
+export HOLD_SETUP_MARGIN ?= 40
 # Delay cells that hold repair may use (flow/setup.tcl)
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export MACRO_CLOCK_LEAD ?= 90
 export CLOCK_BUFFER_DISTANCE ?= 60
 export MACRO_CLOCK_HOP ?= 50
-export CLOCK_TREE_SLEW ?= 50
-CLOCK_SETTINGS = CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
+export CLOCK_TREE_SLEW ?= 44
+# Registers that capture an input more than PORT_SKEW_EARLY ps ahead of the mean arrival, on a path
+# with less than PORT_SKEW_SLACK ps of setup at placement, get a clock buffer of their own if the
+# paths they start have PORT_SKEW_LAUNCH ps (flow/port_skew.tcl).
+export PORT_SKEW_SLACK ?= 60
+export PORT_SKEW_EARLY ?= 8
+export PORT_SKEW_LAUNCH ?= 80
+export PORT_SKEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+CLOCK_SETTINGS = PORT_SKEW_SLACK=$(PORT_SKEW_SLACK) PORT_SKEW_EARLY=$(PORT_SKEW_EARLY) PORT_SKEW_LAUNCH=$(PORT_SKEW_LAUNCH) \
+    PORT_SKEW_BUFFER=$(PORT_SKEW_BUFFER) CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
     HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
     CLOCK_BUFFER_DISTANCE=$(CLOCK_BUFFER_DISTANCE) MACRO_CLOCK_HOP=$(MACRO_CLOCK_HOP) \
     CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
@@ -64,18 +75,20 @@ export ROUTE_ADJUSTMENT ?= 0.25
 ROUTED_TIMING = CORNERS="slow fast" TIMING_MODES="mbist shift capture"
 # The final report adds the functional mode, which sign-off times apart from the memory test mode.
 FINAL_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
-# The ECO times what the final report times. With the typical corner loaded as well, the port
-# budgets at FF read 5.8 ps better than with FF alone, as sign-off times it, and the ECO left the
-# egress outputs at +11.7 ps of hold (run 25). Hold at TT, which sign-off checks too, lies above
-# that at FF on every end so far (+22.5 ps in run 25).
+# The ECO times what the final report times, at SS and FF. Hold at TT, which sign-off checks too,
+# lies above that at FF on every end so far (+22.5 ps in run 25).
 ECO_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 
 # Timing ECO on the routed layout
 # The ECO is the stage between routing and the final files: it closes what routing left, and the
 # final files are written from its database. Its hold margin is the +15 ps at FF that the integration
 # notes give the top level, and 2 ps for the difference between the flow's extraction and sign-off's.
+# Its setup margin is the 30 ps at SS that release 1.2 aims at, and 3 ps for the ends that the ECO
+# brings only near its margin (29.9 ps at a margin of 30 in run 33). Routing's repair leaves a few
+# ends below the aim, with a spread from one layout to the next (4 to 26 ps in run 33), and the ECO
+# sizes and buffers them up to it.
 ECO_DB ?= $(OUT_DIR)/route.odb
-export ECO_SETUP_MARGIN ?= 5
+export ECO_SETUP_MARGIN ?= 33
 export ECO_HOLD_MARGIN ?= 17
 
 .DELETE_ON_ERROR:
@@ -154,7 +167,7 @@ $(OUT_DIR)/global.odb: $(OUT_DIR)/global.inputs
 
 # Timing repair and detailed placement
 $(OUT_DIR)/placed.inputs: $(OUT_DIR)/global.odb flow/repair.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH))
+	$(call hash_inputs,SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) PORT_BUFFER=$(PORT_BUFFER))
 
 $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 	$(call run_stage,flow/repair.tcl,$(OUT_DIR)/placed.log)
@@ -162,7 +175,7 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 $(OUT_DIR)/placed.odb: $(OUT_DIR)/placed.def ;
 
 # Clock trees, setup and hold repair
-$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl flow/clock_slew.tcl flow/chain_ends.tcl $(LAYOUT_COMMON) FORCE
+$(OUT_DIR)/cts.inputs: $(OUT_DIR)/placed.odb flow/cts.tcl flow/clock_slew.tcl flow/port_skew.tcl flow/chain_ends.tcl $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,$(CLOCK_SETTINGS))
 
 $(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.inputs
@@ -188,7 +201,7 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 # Timing ECO on the routed layout
 # The parasitics of the database come from a session of their own (flow/extract.tcl).
 $(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
 
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
 	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \
@@ -211,7 +224,9 @@ eco-layout: $(OUT_DIR)/eco.gds
 	ln -f $(OUT_DIR)/synth.v $(ECO_LAYOUT)/synth.v
 
 # Supply feed points of the bumps, for the [power] table of signoff/$(DESIGN).toml
-signoff/power_sources.toml: $(OUT_DIR)/final.def scripts/power_sources.py
+# The mesh is made by the power grid stage and routing leaves it alone, so the placed DEF gives the
+# same points as the final one, and the estimate before routing can use them.
+signoff/power_sources.toml: $(OUT_DIR)/placed.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
 IMAGE_RESOLUTION ?= 0.2
@@ -231,8 +246,8 @@ layout-picture: $(OUT_DIR)/final.def
 	    -resize 800x -colors 256 -strip runs/layout.png
 
 # Static drop before routing, with estimated power (flow/ir_estimate.tcl)
-# The bump feed points are those of the committed signoff/power_sources.toml, which the last
-# routed layout wrote; they follow the die and the mesh, not the cells.
+# The bump feed points are those of the committed signoff/power_sources.toml (make sources, from
+# the placed DEF); they follow the die and the mesh, not the cells.
 IR_DB ?= $(OUT_DIR)/cts.odb
 IR_ACTIVITY ?= 0.2
 IR_SOURCE_SIZE ?= 1.4
