@@ -33,13 +33,24 @@ set grid_halo [expr {$::env(MACRO_HALO) / 2.0}]
 # The SA banks and the descriptor queue are 16.72 um wide and draw two to three times the current
 # density of the logic, so their M5 straps are twice as dense. The offset keeps the last strap on
 # the M4 rails, which end 48 nm inside the macro's edge.
-define_pdn_grid -name macro_narrow -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
+define_pdn_grid -name macro_narrow -voltage_domains CORE -macro -cells {fakeram_256x128} \
     -halo [lrepeat 4 $grid_halo]
 add_pdn_stripe -grid macro_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.2
 add_pdn_stripe -grid macro_narrow -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid macro_narrow -layers {M4 M5}
 add_pdn_connect -grid macro_narrow -layers {M5 M6}
 add_pdn_connect -grid macro_narrow -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The descriptor queue takes 5 mW on 361 um2 in sign-off's drop analysis, 2.4 times the density of
+# an SA bank, and its node sat 4 to 6 mV above the cells beside it. M6 at half the pitch halves the
+# run of the thin M5 straps from its M4 rails.
+define_pdn_grid -name macro_descriptor -voltage_domains CORE -macro -cells {fakeram7_128x64} \
+    -halo [lrepeat 4 $grid_halo]
+add_pdn_stripe -grid macro_descriptor -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.2
+add_pdn_stripe -grid macro_descriptor -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid macro_descriptor -layers {M4 M5}
+add_pdn_connect -grid macro_descriptor -layers {M5 M6}
+add_pdn_connect -grid macro_descriptor -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 foreach {name orients} {upright {R0 R180 MX MY} turned {R90 R270 MXR90 MYR90}} {
     define_pdn_grid -name macro_$name -voltage_domains CORE -macro -orient $orients \

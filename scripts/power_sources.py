@@ -1,11 +1,13 @@
-"""Supply feed points of the bump array, from the M9 straps of a routed DEF.
+"""Supply feed points of the bump array, from the M9 straps of a placed or routed DEF.
 
-The bumps stand on a 50 um grid centred on the die, VDD and VSS alternating like a chessboard. The
-columns are shifted together to the middle between a VDD and a VSS strap. A bump feeds every strap
-of its own net that lies wholly under its 16 um pad, with a row of points along each strap that
-covers the pad. signoff/afu.toml includes the printed [power] table.
+The bumps stand on a 50 um grid centred on the die, with as many rows and columns as the die holds
+with every pad inside it, VDD and VSS alternating like a chessboard. The columns are shifted
+together to the middle between a VDD and a VSS strap. A bump feeds every strap of its own net that
+lies wholly under its 16 um pad, with a row of points along each strap that covers the pad.
+signoff/afu.toml includes the printed [power] table. The mesh comes from the power grid stage, so
+any DEF from placement on gives the same points.
 
-    python3 scripts/power_sources.py build/afu/final.def > signoff/power_sources.toml
+    python3 scripts/power_sources.py build/afu/placed.def > signoff/power_sources.toml
 """
 
 import re
@@ -38,8 +40,10 @@ def read_straps(path):
 
 
 def bump_grid(width, height, straps):
-    columns = int(width // PITCH)
-    rows = int(height // PITCH)
+    # Count the pads that fit rather than whole pitches. The 192.24 um die holds four rows, where whole
+    # pitches gave three and left the macros along the north and south edges 46 um from a bump.
+    columns = int((width - PAD) // PITCH) + 1
+    rows = int((height - PAD) // PITCH) + 1
     xs = [width / 2 + PITCH * (k - (columns - 1) / 2) for k in range(columns)]
     ys = [height / 2 + PITCH * (j - (rows - 1) / 2) for j in range(rows)]
 
