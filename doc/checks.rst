@@ -686,7 +686,8 @@ Sign-off
 --------
 
 ``make signoff`` builds the layout from the sources to ``final.gds`` and
-writes the bump feed points again from ``final.def``. It then runs the steps
+writes the bump feed points again from ``placed.def``, whose mesh is the
+final one. It then runs the steps
 below in this order on the final files. A step that fails does not stop the
 ones after it, and the last line names every step that failed. The full run
 takes about an hour with four jobs, and the variant runs, the power checks and

@@ -13,8 +13,10 @@ Rows 21 to 40 are the findings of a review of the changed plan for release
 1.1, by a reviewer who had only the specification and the changed plan. Each
 was checked against the RTL, the project checks and the run records. Some
 cases rest on a proposal of the plan that was built another way, and those
-rows say what was built. Where a finding needs a test or run that does not
-exist yet, its cover begins with "open". Every fix below is in the current
+rows say what was built. Their covers give what the runs of release 1.1
+showed, mostly its release run (run 27). Where a finding still needs a test
+or run that does not exist yet, its cover begins with "open:" and says what
+is missing. Every fix below is in the current
 *Plan of smaltite-afu* and *Interface of smaltite-afu*.
 
 .. list-table::
@@ -270,8 +272,12 @@ exist yet, its cover begins with "open". Every fix below is in the current
        the stage gates, 685.2 um2 for the skid). With every remaining
        estimate the saving is at most about 17.9%, so 20% is not shown and
        needs further measures.
-     - open: a synthesis of the combined RTL, and ``make area-breakdown`` on
-       a 1.1 layout.
+     - Run 27 synthesizes the combined RTL to 61,588 cells (sign-off's
+       count), 20.9% less standard-cell area than release 1.0. ``make
+       area-breakdown`` on its final DEF gives 12,965.5 um2 with taps, 16.4%
+       less than release 1.0's 15,505.4 um2, since hold cells, the clock tree
+       and timing repair take part of the saving back. The 20% aim is missed
+       and stands in ``signoff/pending`` as area-recovery.
    * - 22
      - With one beat register behind the bank mux, second_lane takes the
        second half of a row in *c* + 2, after a write to the same bank in
@@ -290,8 +296,10 @@ exist yet, its cover begins with "open". Every fix below is in the current
      - Plan corrected. Planned size gives the syntheses of the stage gates
        (73,729 cells) and the skid (78,949), and the planned counts and the
        band are derived again at the 1.1 freeze.
-     - ``make placed-cells``, which fails on a 1.1 layout until then. open:
-       the new plan and band at the 1.1 freeze.
+     - ``make placed-cells`` against the plan of 83,000 placed cells within
+       10% (74,700 to 91,300), derived from the synthesis of the 1.1 freeze
+       and run 25's layout (*Plan of smaltite-afu*, "Planned size of release
+       1.1"). Run 27 places 83,485 cells, 0.6% over the plan, and passes.
    * - 24
      - The plan carries no +15 ps hold margin at FF on the port paths, and a
        second gate level may raise the insertion delay so that input hold
@@ -303,7 +311,14 @@ exist yet, its cover begins with "open". Every fix below is in the current
        FF in run 20), and that the port margins of 1.1 are read again
        against those of release 1.0.
      - Sign-off timing at FF in ``make signoff``, and ``make
-       handoff-compare``. open: both on a 1.1 layout.
+       handoff-compare``. In run 27 sign-off's worst FF hold is +15.2 ps, on a
+       scan link inside the block. In the hand-off frame the ing\_ ports keep
+       +27.4 ps at FF (+12.1 ps in release 1.0), so input hold did not fall,
+       but the egr\_ ports drop from +20.0 to +11.1 ps. The flow's timer and
+       sign-off's had read the output budgets apart by 36 ps at FF (run 30),
+       so release 1.2 counts every budget from the mean early or late arrival
+       as a number, which both read alike, and pads the outputs inside the
+       block. Its figures are in run 34.
    * - 25
      - The plan states the reset rule of the stage gates three ways. If a
        register with a reset sat behind a stage gate, such as a merge-stage
@@ -316,7 +331,8 @@ exist yet, its cover begins with "open". Every fix below is in the current
        take rst_n.
      - ``make reset-gates`` (root gates open from the second edge of a core
        reset, stage gates closed from the third, every reset register of
-       the gated domains at zero at the release, 77 checkers) and ``make
+       the gated domains at zero at the release, 92 checkers with the 15
+       gates of afu_len_crc) and ``make
        reset-x-rtl``.
    * - 26
      - 17 stage gates serve a whole stage. A flop behind one of them that
@@ -338,8 +354,14 @@ exist yet, its cover begins with "open". Every fix below is in the current
      - Plan corrected. Sign-off times every gate enable pin at SS, and these
        four are read first on a 1.1 layout. Gating the egress output register
        is decided only on placed timing with the gate's delay counted.
-     - Sign-off timing at SS in ``make signoff``. open: the slack at all 57
-       stage-gate enables on a 1.1 layout.
+     - Sign-off timing at SS in ``make signoff``. Run 27 times 84 gate
+       enables, with the same slacks in func and mbist. They are the 12 root
+       gates, the 53 stage gates, the 4 skid gates and the 15 gates that
+       afu_len_crc gained at commit 009482e, after this row's count of 57.
+       The worst is +54.9 ps at the SA table's update gate
+       (``u_back_end.u_sa_table.u_update_gate.u_icg/ENA``), from the
+       descriptor queue head. The root gates keep +92.1 ps or more, and every
+       other gate, the four enables read first among them, +163.7 ps or more.
    * - 28
      - Registers copied straight from another register lose the AO32's delay,
        and a copy from an ungated register into one two gates down also sees
@@ -349,7 +371,12 @@ exist yet, its cover begins with "open". Every fix below is in the current
      - The Plan notes these paths in Stage gates and takes the added hold
        buffers off the area estimate.
      - ``make cell-usage`` (hold buffers under 8% of cell area) and sign-off
-       hold at FF. open: both, and ``make area-breakdown``, on a 1.1 layout.
+       hold at FF. In run 27, after no skew on purpose (run 24) and delay
+       cells for hold repair (run 25), cell usage counts 11,037 hold cells,
+       729.0 um2 or 5.8% of cell area (8,322 and 4.4% in release 1.0).
+       Sign-off's FF hold is +15.2 ps. ``make area-breakdown`` counts the
+       same 729.0 um2 among what takes the synthesized saving of 20.9% down
+       to 16.4%.
    * - 29
      - The shift clocks pulse at 0, 2.5, 5 and 7.5 ns. If scan_en falls inside
        the last shift cycle, at 4 ns, the gates of groups 2 and 3 follow their
@@ -359,8 +386,19 @@ exist yet, its cover begins with "open". Every fix below is in the current
        and not timed, and the Plan now says it may change only in a tester
        cycle with no test clock pulse. The 12 root gates of release 1.0 rely
        on the same rule.
-     - open: a netlist run of shift, capture and shift with scan_en switched
-       in such a cycle. ``make scan-flush`` holds scan_en at 1 throughout.
+     - ``make scan-capture`` on the final netlist of release 1.1 loads the
+       chains on the staggered shift clocks, lowers scan_en in a tester cycle
+       with no test clock edge, pulses all four clocks once, raises scan_en
+       in another such cycle and unloads. All 16,843 scan flops keep their
+       shifted values, the capture changes 1,143 to 1,349 flops in each
+       group, and the unload matches every captured state. With scan_en
+       falling at 4 ns in the last shift cycle, about half of the flops of
+       groups 2 and 3 are off, the ungated ones included, because their SE
+       pins take functional data at the 5 and 7.5 ns edges. So the rule
+       guards the SE pins as well as the gates. The run is zero-delay, does
+       not time scan_en, and makes one capture of random data rather than
+       tester patterns. It runs in ``make signoff``, and CI runs it on a
+       small netlist only (``make check-scripts-fail``).
    * - 30
      - With the read registers gone, the MBIST compare would have to read the
        raw macro outputs a cycle earlier, and +test=mbist, which only checks
@@ -370,19 +408,28 @@ exist yet, its cover begins with "open". Every fix below is in the current
        mbist_active opens the read gates in every cycle of a run, and a gate
        that stayed shut would fail the compare. The Plan now says so.
      - +test=mbist on the RTL in ``make function`` and in sign-off's gate
-       simulation. A compare that never fails is caught by no test, as in
-       release 1.0. open: an mbist run with one stuck bit in a macro model.
+       simulation. ``make mbist-stuck-bit`` in CI runs +test=mbist on the RTL
+       with a copy of the descriptor macro's model whose bit 63 of word 5
+       always reads 0. The bench fails on the MBIST status alone, with
+       MBIST_PASS clear and MBIST_FAIL at 0x400, the descriptor macro's bit.
+       With the unmodified model it passes (``make check-scripts-fail``), so
+       the compare can fail and names the right macro. It covers one read
+       bit stuck at 0 in one word of one macro on the RTL, not stuck-at-1,
+       coupling or address faults, nor the netlist.
    * - 31
      - The edge decoder between the CRC delay line and the egress, and the
        CRC write that loses its trailer marks, may each need a register,
        which puts the first beat at 16 cycles with no margin.
      - minor
-     - Not in the RTL yet, since afu_len_crc is unchanged. The Plan asks for
-       both paths to be timed on a layout before the change is taken, and
-       keeps the first beat at 15 cycles.
+     - The change landed at commit 009482e without the decoder. Keep and
+       mask ride the delay line, the trailer marks became two flags, and the
+       CRC write decodes its byte positions from crc_pos, which waits in a
+       register of the packet fields. Neither path took a register, and the
+       first beat stays at 15 cycles.
      - ``FIGURE first_beat_latency`` of +test=workload in ``make function``
-       (15 at commit 07c8a9f, and sign-off fails only above 16). open: timing
-       of the decoder and the CRC write once the afu_len_crc change lands.
+       (sign-off fails only above 16). It is 15 in run 27, where sign-off at
+       SS times the CRC write into the skid entry at +188.5 ps, and the
+       block's worst setup (+14.9 ps) lies at the ingress.
    * - 32
      - The skid gate opens on every pushed beat, in about 74% of the cycles
        at full load, so the clock-pin saving that the gate row counts for the
@@ -390,7 +437,9 @@ exist yet, its cover begins with "open". Every fix below is in the current
      - minor
      - Plan corrected. Power no longer falls in every row, and the limit of
        78.8 mW is shown only by sign-off power on the 1.1 layout.
-     - open: sign-off power on the workload window of a 1.1 layout.
+     - Sign-off power on the workload window. In run 27 the standard cells
+       take 63.8 mW at full load against the limit of 78.8 mW, 19.0% less
+       than release 1.0.
    * - 33
      - Full-load power falls while idle power hardly moves, so the idle ratio
        rises by about 16%, and a release 1.0 ratio above 12.9% would fail
@@ -427,27 +476,39 @@ exist yet, its cover begins with "open". Every fix below is in the current
        out again through CTRL_GROUP before 1.1, and after each later removal.
        The Plan now says so.
      - The floorplan check of ``make ci-place``, which failed on it at commit
-       07c8a9f, and ``make scan-chains``. open: the new sharing of the
-       control registers.
+       07c8a9f, and ``make scan-chains``. Commit 3f19b3c moved the fourth
+       parameter-queue entry to group 2 and the CSR bridge's core side, the
+       FIFO control and the length patch control to group 3, and the placed
+       chains ran from 1,096 to 1,105 flops. The afu_len_crc change needed
+       no further move. In run 27 the 16 chains hold 1,042 to 1,056 flops
+       (1.3%), and the flush passes.
    * - 37
      - On a 1.1 outline derived by the freeze method (about 290 x 181 um),
        the full-load drop rises toward the 2.4% limit, and the bump grid may
        lose a column or row over the block.
      - none
-     - The plan does not shrink the outline. Release 1.1 is laid out on
-       release 1.0's outline until its freeze, and a smaller one would have
-       its IR drop read on a trial layout first. The Plan now says so.
+     - The outline did shrink. It was derived from the synthesis of the 1.1
+       freeze (*Plan of smaltite-afu*, "RTL freeze of release 1.1"), a core
+       of 291.168 x 181.98 um in a die of 301.428 x 192.24 um, which takes
+       18 bumps against 24. The drop was read on the routed trial layouts of
+       runs 24 and 25 (2.04% on VSS in run 24) before the release run.
      - Sign-off IR at the workload activity (limit 2.4%) and ``make
-       shift-ir`` in ``make signoff``, on whichever outline is used.
+       shift-ir`` in ``make signoff``. In run 27 the static drop at full load
+       is 2.21% on VSS, at the descriptor macro, and 1.77% on VDD. In shift
+       it is 0.92% and 0.74% (limit 3%).
    * - 38
      - On the same smaller outline the band between the FIFO rows narrows to
        about 88 um and the gap to the SA pair to about 11 um, while the
        beat-wide buses and the 913 east pins stay.
      - none
-     - As row 37. A smaller outline would have its routing overflow read on
-       a trial layout first.
-     - Sign-off's routing and DRC checks in ``make signoff``, on whichever
-       outline is used.
+     - As row 37. The routing was read on the trial layouts of runs 23 to 25.
+       The global route went 4,807 and 4,850 tracks over the adjusted
+       capacity in runs 23 and 24, and 702 in run 25 after FIFO channels of
+       16 um and a placement density of 0.40.
+     - Sign-off's routing and DRC checks in ``make signoff``. In run 27 the
+       global route is 702 tracks over the adjusted capacity and none over
+       the raw tracks, and detailed routing and DRC are clean. The 702 tracks
+       stand in ``signoff/pending`` as global-route.
    * - 39
      - The equivalence check proves each netlist against its own RTL, and
        nothing proves that each new gate enable equals the hold-mux select it
@@ -457,9 +518,16 @@ exist yet, its cover begins with "open". Every fix below is in the current
        180303c), apart from the skid (07c8a9f), but two of them also change
        when a register loads (the FIFO read registers and the set-up's queue
        head).
-     - The bench scoreboard and mutants in ``make function``, ``make
-       reset-gates``, and the equivalence of ``make ci-place``. open: an
-       eqcheck run of each conversion's RTL against its parent.
+     - ``make conversion-equivalence`` (run 32) proves the units of
+       fa2603d, d200524, beaaeba, 115c184 and 180303c equal to their parents
+       register by register, with each gate read as its registers' enable,
+       and those of ba75f4f and 3ba5208 apart from the one register in each
+       whose load cycle changed (the FIFO read registers and the set-up's
+       queue head). Those two are covered by the bench scoreboard in ``make
+       function`` (+test=mbist, workload, sa_collision, reset_core and
+       reset_both) and ``make reset-gates``. The skid commit must and does
+       differ, at adv. open: the 15 gates of afu_len_crc (009482e), which
+       also change a load cycle, were not run.
    * - 40
      - Smaller contradictions: about 55 gates against 53 and 4, two different
        width rules, the skid both gated and on hold muxes, egr_tready on 1,900
@@ -467,8 +535,8 @@ exist yet, its cover begins with "open". Every fix below is in the current
        a saving called an addition, and the 1.0 outline with no word on 1.1.
      - minor
      - Plan corrected to what was built. There are 53 stage gates and 4 skid
-       gates, registers narrower than 32 bits keep their muxes, the skid
-       loads on every pushed beat, and egr_tready reaches only the output
-       register and the occupancy. RTL freeze says that 1.1 keeps the
-       outline.
+       gates (afu_len_crc added 15 more at commit 009482e), registers
+       narrower than 32 bits keep their muxes, the skid loads on every pushed
+       beat, and egr_tready reaches only the output register and the
+       occupancy. RTL freeze of release 1.1 derives the smaller outline.
      - None needed, since the fixes change only text.

@@ -26,7 +26,7 @@ place its own cells right up to the block without a halo.
 
 The LEF abstract blocks M1 to M9 over the whole outline. The top level must
 route around the block on those layers and reach it only at its pins. V9 and
-the Pad layer above M9 are left free. The only supply connections are the 18
+the Pad layer above M9 are left free. The only supply connections are the 24
 bump pads in `Power`_, so no other bump of the top level may land on the
 block.
 
@@ -59,16 +59,20 @@ the channel.
 Power
 -----
 
-The block takes VDD and VSS from 18 bumps over its own area, in 6 columns
-(x = 25.13, 75.13, 125.13, 175.13, 225.13 and 275.13 um) and 3 rows
-(y = 46.12, 96.12 and 146.12 um). The pitch is 50 um both ways,
-and VDD and VSS alternate like a chessboard with VDD at the lower left. Each
-pad is 16 um square.
+The block takes VDD and VSS from 24 bumps over its own area, in 6 columns
+(x = 25.13, 75.13, 125.13, 175.13, 225.13 and 275.13 um) and 4 rows
+(y = 21.12, 71.12, 121.12 and 171.12 um). The pitch is 50 um both ways,
+and VDD and VSS alternate like a chessboard with VDD at the lower left, so
+the north-west bump is VSS and the north-east one VDD. Each pad is 16 um
+square. The top level must place the block so that its 50 um bump array
+falls on these points. Release 1.1 as tagged used 18 bumps in 3 rows
+(y = 46.12, 96.12 and 146.12 um), and a top level built for that map must
+change it.
 
 The LEF gives the supply pins only under these pads. Under each pad lie three
 M9 straps of the pad's net (1.4 um wide, running north to south) and three M8
 straps beneath them (east to west), and each of them is a pin shape 16 um
-long. That makes 27 shapes per net on each layer. The static drop was signed
+long. That makes 36 shapes per net on each layer. The static drop was signed
 off with the supply fed at exactly these points, so a bump that moves, or a
 grid of the top level that feeds the straps elsewhere, needs a new IR run.
 The block routes signals on M1 to M7 only, and M8 and M9 carry only its own
@@ -77,32 +81,31 @@ supply mesh.
 The specification allows 3% of static drop at 1.25 times full load and 3% in
 shift. At full load that is checked as 2.4%. The block's own drop takes the
 share below, and the package, the bumps and any grid of the top level have to
-fit in the rest. At 1.25 times full load the VSS drop inside the block is
-1.25 x 15.5 = 19.4 mV of the 21 mV limit, which leaves only 1.6 mV for
-everything outside the block on that net, and the VDD drop 1.25 x 12.4 =
-15.5 mV, which leaves 5.5 mV. The worst VSS point is at the descriptor macro,
-whose power is the specification's estimate, so a real macro view may move
-it either way.
+fit in the rest. At 1.25 times full load the VDD drop inside the block is
+1.25 x 10.9 = 13.6 mV of the 21 mV limit, which leaves 7.4 mV for everything
+outside the block on that net, and the VSS drop 1.25 x 10.6 = 13.3 mV, which
+leaves 7.7 mV. The worst VDD point is at the descriptor macro, whose power is
+the specification's estimate, so a real macro view may move it either way.
 
 ========= === ============ ====== ===== ====================== =========
 Load      Net Drop         Limit  Share Worst point (um)       Run
 ========= === ============ ====== ===== ====================== =========
-Full load VDD 1.77% (est.) 2.4%   74%   clock buffer of SA     afu
-              12.4 mV                   bank 0, beside its
+Full load VDD 1.55% (est.) 2.4%   65%   descriptor macro,      run 31
+              10.9 mV                   (25.49, 176.26)
+Full load VSS 1.51% (est.) 2.4%   63%   clock buffer of SA     run 31
+              10.6 mV                   bank 0, beside its
                                         macro,
-                                        (261.04, 186.84)
-Full load VSS 2.21% (est.) 2.4%   92%   descriptor macro,      afu
-              15.5 mV                   (25.49, 175.87)
-Shift     VDD 0.74% (est.) 3%     25%   descriptor macro,      afu.shift
-              5.2 mV                    (25.49, 176.26)
-Shift     VSS 0.92% (est.) 3%     31%   descriptor macro,      afu.shift
-              6.5 mV                    (25.49, 175.87)
+                                        (261.04, 186.57)
+Shift     VDD 0.68% (est.) 3%     23%   descriptor macro,      run 31,
+              4.8 mV                    (25.49, 176.26)        shift
+Shift     VSS 0.55% (est.) 3%     18%   SA bank 1 macro,       run 31,
+              3.9 mV                    (275.94, 144.96)       shift
 ========= === ============ ====== ===== ====================== =========
 
 The drop rests on the specification's macro power estimates of 3 mW per
 fakeram7_64x256, 5 mW per fakeram_256x128 and 2 mW per fakeram7_128x64,
-which sign-off takes from ``signoff/afu.limits.toml``, and all four worst
-points lie at or beside a macro. Each run's power is taken over its own window, which is the 800
+which sign-off takes from ``signoff/afu.limits.toml``, and the worst points
+lie at or beside a macro. Each run's power is taken over its own window, which is the 800
 back-to-back packets at full load and the 1,400 shift cycles in shift.
 
 Clocks

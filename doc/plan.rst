@@ -463,6 +463,8 @@ total                                                         53
 
 afu_egress adds four more for its skid entry, one per group, opened by every
 pushed beat (see `Port budgets`_), which makes 57 gates below the root gates.
+afu_len_crc brought 15 more with its narrow delay line at the freeze (commit
+009482e), one a stage and scan group and three for its state and fields.
 
 A stage's enable is built from registered state (adv is a register in
 afu_egress, the valids are registers), never from a port. The gate sits
@@ -504,7 +506,6 @@ These stages keep their hold muxes:
 * the ingress register, whose load reads ing_tvalid, the block's worst
   setup path;
 * the egress output register, whose load reads egr_tready;
-* afu_len_crc, which is not converted yet;
 * registers narrower than 32 bits, and the 32-bit CSR response of
   afu_csr_regs, which loads once an access.
 
@@ -947,7 +948,8 @@ whatever egr_tready does, so it takes gates like the other stages. The
 estimate below counts 36 registers of 64 bits or more, about 55 gates,
 afu_len_crc's among them, and leaves out counters and the CRC state, whose
 own-output logic is not a hold. What was built is in `Stage gates`_, 53 gates
-in seven units and 4 on the skid, with afu_len_crc not converted yet.
+in seven units and 4 on the skid, and afu_len_crc's 15 came with its narrow
+delay line.
 
 **Inverters behind flops.** The SEQ library has no scan flop with a true output.
 SDFH and SDFL have only QN, and DFFHQx4 has Q but no scan twin, so the scan swap
@@ -969,12 +971,12 @@ each entry. One decoder after the line (afu_mask with keep and trailer marks)
 takes 1,305 cells and 122 um2 in a trial synthesis. The skid entry can carry
 the same edges, with the decoder in front of the output register.
 
-This change is made apart from the stage gates and is not in the RTL yet.
-The CRC write then needs its trailer marks from the decoder or its own decode
-of edge_t and edge_l. Both paths and the decoder must be timed on a layout
-before the change is taken, because a register added on either would put the
-first beat at 16 cycles, the limit. Release 1.1 keeps the first beat at 15
-cycles (``FIGURE first_beat_latency``).
+This change was made apart from the stage gates, at commit 009482e, without
+the decoder after the line: keep and mask ride the line with five flags and
+the tag, and the CRC write decodes crc_pos from a register. No register was
+added on either path, so the first beat stays at 15 cycles (``FIGURE
+first_beat_latency``), and sign-off times the CRC write into the skid at
++188.5 ps at SS in run 27.
 
 **Egress skid entries.** adv is set from the occupancy after each cycle, so
 it falls as soon as the egress is full, and a push is never lost. With the
@@ -1335,17 +1337,24 @@ to 440 tracks, all on the pin strips, but lost 26 ps of setup at the tree
 stage. Every pin of a fakeram is on one 46.8 um edge, about eleven a
 micrometre, and no placement changes that.
 
-The M8 and M9 mesh is release 1.0's, with 18 bumps over the smaller die
-against 24. The plan was to measure the drop at placement with estimated
-power and to change the mesh where that asked for it. Sign-off's IR check
-needs routed nets, so the drop was measured on each routed layout instead,
-which takes about eleven minutes from the RTL: 2.04% on VSS in run 24 and
-2.21% in the release run of 1.1 (run 27), against the limit of 2.4% at full
-load. No change to the mesh was needed, but the margin is 0.19 points, at
-the descriptor macro, whose power is the specification's estimate. The
-estimate before routing (``make ir-estimate``, written after the release
-run) reads 1.54% on VSS at the same macro on the release layout's clock tree
-database (run 29).
+The M8 and M9 mesh is release 1.0's. The plan was to measure the drop at
+placement with estimated power and to change the mesh where that asked for
+it. Sign-off's IR check needs routed nets, so the drop was measured on each
+routed layout instead, which takes about eleven minutes from the RTL: 2.04%
+on VSS in run 24 and 2.21% in the release run of 1.1 (run 27), against the
+limit of 2.4% at full load, worst at the descriptor macro.
+
+The cause was the bump grid. It had as many rows as whole 50 um pitches in
+the die's height, which gave release 1.0's 201.15 um four rows and 1.1's
+192.24 um only three. The top row then lay 46 um below the north edge, and
+the north-west bump turned from VSS to VDD. Four rows fit at the same pitch
+with every pad on the die, so the grid now counts the pads that fit (24
+bumps), and the descriptor macro has M6 straps twice as dense. Sign-off
+then reads 1.55% on VDD and 1.51% on VSS at full load (run 31). The
+estimate before routing (``make ir-estimate``, run 29) takes each macro's
+power from its Liberty, about half of what sign-off takes. It reads low at
+the macro corners, so a close call between two bump maps needs the macros'
+sign-off power as well (run 31).
 
 Power
 -----
@@ -1353,8 +1362,9 @@ Power
 The standard-cell rails are on M1 and M2. Straps on M5 and M6 also cross the
 macros' M4 power pins, M7 straps run above them, and an M8 and M9 mesh carries
 the supply from the bumps. The bumps are on a 50 um grid over the block, with
-VDD and VSS alternating. The sign-off power sources are placed on the M9
-straps under each bump's footprint.
+VDD and VSS alternating, and the grid has as many rows and columns as fit
+with every 16 um pad on the die. The sign-off power sources are placed on the
+M9 straps under each bump's footprint.
 
 Static drop scales with current, so the specification's limit of 3% at 1.25
 times full-load power is checked as 3% / 1.25 = 2.4% at the full-load

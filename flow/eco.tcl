@@ -74,7 +74,7 @@ set_dont_use $never_used
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 # Hold goes to the margin at the ends that miss it and no further: ends that meet it keep what they have.
-repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_missed_only
+repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -hold_missed_only
 set_dont_use [concat $never_used {*_SL}]
 
 # Legal placement of the new and resized cells

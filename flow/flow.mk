@@ -89,6 +89,9 @@ ECO_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 # sizes and buffers them up to it.
 ECO_DB ?= $(OUT_DIR)/route.odb
 export ECO_SETUP_MARGIN ?= 33
+# Hold repair may take setup down to the aim itself. In capture mode a length patch register met its
+# setup at 33 ps and its hold at FF at only 15.1 ps, and the setup margin kept hold repair off it (run 33).
+export ECO_HOLD_SETUP_MARGIN ?= 30
 export ECO_HOLD_MARGIN ?= 17
 
 .DELETE_ON_ERROR:
@@ -201,7 +204,7 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 # Timing ECO on the routed layout
 # The parasitics of the database come from a session of their own (flow/extract.tcl).
 $(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
 
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
 	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \

@@ -72,6 +72,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                of run 26's layout     (flow)            (flow)
 29    afu26            see 29  drop before routing,   n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                clock tree database
+31    afu,             working routed, GDS, sign-off  +21.6     0       +16.7     621       0     84,808   12,775 um2
+      signoff_ir               IR, slack and layout
+                               checks
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -135,6 +138,9 @@ Records
   moved; strict x at a constant port, still no proof
 * ``29_ir_estimate.rst``: static drop before routing with estimated power,
   1.41% VDD and 1.54% VSS on the release layout's clock tree database
+* ``31_bump_rows.rst``: four bump rows instead of three and denser M6 over
+  the descriptor macro, static drop at full load from 1.77% VDD and 2.21%
+  VSS to 1.55% and 1.51%
 
 ``runs/signoff.csv`` holds the figures of run 27, written by sign-off's
 ``--record`` (run 20's, for release 1.0, are in the file at tag ``v1.0.1``).
