@@ -181,28 +181,62 @@ A budget is the outside share of the cycle, counted from the mean clock
 arrival at the block's registers (about the clock pin plus the mean insertion
 delay above), and it holds for both directions of a stream. The margin is the
 block's worst slack on the ports of each interface against its budget, with
-the hand-off SDC on the routed block and sign-off's parasitics.
+the hand-off SDC of the corner on the routed block and sign-off's parasitics
+(``afu_func_SS.sdc`` for setup and hold at SS, ``afu_func_FF.sdc`` for hold
+at FF).
 
 ========== ========================= ============= ======== ======== ========
 Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
 ========== ========================= ============= ======== ======== ========
-Stream in  ing\_                     376 ps        +13.3    +55.7    +27.4
-Stream out egr\_                     424 ps        +52.1    +51.3    +11.1
-AXI4-Lite  csr\_                     940 ps of     +398.9   +46.4    +20.0
+Stream in  ing\_                     376 ps        +15.9    +53.0    +23.4
+Stream out egr\_                     424 ps        +54.6    +49.0    +12.9
+AXI4-Lite  csr\_                     940 ps of     +398.9   +49.5    +21.5
                                      clk_csr
-Scan       scan_in, scan_out         470 ps in     +82.3    +65.8    +22.4
+Scan       scan_in, scan_out         470 ps in     +84.9    +63.1    +18.4
                                      func
 ========== ========================= ============= ======== ======== ========
 
-Slack is in ps, from ``make handoff-compare`` on the views of run 27. No port
+Slack is in ps, from ``make handoff-compare`` on the layout of run 27, with
+the budgets written as numbers from each corner's mean arrival. No port
 path behind these margins crosses a macro, so none rests on the typical-only
 SRAM timing. Note that the worst setup paths of the whole block start at the
 stream inputs. At SS sign-off's worst one starts at ing_tuser_len[2]
 (+14.9 ps) and ends at the ingress ready register. The packet pipeline and
 the engine must therefore meet their budgets of 376 and 424 ps.
 
+The same target sets these margins beside the worst slack that a sign-off
+run gives on the same ports, in every check type. A port path is one that
+starts at an input of the interface or ends at one of its outputs. Sign-off's
+``sta.tsv`` keeps only the worst path into each end, so an input is seen
+there only where its path is the worst one into some register. The figures
+are left out when the run's ``report.json`` does not give the hash of this
+``final.def``, or when a file is missing. Against the full run of run 27,
+which still counted its budgets from a reference register, the table reads:
+
+========== ======== ====== ======== ==================
+Interface  Check    Flow   Sign-off Flow less sign-off
+========== ======== ====== ======== ==================
+stream_in  setup SS +15.9  +14.9    +1.0
+stream_in  hold SS  +53.0  +52.5    +0.5
+stream_in  hold FF  +23.4  +23.1    +0.3
+stream_out setup SS +54.6  +53.4    +1.2
+stream_out hold SS  +49.0  +58.6    -9.6
+stream_out hold FF  +12.9  +29.7    -16.8
+axi4_lite  setup SS +398.9 +403.0   -4.1
+axi4_lite  hold SS  +49.5  +49.3    +0.2
+axi4_lite  hold FF  +21.5  +21.6    -0.1
+scan       setup SS +84.9  +83.4    +1.5
+scan       hold SS  +63.1  +61.6    +1.5
+scan       hold FF  +18.4  +18.0    +0.4
+========== ======== ====== ======== ==================
+
+The inputs agree within 1.5 ps. The outputs do not, because that run still
+counted their budgets from a reference register's clock pin. Its +29.7 ps on
+stream_out at FF is on the input egr_tready, and it read the egr\_ outputs
+at +52.6 ps.
+
 Hold at FF gives the smallest margin of this layout on the egr\_ ports,
-+11.1 ps in the hand-off frame. Sign-off, with its own port budgets, reads
++12.9 ps in the hand-off frame. Sign-off, with its own port budgets, reads
 the block's worst hold at FF as +15.2 ps, on a scan link inside the block
 (``u_back_end.u_egress.out_side[3]`` to ``u_back_end.u_shift_head.current_q[333]``),
 the same in every mode. The flow's own timing read the egress outputs at
@@ -234,9 +268,12 @@ to the handshake outputs are held to the clock budget instead of the longer
 The models hold no test mode, so scan timing comes from the SDC alone.
 
 We compared the models with the routed block once, on sample ports of each
-interface (``make handoff-compare``). Both sides read the hand-off
-``afu_func.sdc`` with its port delays counted from the clock pin, which is how
-the top level sees the block. The routed side is ``final.odb`` with sign-off's
+interface (``make handoff-compare``). Both sides read the functional
+constraints in the pin frame, with the port delays counted from the clock pin,
+which is how the top level sees the block. That file is
+``constraints/func.sdc`` as read in a session where the trees count as not
+built, so every port delay is its plain budget, with the clocks propagated.
+The routed side is ``final.odb`` with sign-off's
 parasitics, and the model side is a one-cell top made of ``afu.lef``,
 ``afu_CORNER.lib`` and the same drivers and loads. Inputs read about one
 insertion delay short at hold in this frame, and outputs at setup, because
@@ -319,7 +356,7 @@ tester may change scan_in from 0 to 4 ns after the edge, and scan_out is valid
 from 6 ns after the edge until the next one. The other inputs and outputs
 have a budget of 1 ns against clk_test0 in shift and 4 ns in capture.
 ``afu_scan_test.json`` gives these windows for each chain, read from the
-hand-off SDC.
+shift and capture constraints in the pin frame (see `Timing models`_).
 
 MBIST
 -----
@@ -407,12 +444,12 @@ Parasitics            ``afu_SS.spef``,         211.3 MB  Sign-off's extraction o
                       ``afu_FF.spef``          each      run
 Timing abstract       ``afu_SS.lib``,          4.2 MB    Written one corner a session, from
                       ``afu_FF.lib``           each      the SDC without its driving cell
-Constraints           ``afu_MODE.sdc``         0.74 to   func, shift, capture and mbist, as
-                                               0.75 MB   the timer read them
+Constraints           ``afu_MODE_SS.sdc``,     0.50 to   func, shift, capture and mbist, as
+                      ``afu_MODE_FF.sdc``      0.51 MB   the timer read them at each corner
                                                each
 Chains and groups     ``afu_scan_chains.json`` 2.8 MB    Every chain, its pins, group, test
                                                          clock and flop order
-Tester timing         ``afu_scan_test.json``   15.8 kB   Clocks, pin states and pin windows
+Tester timing         ``afu_scan_test.json``   11.0 kB   Clocks, pin states and pin windows
                                                          of shift and capture, per chain
 Spare cells           ``afu_spares.csv``       68.7 kB   Every spare cell, its place and tie
                                                          net (`Spare cells`_)
@@ -443,12 +480,16 @@ ASAP7's extraction rules hold a single RC model, so the SS and FF files carry
 the same wires either way. The timing models are timed on these files.
 
 The SDC files are the constraints as the timer read them on the final
-database. Port budgets are written against the reference register that
-sign-off's ``at_mean_arrival`` chose, so the files need nothing from the
-sign-off installation. ``flow/sdc_check.tcl`` proves that. It reads all four
-on the hand-off netlist in a session that has never loaded sign-off's SDC
-procedures, and it fails on any mention of them, any error or any constraint
-that matches nothing.
+database, one file for each mode and corner. Every port delay is written as a
+number, the budget moved by the mean clock arrival of that corner, so the SS
+files hold for setup and hold at SS and the FF files for hold at FF, and
+neither is right at the other corner. Each corner is read in a session of its
+own with that corner's SPEF read before the constraints, as sign-off reads
+them. The files need nothing from the sign-off installation or the budget
+procedures of ``constraints/``. ``flow/sdc_check.tcl`` proves that. It reads
+all eight on the hand-off netlist in a session that has never loaded sign-off's
+SDC procedures, and it fails on any mention of them or of the budget
+procedures, any error or any constraint that matches nothing.
 
 The chain file is described in *Project checks of the afu layout*, section
 "Scan chain definitions", and is checked as it is written.
@@ -474,7 +515,10 @@ sign-off runs, and ``make clock-tree`` with ``CLOCK_SPEF`` on the hand-off
 parasitics. ``make signoff`` runs all of these but the comparison. ``make
 handoff-tables`` then prints every table of this page from the build, and the
 comparison tables are also kept in
-``build/afu/handoff_work/compare/tables.rst``.
+``build/afu/handoff_work/compare/tables.rst``. The comparison with sign-off
+takes the full run, and ``COMPARE_REPORT`` can name the ``report.json`` of
+another run of the same layout. ``make handoff-compare-signoff`` prints that
+table again from the routed logs of the last comparison.
 
 Not checked
 -----------
@@ -488,5 +532,5 @@ Not checked
 * The comparison covers 14 sample ports, not every port.
 * The capture skew of 19 ps between the test clock pins is the block's own
   hold slack. It was not run in a top level.
-* Hold at FF on the egr\_ pins (+11.1 ps in the hand-off frame) has not been
+* Hold at FF on the egr\_ pins (+12.9 ps in the hand-off frame) has not been
   timed with a top level's parasitics.

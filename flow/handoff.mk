@@ -15,12 +15,14 @@ run_layout = python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).ge
     $(1)report.json $(IR_LAYOUT)
 
 HANDOFF_COPIES := $(foreach type,odb def gds v,$(VIEW).$(type))
-HANDOFF_SDC := $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc)
+HANDOFF_SDC := $(foreach corner,SS FF,$(foreach mode,$(MODES),$(VIEW)_$(mode)_$(corner).sdc))
+PIN_SDC := $(foreach mode,$(MODES),$(HANDOFF_WORK)/pins_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(VIEW)_SS.spef $(VIEW)_FF.spef \
     $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_scan_chains.json $(VIEW)_scan_test.json $(VIEW)_spares.csv
 HANDOFF_CHECKS := $(foreach check,gds pg_netlist sdc,$(HANDOFF_WORK)/$(check).ok)
 
-.PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-tables handoff-checks-fail signoff signoff-full
+.PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-compare-signoff handoff-tables handoff-checks-fail \
+    signoff signoff-full
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-ir-full handoff-ir-shift
 	@echo "handoff: views in $(HANDOFF_DIR)"
@@ -43,14 +45,30 @@ $(HANDOFF_WORK)/bump_pads.txt: $(OUT_DIR)/final.def scripts/bump_pads.py scripts
 	@mkdir -p $(@D)
 	python3 scripts/bump_pads.py $< $@
 
-# Abstract, netlist with supplies, constraints as read, and the flow's own extraction
-$(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(HANDOFF_WORK)/extracted.spef &: $(OUT_DIR)/final.def $(HANDOFF_WORK)/bump_pads.txt \
+# Abstract, netlist with supplies, and the flow's own extraction
+$(VIEW).lef $(VIEW)_pg.v $(HANDOFF_WORK)/extracted.spef &: $(OUT_DIR)/final.def $(HANDOFF_WORK)/bump_pads.txt \
         flow/handoff.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) EXTRACTED_SPEF=$(HANDOFF_WORK)/extracted.spef CORNERS=slow \
-	    BUMP_PADS=$(HANDOFF_WORK)/bump_pads.txt TIMING_MODES="$(MODES)" \
-	    $(call run_stage,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+	    BUMP_PADS=$(HANDOFF_WORK)/bump_pads.txt $(call run_stage,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
 	grep -h '^handoff' $(HANDOFF_WORK)/handoff.log
+
+# Constraints as read, one session a corner
+# Each port delay is a number that counts from the mean clock arrival at one corner, so every mode
+# has a file for SS and one for FF. The pin frame holds the plain budgets from the clock pins, for
+# the tester's windows and the model comparison.
+CORNER_SS := slow
+CORNER_FF := fast
+$(foreach mode,$(MODES),$(VIEW)_$(mode)_%.sdc): $(VIEW)_%.spef $(OUT_DIR)/final.def flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	FINAL_DB=$(FINAL_DB) SPEF=$< CORNERS=$(CORNER_$*) TIMING_MODES="$(MODES)" SDC_NAME=$(VIEW)_MODE_$*.sdc \
+	    $(call run_stage,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_$*.log)
+	grep -h '^handoff sdc' $(HANDOFF_WORK)/handoff_sdc_$*.log
+
+$(PIN_SDC) &: $(OUT_DIR)/final.def flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_WORK)
+	FINAL_DB=$(FINAL_DB) PIN_FRAME=1 CORNERS=slow TIMING_MODES="$(MODES)" SDC_NAME=$(HANDOFF_WORK)/pins_MODE.sdc \
+	    $(call run_stage,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_pins.log)
+	grep -h '^handoff sdc' $(HANDOFF_WORK)/handoff_sdc_pins.log
 
 $(HANDOFF_WORK)/pg_netlist.ok: $(VIEW)_pg.v $(VIEW).def scripts/check_pg_netlist.py
 	python3 scripts/check_pg_netlist.py $(VIEW)_pg.v $(VIEW).def
@@ -74,22 +92,24 @@ $(VIEW)_%.spef: $(HANDOFF_WORK)/extracted.spef $(IR_LAYOUT) $(wildcard $(FULL_RU
 # Timing models, one session a corner
 # The model's SDC is func.sdc without set_driving_cell. write_timing_model would otherwise add the
 # clock port's driver to every arc, and the top level would read hold about 25 ps too good.
-MODEL_CORNER_SS := slow
-MODEL_CORNER_FF := fast
 $(HANDOFF_WORK)/model.sdc: constraints/func.sdc $(SDC_FILES) scripts/model_sdc.py
 	@mkdir -p $(@D)
 	python3 scripts/model_sdc.py constraints/func.sdc $@
 
 $(VIEW)_%.lib: $(VIEW)_%.spef $(HANDOFF_WORK)/model.sdc $(OUT_DIR)/final.def flow/timing_model.tcl $(LAYOUT_COMMON)
-	FINAL_DB=$(FINAL_DB) SDC=$(HANDOFF_WORK)/model.sdc CORNERS=$(MODEL_CORNER_$*) SPEF=$< MODEL=$@ \
+	FINAL_DB=$(FINAL_DB) SDC=$(HANDOFF_WORK)/model.sdc CORNERS=$(CORNER_$*) SPEF=$< MODEL=$@ \
 	    MODEL_NAME=$(DESIGN)_$* $(call run_stage,flow/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
 	grep -h '^timing model' $(HANDOFF_WORK)/timing_model_$*.log
 
 # Timing models against the routed block
 # Run once for each new layout. Both sides time sample ports of every interface with port delays from
-# the clock pin. The routed side also gives the margins at the port budgets and the hold between scan
-# groups in capture.
+# the clock pin. The routed side also gives the margins at the port budgets of each corner and the
+# hold between scan groups in capture. Its margins are set beside sign-off's worst slack on the same
+# ports, from the full run or from the run whose report COMPARE_REPORT names, and
+# handoff-compare-signoff prints that table again from the routed logs.
 COMPARE_DIR = $(HANDOFF_WORK)/compare
+COMPARE_REPORT ?= $(WORKLOAD_REPORT)
+COMPARE_RUN = $(dir $(COMPARE_REPORT))
 SAMPLE_PORTS := stream_in ing_tvalid stream_in ing_tdata[0] stream_in ing_tready \
     stream_out egr_tready stream_out egr_tdata[0] stream_out egr_tvalid \
     axi4_lite csr_awvalid axi4_lite csr_wdata[0] axi4_lite csr_rdata[0] axi4_lite csr_bvalid \
@@ -97,13 +117,22 @@ SAMPLE_PORTS := stream_in ing_tvalid stream_in ing_tdata[0] stream_in ing_tready
 INTERFACES := stream_in ing_* stream_out egr_* axi4_lite csr_* scan {scan_in* scan_out*}
 COMPARE_SETTINGS = SAMPLE_PORTS="$(SAMPLE_PORTS)" INTERFACES="$(INTERFACES)"
 
-handoff-compare: $(VIEW).lef $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_SS.spef $(VIEW)_FF.spef $(HANDOFF_SDC) $(VIEW).v \
-        scripts/model_compare.py flow/model_compare.tcl
-	python3 scripts/model_compare.py prepare $(VIEW)_func.sdc $(VIEW)_capture.sdc $(VIEW).v $(COMPARE_DIR)
+# signoff_ports(run): the routed margins beside the run's worst slack on the same ports
+define signoff_ports
+	@layout=$$(sha256sum $(IR_LAYOUT) | cut -d' ' -f1); \
+	if [ ! -f $(1)report.json ]; then state="$(1)report.json is missing"; \
+	elif [ "$$($(call run_layout,$(1)) 2>/dev/null)" = "$$layout" ]; then state=same; \
+	else state="$(1)report.json does not give $(IR_LAYOUT) with this layout's hash"; fi; \
+	python3 scripts/model_compare.py signoff $(1) "$$state" "$(INTERFACES)" $(COMPARE_DIR)/routed_SS.log $(COMPARE_DIR)/routed_FF.log
+endef
+
+handoff-compare: $(VIEW).lef $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_SS.spef $(VIEW)_FF.spef $(VIEW)_func_SS.sdc $(VIEW)_func_FF.sdc \
+        $(HANDOFF_WORK)/pins_func.sdc $(HANDOFF_WORK)/pins_capture.sdc $(VIEW).v scripts/model_compare.py flow/model_compare.tcl
+	python3 scripts/model_compare.py prepare $(HANDOFF_WORK)/pins_func.sdc $(HANDOFF_WORK)/pins_capture.sdc $(VIEW).v $(COMPARE_DIR)
 	for pair in slow:SS fast:FF; do \
 	    corner=$${pair%:*}; tag=$${pair#*:}; \
 	    CORNERS=$$corner FINAL_DB=$(FINAL_DB) SPEF=$(VIEW)_$$tag.spef PORTS_SDC=$(COMPARE_DIR)/ports_routed.sdc \
-	        BUDGET_SDC=$(VIEW)_func.sdc GROUPS_SDC=$(COMPARE_DIR)/groups.sdc $(COMPARE_SETTINGS) \
+	        BUDGET_SDC=$(VIEW)_func_$$tag.sdc GROUPS_SDC=$(COMPARE_DIR)/groups.sdc $(COMPARE_SETTINGS) \
 	        $(call run_stage,flow/model_compare.tcl,$(COMPARE_DIR)/routed_$$tag.log) || exit 1; \
 	    CORNERS=$$corner MODEL_LIB=$(VIEW)_$$tag.lib MODEL_LEF=$(VIEW).lef WRAPPER=$(COMPARE_DIR)/wrapper.v \
 	        PORTS_SDC=$(COMPARE_DIR)/ports_abstract.sdc $(COMPARE_SETTINGS) \
@@ -111,7 +140,12 @@ handoff-compare: $(VIEW).lef $(VIEW)_SS.lib $(VIEW)_FF.lib $(VIEW)_SS.spef $(VIE
 	done
 	python3 scripts/model_compare.py table $(COMPARE_DIR)/routed_SS.log $(COMPARE_DIR)/routed_FF.log \
 	    $(COMPARE_DIR)/model_SS.log $(COMPARE_DIR)/model_FF.log > $(COMPARE_DIR)/tables.rst
+	@echo >> $(COMPARE_DIR)/tables.rst
+	$(call signoff_ports,$(COMPARE_RUN)) >> $(COMPARE_DIR)/tables.rst
 	cat $(COMPARE_DIR)/tables.rst
+
+handoff-compare-signoff:
+	$(call signoff_ports,$(COMPARE_RUN))
 
 # Figure tables of the integration notes, from the views, the clock tree logs and the sign-off runs
 handoff-tables:
@@ -123,8 +157,8 @@ $(VIEW)_scan_chains.json: $(OUT_DIR)/final.def scripts/scan_chains.tcl scripts/c
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory scan-chains CHECK_DB=$(FINAL_DB) SCAN_CHAINS=$@ CHECK_LOGS=$(HANDOFF_WORK)
 
-$(VIEW)_scan_test.json: $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc scripts/scan_test.py
-	python3 scripts/scan_test.py $(VIEW)_scan_chains.json $(VIEW)_shift.sdc $(VIEW)_capture.sdc $@
+$(VIEW)_scan_test.json: $(VIEW)_scan_chains.json $(HANDOFF_WORK)/pins_shift.sdc $(HANDOFF_WORK)/pins_capture.sdc scripts/scan_test.py
+	python3 scripts/scan_test.py $(VIEW)_scan_chains.json $(HANDOFF_WORK)/pins_shift.sdc $(HANDOFF_WORK)/pins_capture.sdc $@
 
 # Spare cells for metal-only changes, checked as they are listed
 $(VIEW)_spares.csv: $(OUT_DIR)/final.def scripts/spare_cells.tcl
@@ -185,6 +219,10 @@ handoff-checks-fail:
 	    tests/cases/scan_test_shift_no_enable.sdc tests/cases/scan_test_capture.sdc $(HANDOFF_CASES)/scan_test.json)
 	$(call handoff_expect,fail,model-sdc,python3 scripts/model_sdc.py tests/cases/model_sdc_no_driver.sdc $(HANDOFF_CASES)/model.sdc)
 	$(call handoff_expect,fail,model-compare,python3 scripts/model_compare.py table tests/cases/model_compare_partial.log)
+	$(call handoff_expect,fail,model-compare-reference,python3 scripts/model_compare.py prepare tests/cases/model_compare_reference_pin.sdc \
+	    tests/cases/scan_test_capture.sdc tests/cases/sdc_check_netlist.v $(HANDOFF_CASES)/compare)
+	$(call handoff_expect,fail,model-compare-ideal,python3 scripts/model_compare.py prepare tests/cases/model_compare_ideal_clock.sdc \
+	    tests/cases/scan_test_capture.sdc tests/cases/sdc_check_netlist.v $(HANDOFF_CASES)/compare)
 	$(call handoff_expect,fail,sdc-check,NETLIST=tests/cases/sdc_check_netlist.v SDC_FILES=tests/cases/sdc_check_signoff.sdc \
 	    CORNERS=slow $(LAYOUT) flow/sdc_check.tcl)
 	@test ! -f $(HANDOFF_CASES)/failed || { echo "handoff-checks-fail: FAIL"; exit 1; }

@@ -1,6 +1,5 @@
-# Abstract, netlists, constraints and parasitics of the final database for the NIC top level
+# Abstract, netlists and parasitics of the final database for the NIC top level
 
-set ::clock_tree_built 1
 source flow/setup.tcl
 read_db $::env(FINAL_DB)
 set views $::env(HANDOFF_DIR)
@@ -57,13 +56,6 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # Netlist with supplies, for LVS at the top level
 write_verilog -include_pwr_gnd $views/${design}_pg.v
-
-# Constraints of every mode
-read_constraints
-source $platform/setRC.tcl
-foreach mode $::env(TIMING_MODES) {
-    write_sdc -mode $mode $views/${design}_$mode.sdc
-}
 
 # Parasitics
 # The platform's rules hold one model, so this one extraction serves the SS and the FF view.

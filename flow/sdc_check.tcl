@@ -1,4 +1,4 @@
-# Read the hand-off SDC of every mode on the hand-off netlist, without sign-off's SDC procedures
+# Read the hand-off SDC of every mode and corner on the hand-off netlist, without sign-off's SDC procedures
 
 source flow/setup.tcl
 read_verilog $::env(NETLIST)
@@ -11,11 +11,11 @@ if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] 
 
 set failed 0
 foreach path $::env(SDC_FILES) {
-    set mode [lindex [split [file rootname [file tail $path]] _] end]
+    set mode [regsub {^[^_]*_} [file rootname [file tail $path]] {}]
     set file [open $path]
     set text [read $file]
     close $file
-    if {[regexp {signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|\$::} $text found]} {
+    if {[regexp {signoff|at_mean_arrival|clock_arrival|clock_window|port_delay|\$::} $text found]} {
         puts "sdc check: $mode: FAIL, [file tail $path] refers to \"$found\""
         incr failed
         continue

@@ -1,4 +1,4 @@
-"""Tester view of the scan chains, from the chain file and the hand-off SDC of shift and capture."""
+"""Tester view of the scan chains, from the chain file and the SDC of shift and capture in the pin frame."""
 
 import json
 import re
@@ -36,9 +36,8 @@ def read_mode(path):
         elif words[0] in ("set_input_delay", "set_output_delay") and re.search(r"scan_(in|out)\[", command):
             side = "max" if " -max" in command else "min"
             clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", command).group(1)
-            reference = re.search(r"-reference_pin \[get_pins \{(\S+)\}\]", command)
             for port in ports(command):
-                entry = delays.setdefault(port, {"clock": clock, "reference_pin": reference.group(1) if reference else None})
+                entry = delays.setdefault(port, {"clock": clock})
                 entry[side] = float(words[1]) / 1000
     if not clocks:
         fail(f"{path} creates no clock")
@@ -64,7 +63,8 @@ def main():
         fail("scan_en must be 1 in shift and 0 in capture")
 
     # A scan_in window is when the tester may change the pin, and a scan_out window when it can strobe
-    # it, both in ns from the chain's clock edge at the SDC's reference register.
+    # it, both in ns from the chain's clock edge at the mean arrival of its registers. The SDC must
+    # therefore hold the plain budgets, as in the pin frame.
     chains = []
     for chain in definition["chains"]:
         record = {key: chain[key] for key in ("chain", "group", "scan_in", "scan_out", "test_clock", "length")}
@@ -84,7 +84,6 @@ def main():
                     windows[kind] = {"valid_from": round(clock["period"] - delay["max"], 4),
                                      "valid_until": round(clock["period"] + delay["min"], 4)}
                 windows[kind]["clock"] = delay["clock"]
-                windows[kind]["reference_pin"] = delay["reference_pin"]
             record[mode] = windows
         chains.append(record)
 
