@@ -77,6 +77,41 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -hold_missed_only
 set_dont_use [concat $never_used {*_SL}]
 
+# Hold ends that repair left under the margin
+# repair_hold buffers the net that drives a missing end, and where that net also carries paths with
+# little setup it stops. Here the buffer goes on one input pin of the end's path, the one nearest the
+# end whose own setup slack covers the margin and the buffer's delay at SS, so that it delays no
+# path with less setup. In run 33 a capture-mode end stayed at +15.0 ps at FF behind a full adder
+# whose other input carried the setup path.
+set pin_buffers 0
+set seen_ends {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen_ends $end] || [[get_property $path endpoint] is_top_level_port]} continue
+    dict set seen_ends $end 1
+    set chosen ""
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+        if {[get_property $pin slack_max] >= $::env(ECO_HOLD_SETUP_MARGIN) + $::env(ECO_HOLD_PIN_SETUP)} {
+            set chosen $pin
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts [format "eco: hold at %s left at %.1f ps, no pin on its path has the setup" $end [get_property $path slack]]
+        continue
+    }
+    incr pin_buffers
+    set pin_name [get_full_name $chosen]
+    lassign [[$block findInst [file dirname $pin_name]] getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_HOLD_PIN_CELL) -load_pins $chosen -buffer_name eco_hold_$pin_buffers \
+        -net_name eco_hold_$pin_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts [format "eco: hold at %s, %.1f ps: eco_hold_%d on %s (%.1f ps of setup)" $end [get_property $path slack] \
+        $pin_buffers $pin_name [get_property $chosen slack_max]]
+}
+
 # Legal placement of the new and resized cells
 # Every other cell is locked while the legalizer runs, and placed again after it.
 set locked {}

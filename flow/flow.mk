@@ -92,6 +92,10 @@ export ECO_SETUP_MARGIN ?= 33
 # Hold repair may take setup down to the aim itself. In capture mode a length patch register met its
 # setup at 33 ps and its hold at FF at only 15.1 ps, and the setup margin kept hold repair off it (run 33).
 export ECO_HOLD_SETUP_MARGIN ?= 30
+# A hold end that repair leaves under the margin gets this buffer on the input pin of its path
+# nearest the end that has the setup margin and ECO_HOLD_PIN_SETUP ps more for the buffer at SS.
+export ECO_HOLD_PIN_CELL ?= BUFx2_ASAP7_75t_R
+export ECO_HOLD_PIN_SETUP ?= 40
 export ECO_HOLD_MARGIN ?= 17
 
 .DELETE_ON_ERROR:
@@ -204,7 +208,7 @@ $(OUT_DIR)/final.def: $(OUT_DIR)/final.inputs
 # Timing ECO on the routed layout
 # The parasitics of the database come from a session of their own (flow/extract.tcl).
 $(OUT_DIR)/eco.inputs: $(ECO_DB) flow/eco.tcl flow/extract.tcl flow/load_routed.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
+	$(call hash_inputs,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_HOLD_PIN_CELL=$(ECO_HOLD_PIN_CELL) ECO_HOLD_PIN_SETUP=$(ECO_HOLD_PIN_SETUP) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" $(ECO_TIMING))
 
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.inputs
 	EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(OUT_DIR)/eco_input.spef \
