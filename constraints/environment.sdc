@@ -35,6 +35,10 @@ proc clock_window {clock} {
     set clock [lindex [get_clocks $clock] 0]
     set_propagated_clock $clock
     set name [get_name $clock]
+    # Sign-off's early run keeps its clocks ideal, and there the budgets stay as they are written.
+    if {![$clock is_propagated]} {
+        return $port_windows($name)
+    }
     set scene [expr {[info exists ::port_scene] ? [list -scene $::port_scene] : {}}]
     set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
     set early_total 0.0
