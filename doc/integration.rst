@@ -8,8 +8,8 @@ reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
 smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
-The figures below come from the release run of release 1.1, commit 755bc89,
-run 27 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
+The figures below come from the release run of release 1.2, commit 59c2cd6,
+run 34 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
 and ``afu.shift``), through the
 hand-off views that ``make handoff`` writes from its final database. A later
 layout will change them, so every table here is printed from a build by
@@ -56,6 +56,18 @@ The engine should put its egr\_ pins within the same 93 um band of its own
 west edge, so that the 913 wires between the two blocks run straight across
 the channel.
 
+Every output pin is driven by one BUFx4_ASAP7_75t_R, the cell that the
+specification's limits give the outside as the driver of every input, so
+both directions of a stream see the same strength. The constraints and the
+timing models load each output with 4 fF. A top-level wire of a few tens of
+microns between the blocks adds a few femtofarads, well inside the cell's
+Liberty limit of 184 fF. The flow keeps these buffers as they are through
+repair and the ECO, and pads hold on an output path ahead of the buffer, so
+a top level that re-times the ports sees the same cell on every output.
+This holds for all 970 outputs, the two constant ones (csr_bresp[0] and
+csr_rresp[0]) too, whose buffer takes a tie cell. Each input pin drives one
+buffer input inside the block.
+
 Power
 -----
 
@@ -83,22 +95,22 @@ shift. At full load that is checked as 2.4%. The block's own drop takes the
 share below, and the package, the bumps and any grid of the top level have to
 fit in the rest. At 1.25 times full load the VDD drop inside the block is
 1.25 x 10.9 = 13.6 mV of the 21 mV limit, which leaves 7.4 mV for everything
-outside the block on that net, and the VSS drop 1.25 x 10.6 = 13.3 mV, which
-leaves 7.7 mV. The worst VDD point is at the descriptor macro, whose power is
+outside the block on that net, and the VSS drop 1.25 x 9.6 = 12.0 mV, which
+leaves 9.0 mV. The worst VDD point is at the descriptor macro, whose power is
 the specification's estimate, so a real macro view may move it either way.
 
 ========= === ============ ====== ===== ====================== =========
 Load      Net Drop         Limit  Share Worst point (um)       Run
 ========= === ============ ====== ===== ====================== =========
-Full load VDD 1.55% (est.) 2.4%   65%   descriptor macro,      run 31
+Full load VDD 1.56% (est.) 2.4%   65%   descriptor macro,      run 34
               10.9 mV                   (25.49, 176.26)
-Full load VSS 1.51% (est.) 2.4%   63%   clock buffer of SA     run 31
-              10.6 mV                   bank 0, beside its
+Full load VSS 1.37% (est.) 2.4%   57%   clock buffer of SA     run 34
+              9.6 mV                    bank 0, beside its
                                         macro,
                                         (261.04, 186.57)
-Shift     VDD 0.68% (est.) 3%     23%   descriptor macro,      run 31,
+Shift     VDD 0.68% (est.) 3%     23%   descriptor macro,      run 34,
               4.8 mV                    (25.49, 176.26)        shift
-Shift     VSS 0.55% (est.) 3%     18%   SA bank 1 macro,       run 31,
+Shift     VSS 0.55% (est.) 3%     18%   SA bank 1 macro,       run 34,
               3.9 mV                    (275.94, 144.96)       shift
 ========= === ============ ====== ===== ====================== =========
 
@@ -116,32 +128,32 @@ top level delivers each clock to its pin and balances its own registers
 against the insertion delay below. The Liberty models carry the same delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, so
 the top level's tree builder can see it. The figures are the clock arrival
-at the registers, from the clock tree check of run 27 on the hand-off
+at the registers, from the clock tree check of run 34 on the hand-off
 parasitics (``clock_tree_MODE_CORNER.log``).
 
 ============ ============= ========= ====== ============== ===============
 Clock        Frequency     Source    Corner Mean (ps)      Range (ps)
 ============ ============= ========= ====== ============== ===============
-clk_core     1.0625 GHz    NIC PLL,  SS     497.0          396.6 to 529.2
-                           core tree FF     291.8          234.3 to 312.2
-clk_csr      531.25 MHz    same PLL, SS     333.7          282.5 to 336.2
-                           fabric    FF     200.4          172.8 to 202.6
+clk_core     1.0625 GHz    NIC PLL,  SS     496.9          404.0 to 532.5
+                           core tree FF     290.9          231.6 to 312.7
+clk_csr      531.25 MHz    same PLL, SS     399.9          344.2 to 402.9
+                           fabric    FF     242.8          210.9 to 244.2
                            tree
-clk_test0..3 100 MHz       tester    SS     495.2 to 507.7 392.5 to 529.8
-                                     FF     289.8 to 298.7 234.9 to 312.9
+clk_test0..3 100 MHz       tester    SS     492.7 to 510.9 404.6 to 541.4
+                                     FF     284.9 to 302.7 232.3 to 318.0
 ============ ============= ========= ====== ============== ===============
 
 The mean is that of the late arrivals, and the range runs from the earliest
 early arrival to the latest late one. The eleven macros are left out. In the
-functional mode their clock pins see 350.8 to 543.5 ps at SS and 212.3 to
-332.7 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
+functional mode their clock pins see 354.1 to 444.4 ps at SS and 216.4 to
+265.6 ps at FF. clk_csr is asynchronous to clk_core inside the block, so the
 two need no phase relation at the top level.
 
 In capture all four test clocks pulse together, and a skew between their
 pins adds to the hold paths between scan groups. With each pin timed as a
 clock of its own, the worst hold slack from one group into another in capture
-is +19.4 ps at FF (clk_test2 into clk_test0) and +47.0 ps at SS (clk_test3
-into clk_test0). The four test clock pins must therefore arrive within 19 ps
+is +17.4 ps at FF (clk_test1 into clk_test0) and +49.9 ps at SS (clk_test0
+into clk_test1). The four test clock pins must therefore arrive within 17 ps
 of each other at FF. One source and matched routes to the four pins are the
 simplest way to meet that.
 
@@ -188,21 +200,19 @@ at FF).
 ========== ========================= ============= ======== ======== ========
 Interface  Ports                     Budget        Setup SS Hold SS  Hold FF
 ========== ========================= ============= ======== ======== ========
-Stream in  ing\_                     376 ps        +15.9    +53.0    +23.4
-Stream out egr\_                     424 ps        +54.6    +49.0    +12.9
-AXI4-Lite  csr\_                     940 ps of     +398.9   +49.5    +21.5
+Stream in  ing\_                     376 ps        +36.6    +69.3    +23.2
+Stream out egr\_                     424 ps        +38.8    +44.1    +21.2
+AXI4-Lite  csr\_                     940 ps of     +39.7    +94.4    +37.1
                                      clk_csr
-Scan       scan_in, scan_out         470 ps in     +84.9    +63.1    +18.4
+Scan       scan_in, scan_out         470 ps in     +42.1    +96.2    +44.6
                                      func
 ========== ========================= ============= ======== ======== ========
 
-Slack is in ps, from ``make handoff-compare`` on the layout of run 27, with
-the budgets written as numbers from each corner's mean arrival. No port
+Slack is in ps, from ``make handoff-compare`` on the views of run 34. No port
 path behind these margins crosses a macro, so none rests on the typical-only
-SRAM timing. Note that the worst setup paths of the whole block start at the
-stream inputs. At SS sign-off's worst one starts at ing_tuser_len[2]
-(+14.9 ps) and ends at the ingress ready register. The packet pipeline and
-the engine must therefore meet their budgets of 376 and 424 ps.
+SRAM timing. At SS sign-off's worst path of the whole block starts at
+ing_tuser_len[4] (+36.8 ps) and ends at the ingress ready register. The
+packet pipeline and the engine must meet their budgets of 376 and 424 ps.
 
 The same target sets these margins beside the worst slack that a sign-off
 run gives on the same ports, in every check type. A port path is one that
@@ -210,41 +220,35 @@ starts at an input of the interface or ends at one of its outputs. Sign-off's
 ``sta.tsv`` keeps only the worst path into each end, so an input is seen
 there only where its path is the worst one into some register. The figures
 are left out when the run's ``report.json`` does not give the hash of this
-``final.def``, or when a file is missing. Against the full run of run 27,
-which still counted its budgets from a reference register, the table reads:
+``final.def``, or when a file is missing. For the full run of run 34:
 
 ========== ======== ====== ======== ==================
 Interface  Check    Flow   Sign-off Flow less sign-off
 ========== ======== ====== ======== ==================
-stream_in  setup SS +15.9  +14.9    +1.0
-stream_in  hold SS  +53.0  +52.5    +0.5
-stream_in  hold FF  +23.4  +23.1    +0.3
-stream_out setup SS +54.6  +53.4    +1.2
-stream_out hold SS  +49.0  +58.6    -9.6
-stream_out hold FF  +12.9  +29.7    -16.8
-axi4_lite  setup SS +398.9 +403.0   -4.1
-axi4_lite  hold SS  +49.5  +49.3    +0.2
-axi4_lite  hold FF  +21.5  +21.6    -0.1
-scan       setup SS +84.9  +83.4    +1.5
-scan       hold SS  +63.1  +61.6    +1.5
-scan       hold FF  +18.4  +18.0    +0.4
+stream_in  setup SS +36.6  +36.8    -0.2
+stream_in  hold SS  +69.3  +68.8    +0.5
+stream_in  hold FF  +23.2  +24.9    -1.7
+stream_out setup SS +38.8  +38.0    +0.8
+stream_out hold SS  +44.1  +49.2    -5.1
+stream_out hold FF  +21.2  +20.9    +0.3
+axi4_lite  setup SS +39.7  +39.0    +0.7
+axi4_lite  hold SS  +94.4  +93.6    +0.8
+axi4_lite  hold FF  +37.1  +36.8    +0.3
+scan       setup SS +42.1  +41.2    +0.9
+scan       hold SS  +96.2  +95.4    +0.8
+scan       hold FF  +44.6  +44.3    +0.3
 ========== ======== ====== ======== ==================
 
-The inputs agree within 1.5 ps. The outputs do not, because that run still
-counted their budgets from a reference register's clock pin. Its +29.7 ps on
-stream_out at FF is on the input egr_tready, and it read the egr\_ outputs
-at +52.6 ps.
-
-Hold at FF gives the smallest margin of this layout on the egr\_ ports,
-+12.9 ps in the hand-off frame. Sign-off, with its own port budgets, reads
-the block's worst hold at FF as +15.2 ps, on a scan link inside the block
-(``u_back_end.u_egress.out_side[3]`` to ``u_back_end.u_shift_head.current_q[333]``),
-the same in every mode. The flow's own timing read the egress outputs at
-+12.0 ps before its ECO stage, which then padded them and sized 11 of their
-port buffers down to delay cells (HB1xp67). A top level can lose a few
-picoseconds of these margins to its own parasitics, so it must time hold at
-FF on the egr\_ pins with its own extraction, and give them the delay that
-its own budget needs.
+Ten of the twelve agree within 1 ps, and in the other two the hand-off frame
+reads lower than sign-off. Hold at FF gives the smallest margin on the egr\_
+ports, +21.2 ps, above the +15 ps that the top level is given. Each output
+is driven by a BUFx4_ASAP7_75t_R (see `Pins`_), and the flow pads hold on an
+output path ahead of that buffer. Sign-off reads the block's worst hold at FF
+as +16.2 ps, on a scan link inside the block
+(``u_back_end.u_len_crc.delay_side[142]`` to
+``u_fifo.gen_lane[2].first_lane[62]``), the same in every mode. A top level
+can lose a few picoseconds of these margins to its own parasitics, so it
+must time hold at FF on the egr\_ pins with its own extraction.
 
 Timing models
 -------------
@@ -284,28 +288,28 @@ Interface  Port         Setup   Setup   Hold FF Hold FF Largest    Without
                         SS      SS      routed  model   difference derate
                         routed  model
 ========== ============ ======= ======= ======= ======= ========== =========
-Stream in  ing_tvalid   +542.7  +542.8  -221.5  -221.5  +0.1       +0.1
-Stream in  ing_tdata[0] +755.8  +756.0  -223.7  -223.9  +0.2       +0.2
-Stream in  ing_tready   -331.8  -332.6  +319.5  +319.3  -0.8       +40.2
-Stream out egr_tready   +551.6  +551.7  -224.3  -224.4  -0.2       -0.2
-Stream out egr_tdata[0] -240.6  -241.4  +334.6  +334.5  -0.8       +33.6
-Stream out egr_tvalid   -305.1  -305.5  +357.8  +357.5  -0.5       +37.1
-AXI4-Lite  csr_awvalid  +879.1  +879.2  -151.1  -151.3  -0.2       -0.2
-AXI4-Lite  csr_wdata[0] +996.8  +996.9  -149.5  -149.7  -0.2       -0.2
-AXI4-Lite  csr_rdata[0] +237.2  +236.7  +292.2  +292.0  -0.5       +29.9
-AXI4-Lite  csr_bvalid   +187.8  +187.1  +268.4  +268.3  -0.7       +32.1
-Scan       scan_in[0]   +668.0  +668.1  -233.9  -234.1  -0.2       -0.2
-Scan       scan_in[15]  +602.2  +602.3  -204.8  -205.0  -0.2       -0.2
-Scan       scan_out[0]  -251.6  -252.5  +330.7  +330.6  -0.9       +31.8
-Scan       scan_out[15] -290.5  -291.3  +356.6  +356.5  -0.8       +33.7
+Stream in  ing_tvalid   +538.1  +538.2  -226.5  -226.6  +0.1       +0.1
+Stream in  ing_tdata[0] +633.6  +633.6  -188.2  -188.3  -0.2       -0.2
+Stream in  ing_tready   -316.9  -317.7  +339.3  +339.2  -0.8       +39.4
+Stream out egr_tready   +537.4  +537.5  -230.5  -230.6  +0.1       +0.1
+Stream out egr_tdata[0] -370.3  -371.5  +381.4  +381.3  -1.2       +39.3
+Stream out egr_tvalid   -365.6  -366.7  +383.4  +383.4  -1.1       +39.2
+AXI4-Lite  csr_awvalid  +810.8  +810.9  -162.4  -162.5  +0.1       +0.1
+AXI4-Lite  csr_wdata[0] +927.9  +928.0  -143.5  -143.6  -0.2       -0.2
+AXI4-Lite  csr_rdata[0] -270.7  -271.9  +495.1  +494.6  -1.2       +53.5
+AXI4-Lite  csr_bvalid   -301.4  -301.9  +462.2  +462.0  -0.9       +55.5
+Scan       scan_in[0]   +598.4  +598.5  -199.5  -199.6  -0.2       -0.2
+Scan       scan_in[15]  +545.6  +545.8  -184.3  -184.5  +0.2       +0.2
+Scan       scan_out[0]  -340.1  -340.9  +388.8  +388.8  -0.8       +36.1
+Scan       scan_out[15] -364.7  -365.7  +391.3  +391.2  -1.0       +37.1
 ========== ============ ======= ======= ======= ======= ========== =========
 
-Slack is in ps, from the comparison of run 27's views. A difference is the
+Slack is in ps, from the comparison of run 34's views. A difference is the
 model's slack less the routed one, the largest over setup and hold at SS and
-FF. With the derate, the model is within 0.9 ps of the routed block on all
-14 ports. Its largest difference is on the safe side on 12 of them and
-optimistic on two, by 0.1 ps (ing_tvalid) and 0.2 ps (ing_tdata[0]). None of
-the sample paths crosses a macro.
+FF. With the derate, the model is within 1.2 ps of the routed block on all
+14 ports. Its largest difference is on the safe side on 10 of them and
+optimistic on four, by at most 0.2 ps (ing_tvalid, egr_tready, csr_awvalid
+and scan_in[15]). None of the sample paths crosses a macro.
 
 Test
 ----

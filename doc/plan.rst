@@ -1399,6 +1399,14 @@ scan\_          clk_test0..3 4 ns      10 - 4 = 6 ns (shift and capture)
 
 In capture mode the functional ports are timed against the test clock.
 
+From release 1.2 the SDC writes each budget as a number from the mean
+arrival, derated as the block's own clock paths are: an input leaves at the
+mean late arrival for setup and the mean early one for hold, and an output
+is captured at the mean early arrival for setup and the late one for hold.
+Up to release 1.1 the budgets counted from the clock pin of the register
+nearest the mean, and the flow's timer and sign-off's took opposite sides of
+that pin's arrival at the outputs (*Runs*, run 30).
+
 egr_tready is the hard one. The egress is the output register with a
 one-entry skid buffer behind it. The back end advances on adv, a register set
 from the occupancy of the output register and skid after each edge, so

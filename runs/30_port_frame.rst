@@ -75,6 +75,11 @@ worst path of each interface agrees within 1 ps. The egr_tready input
 still reads 1.8 ps apart at FF on its large fan-out, but it is not the
 worst hold path of its interface, whose outputs agree within 0.2 ps.
 
+Where the clocks are ideal, as in sign-off's early run on the placed design
+(``make ci-place``), the budgets stay as written. The first version counted
+from the estimated latencies there and failed that run's sdc check, which
+reads the delays as written when the clocks are ideal.
+
 The numbers belong to one corner. Sign-off reads one corner a session.
 The flow reads every scene as a mode of its own (``read_constraints`` in
 ``flow/setup.tcl``) and names the scene that the SDC measures, so that each

@@ -72,9 +72,21 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                of run 26's layout     (flow)            (flow)
 29    afu26            see 29  drop before routing,   n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                clock tree database
+30    release5,        266c87b sign-off sdc and slack +15.6     0       +12.7     n/a       n/a   n/a      n/a
+      signoff_frame2           of run 27's layout
+                               with budgets as
+                               numbers
 31    afu,             working routed, GDS, sign-off  +21.6     0       +16.7     621       0     84,808   12,775 um2
       signoff_ir               IR, slack and layout
                                checks
+32    function checks  4ca6392 MBIST stuck bit, scan  n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               capture, conversion
+                               proofs
+33    t1 to t10        see 33  routed, GDS; sign-off  +36.7     0       +13.6     741       0     83,738   n/a
+                               slack on t3e and t7    (t7)              (t7)
+34    release7         59c2cd6 make signoff from      +36.8     0       +16.2     741       0     82,695   12,960 um2
+                               a clean checkout,
+                               PASS, release 1.2
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -118,7 +130,9 @@ Records
   +16.6 ps on run 18's placement
 * ``20_release_run.rst``: release run of commit 4f8cefe, release 1.0
 * ``21_release_run.rst``: release run of commit 0b16ce4, release 1.0.1,
-  sign-off's time-outs times four, audit times
+  sign-off's time-outs times four, audit times. That commit did not reach
+  main; commit bb29958 on main has the same stage and sign-off inputs
+  (README)
 * ``22_eco_stage.rst``: the ECO stage on a broken copy of run 20's layout,
   setup -26.9 to +9.8 ps and FF hold -12.0 to +4.5 ps, no other cell moved
 * ``23_release_1_1_trial.rst``: the 1.1 RTL on the smaller outline, 13.2%
@@ -138,13 +152,24 @@ Records
   moved; strict x at a constant port, still no proof
 * ``29_ir_estimate.rst``: static drop before routing with estimated power,
   1.41% VDD and 1.54% VSS on the release layout's clock tree database
+* ``30_port_frame.rst``: the flow's timer and sign-off's read the output
+  budgets 36 ps apart at FF; budgets as numbers from the mean early and late
+  arrival, read alike within 1 ps
 * ``31_bump_rows.rst``: four bump rows instead of three and denser M6 over
   the descriptor macro, static drop at full load from 1.77% VDD and 2.21%
   VSS to 1.55% and 1.51%
+* ``32_review_checks.rst``: the MBIST run with a stuck bit, shift-capture-shift
+  on the netlist and the gate conversions against their parents (design
+  review rows 29, 30 and 39)
+* ``33_release_1_2_trials.rst``: trial layouts of release 1.2, the ECO's
+  setup margin and the capture-mode hold behind a full adder
+* ``34_release_run.rst``: release run of commit 59c2cd6, release 1.2
 
-``runs/signoff.csv`` holds the figures of run 27, written by sign-off's
-``--record`` (run 20's, for release 1.0, are in the file at tag ``v1.0.1``).
-``runs/layout.png`` is the floorplan of run 27's routed layout (macros,
-placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
-made by ``make layout-picture``, and ``runs/congestion.png`` the congestion
-map of run 25's first global route, made by ``make congestion-picture``.
+``runs/signoff.csv`` holds the figures of run 34, written by sign-off's
+``--record`` (run 27's are in the file at commit 4ee479c, and run 20's at
+commit 33e22e3). ``runs/layout.png`` is the floorplan of run 34's routed
+layout (macros, placed cells, the M8 and M9 mesh and the pins, with signal
+routing hidden), made by ``make layout-picture`` from trial t10 of run 33,
+whose ``final.def`` equals the release run's, and ``runs/congestion.png`` the
+congestion map of that layout's first global route, made by ``make
+congestion-picture``.

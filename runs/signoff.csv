@@ -13,16 +13,16 @@ afu,bench_load_end_ns,24252
 afu,bench_load_start_ns,22726
 afu,bench_shift_end_ns,14028
 afu,bench_shift_start_ns,28
-afu,cell_area_um2,12759.4
+afu,cell_area_um2,12753.7
 afu,core_area_um2,52986.8
 afu,die_area_um2,57946.5
-afu,excepted_endpoints,2314
+afu,excepted_endpoints,2346
 afu,exceptions,22
-afu,hold_slack_ns,0.015224
-afu,max_delays_ns,5.504
+afu,hold_slack_ns,0.016155
+afu,max_delays_ns,4.30551
 afu,period_ns,0.941
-afu,power_mw,133.564
-afu,setup_slack_ns,0.014906
+afu,power_mw,133.727
+afu,setup_slack_ns,0.036837
 afu,synth_cells,61588
 afu,timed_endpoints,148427
-afu,wire_length_um,1.37566e+06
+afu,wire_length_um,1.38283e+06
