@@ -22,7 +22,8 @@ docs-check:
 # The steps run two at a time, each into its own log, and print their result lines when they end.
 # The function checks and the flow overlap for most of the run. Six cores for the function checks
 # and four for the flow let the two end at about the same time.
-CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail function ci-place
+CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail \
+    eco-test eco-test-fail function ci-place
 CI_LOGS := build/ci
 CI_FUNCTION_JOBS := 6
 CI_THREADS := 4
@@ -38,7 +39,7 @@ ci: tools-check
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
-CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail): (PASS|FAIL)|^reset (x|gates): |Verdict:
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|eco-test-fail): (PASS|FAIL)|^reset (x|gates): |^eco test|Verdict:
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
@@ -51,5 +52,7 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 include flow/targets.mk
 include flow/conversions.mk
+include flow/eco_sources.mk
+include flow/seq_stop.mk
 
 include flow/handoff.mk

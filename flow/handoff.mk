@@ -22,7 +22,7 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(VIE
 HANDOFF_CHECKS := $(foreach check,gds pg_netlist sdc,$(HANDOFF_WORK)/$(check).ok)
 
 .PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-compare-signoff handoff-tables handoff-checks-fail \
-    signoff signoff-full
+    signoff-release-1.2 signoff-steps signoff-full
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-ir-full handoff-ir-shift
 	@echo "handoff: views in $(HANDOFF_DIR)"
@@ -239,13 +239,18 @@ SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains ce
     reset-x idle-power shift-ir floorplan-check
 
 signoff-full:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)
 
-signoff: $(OUT_DIR)/final.gds signoff/power_sources.toml
+# STEP_FLAGS keeps make from rebuilding a layout that the steps only read, such as the ECO's.
+STEP_FLAGS ?=
+signoff-release-1.2: $(OUT_DIR)/final.gds signoff/power_sources.toml
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory -k $$step $(FINAL_CHECKS) || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory -k $$step $(FINAL_CHECKS) $(STEP_FLAGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$(echo $$failed | wc -w) of $(words $(SIGNOFF_STEPS)) steps:$$failed"; exit 1; fi; \
 	echo "signoff: PASS, $(words $(SIGNOFF_STEPS)) steps"

@@ -88,17 +88,18 @@ clock-tree:
 # the shift run's 1,400 shift cycles, the workload's back-to-back packets. SIGNOFF_DEFINES adds
 # more, such as -D layout=FOLDER for a saved layout.
 SIGNOFF_DEFINES ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_REPORTS ?= build/signoff
 WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
 IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
 SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
 
 idle-power-run:
-	signoff run signoff/$(DESIGN).toml --only power -D workload=test=idle \
+	signoff run $(SIGNOFF_CONFIG) --only power -D workload=test=idle \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
 
 shift-ir-run:
-	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=test=shift -D power_mode=shift \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=shift -D power_mode=shift \
 	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
 # Standard-cell area by class and by register, with the power and the share of cycles each register
