@@ -19,6 +19,19 @@ or run that does not exist yet, its cover begins with "open:" and says what
 is missing. Every fix below is in the current
 *Plan of smaltite-afu* and *Interface of smaltite-afu*.
 
+Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
+release 1.3, each by a reviewer who had only the specification, the change and
+the RTL around it. The first review worked the cases through the form in
+which a stopped packet writes nothing back, the second through the form that
+was built, in which it writes its entry back unchanged (the first form could
+not meet setup at SS as a layout ECO). Both ran unit benches of the set-up
+stage and the SA table under the simulator, which failed on the RTL without the
+change and on broken variants of it. Every case that the change names was
+worked in both (back-to-back packets across the stop, the early read, writes
+with and without KEEP_SEQ at the stop, KEEP_SEQ from format 3 to format 1,
+receive packets on a stopped entry, entries that MBIST leaves at zero) and
+none failed. The rows list what did.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 9 31 22
@@ -540,3 +553,67 @@ is missing. Every fix below is in the current
        beat, and egr_tready reaches only the output register and the
        occupancy. RTL freeze of release 1.1 derives the smaller outline.
      - None needed, since the fixes change only text.
+   * - 41
+     - A format 1 entry stopped at 0x0000_0000_FFFF_FFFF takes a KEEP_SEQ
+       write to format 3, sends 0xFFFF_FFFF and 0x1_0000_0000, and takes a
+       KEEP_SEQ write back to format 1 at 0x1_0000_0001. Its next headers
+       carry 1 and 2 again. A KEEP_SEQ write that changes the format
+       releases a stopped entry.
+     - serious
+     - The stop follows the entry's format at the time of each packet, as the
+       rule defines the last number. *Interface of smaltite-afu* ("Security
+       association entry") now requires software to change a format only by
+       a write without KEEP_SEQ, and says why. Making every format 1 number
+       from 0xFFFF_FFFF upward a last number, which the second review
+       proposed, was not taken, because it changes the rule itself.
+     - open: no bench run changes a format with KEEP_SEQ at a stop and back.
+       The seq_stop run covers the direction from format 3 to format 1
+       (the entry stops).
+   * - 42
+     - The early-read table said a packet that meets a KEEP_SEQ write keeps
+       its own sequence number in either case. At the stop with a format
+       change, a packet that sees the old format is stopped and one that
+       sees the new one takes 0xFFFF_FFFF.
+     - minor
+     - Row reworded: the same live number in either case, and whether the
+       packet is stopped follows the format that it sees.
+     - Text only.
+   * - 43
+     - Several statements of the specification became wrong: the increment
+       modulo 2^64, the bypass list, the egr_tuser_error row, "each transmit
+       packet takes the previous one's number plus one" and the KEEP_SEQ
+       sentence.
+     - minor
+     - All five rewritten, with the release the rule applies from and the old
+       wrap behaviour.
+     - Text only.
+   * - 44
+     - The reference model adds one modulo 2^64 and the bench draws random
+       64-bit numbers, so no run of the bench reaches a stop. The bench
+       passes on release 1.2's RTL and on the change alike.
+     - serious
+     - The rule goes into a copy of the model (eco/model.patch), and a
+       directed test into a copy of the bench (eco/tb.patch, run seq_stop).
+     - ``make eco-test``: seq_stop fails on release 1.2's RTL (247 errors, the
+       first a format 1 packet sent with 0xFFFF_FFFF) and passes on the
+       patched RTL, with the twelve runs of the bench. ``make eco-test-fail``:
+       four broken copies fail.
+   * - 45
+     - The form in which a stopped packet writes nothing back puts the stop
+       term into the enable of the SA table's update clock gate, the block's
+       worst setup end. The entry's sequence bits arrive at up to 1,080 ps
+       at SS, and the enable is required by 1,112 ps.
+     - serious
+     - A stopped packet makes its write-back with the number unchanged and
+       is bypassed through the bypass register, so that the enable and the
+       write-back's timing stay as they were (eco/rtl.patch). The second
+       review found no fault in the ordering of such write-backs against
+       command writes (7,928 cases, writes from 24 cycles before to 23 after).
+     - The second review's unit bench, and seq_stop on the full block.
+   * - 46
+     - A broken variant without the hold-off in the phase-0 cycle after a
+       command read was not caught by the second review's bench.
+     - none
+     - The hold-off is unchanged from release 1.2 and is covered there by the
+       sa_collision run.
+     - open: the unit bench is not part of the project.

@@ -422,6 +422,29 @@ The cells are named ``spare_N_KIND_K``, such as ``spare_12_nand2_1``, and
 place in um, its orientation and its tie net. They are fixed in the layout,
 so a change that uses them keeps the base layers as they are.
 
+Release 1.3 (the sequence-number stop)
+--------------------------------------
+
+Release 1.3 changes one rule of *Interface of smaltite-afu* ("Security
+association entry"): a transmit packet that finds its entry at the last
+number that its header can carry is bypassed and flagged, and the entry stays
+there until software writes it without KEEP_SEQ. It is built as an ECO on
+release 1.2's routed database (``flow/seq_stop.tcl``), with new cells in free
+sites and every cell of release 1.2 in its place. For the top level:
+
+* The outline, the LEF abstract, the pins and their order, the bump pads and
+  the clock tree are release 1.2's.
+* The Liberty views, the netlist, the SPEF and the GDS are new, since about
+  145 cells and 380 nets change next to the set-up unit and the SA table.
+* No port or register changes. Software must rewrite an entry before it
+  stops, or it sees its packets flagged and counted in ERROR_PACKETS, and it
+  must change an entry's format only by a write without KEEP_SEQ.
+* The ECO uses none of the spare clusters, so all 58 (1,044 cells) are left
+  for the next change, as ``afu_spares.csv`` lists them.
+
+Release 1.3 is not signed off yet, and no hand-off views of it have been made.
+The figures on this page are release 1.2's.
+
 Hand-off views
 --------------
 

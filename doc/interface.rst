@@ -64,8 +64,8 @@ egr_tuser_seq[63:0]    out   Sequence number of the packet; the same on every be
 egr_tuser_format[2:0]  out   Header format 1 to 4, or 0 for a bypassed packet
 egr_tuser_tag[127:0]   out   Receive tag on the last beat, byte *i* at [8i+7:8i];
                              zero on other beats and on transmit packets
-egr_tuser_error        out   Set on the last beat of a packet with a length or parse
-                             error; zero on other beats
+egr_tuser_error        out   Set on the last beat of a packet with a length error or
+                             a bypassed one; zero on other beats
 ====================== ===== ==========================================================
 
 While egr_tvalid is low the other egress outputs carry no meaning.
@@ -152,8 +152,23 @@ Bits        Field
 
 An entry is valid when its format is 1 to 4 and its tag length is 16. Every
 transmit packet on a valid entry takes the entry's sequence number and leaves
-the entry holding that number plus one (modulo 2^64). Receive packets never
-change the table.
+the entry holding that number plus one. Receive packets never change the
+table.
+
+From release 1.3 an entry's last number is all ones in the bits that its
+header carries: bits [31:0] for format 1 (0x0000_0000_FFFF_FFFF,
+0x0000_0001_FFFF_FFFF and so on) and bits [63:0] for formats 2 to 4. The last
+number is never sent, so a header number never repeats by wrapping. A transmit
+packet that finds its entry at the last number is bypassed and flagged as on
+an invalid entry, takes no number and leaves the entry as it is. The entry
+stays stopped until a write without KEEP_SEQ gives it a new number. Which
+number is last follows the entry's format at the time of the packet, so a
+write with KEEP_SEQ that changes the format can stop or release an entry.
+Software must change a format only by a write without KEEP_SEQ, because a
+format 1 header would otherwise carry a number that it carried before (for
+example after a move from format 1 to format 3 at 0xFFFF_FFFF and back).
+Up to release 1.2 a format 1 header wrapped from 0xFFFF_FFFF to 0 and the
+entry went on, and formats 2 to 4 wrapped modulo 2^64.
 
 Framing by the declared length
 ------------------------------
@@ -180,6 +195,7 @@ A packet is bypassed when any of these holds:
 
 * the layers do not match the list above, or a third VLAN tag follows two;
 * the SA entry is invalid;
+* transmit: the SA entry holds its last sequence number (from release 1.3);
 * transmit: len < ins + 4;
 * receive: len < ins + H + 20, where H is the header length of the SA's format,
   or header byte 0 or the header's SA index disagrees with the entry's format
@@ -364,7 +380,10 @@ A write to SA_COMMAND with WRITE clear reads entry *index* into SA_DATA. A
 write with WRITE set writes SA_DATA to the entry in one macro write. With
 KEEP_SEQ set the entry keeps its live sequence number instead of taking
 bits [127:64] of SA_DATA. The live value includes every transmit packet that
-has already read the entry. The write response comes after the entry has been
+has already read the entry, and a stopped entry stays stopped through a write
+with KEEP_SEQ that keeps its format. A transmit packet on a stopped entry
+still makes its write-back, with the number unchanged, so it meets a write as
+any other transmit packet does. The write response comes after the entry has been
 read or written.
 
 An SA write and packet traffic on the same entry meet as follows:
@@ -373,8 +392,10 @@ An SA write and packet traffic on the same entry meet as follows:
   new entry. A packet whose last beat left before the write address was
   accepted saw the old one. For packets in between, either is correct.
 * Sequence numbers on an entry never repeat or skip: each transmit packet
-  takes the previous one's number plus one, except that the first packet that
-  sees a write without KEEP_SEQ takes the written number.
+  that takes a number takes the previous one's number plus one, except that
+  the first packet that sees a write without KEEP_SEQ takes the written
+  number. A packet on a stopped entry takes none, and a written number that
+  is itself a last number leaves the entry stopped.
 * A packet that saw the old entry never writes its sequence back over the new
   one.
 
@@ -402,8 +423,9 @@ Read (WRITE clear)              The packet is unchanged. SA_DATA holds  Neither 
                                 sequence number may or may not be
                                 counted.
 Write with KEEP_SEQ             The packet sees the old or the new     Neither is affected.
-                                fields, with its own sequence number
-                                in either case.
+                                fields, with the same live number in
+                                either case. Whether it is stopped
+                                follows the format that it sees.
 Write without KEEP_SEQ          The packet sees the old entry, or the  Neither is affected.
                                 new one with the written sequence
                                 number.

@@ -262,7 +262,10 @@ on the same bank. The read of k+1 comes before the write-back of k, so when
 both use the same entry the macro would return a stale sequence number. The
 forward register holds k's incremented sequence number and replaces k+1's read
 data when the indices match. In that case the macro read is skipped and its
-slot stays free.
+slot stays free. From release 1.3 a packet on a stopped entry (at the last
+number that its header can carry) is bypassed but still makes its write-back,
+with the number unchanged, so the forward register then holds the same number
+and the next packet on the entry is stopped too.
 
 ===== ===== ===================================== ====================================
 Cycle Phase Packet k                              Packet k+1

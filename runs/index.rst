@@ -164,6 +164,9 @@ Records
 * ``33_release_1_2_trials.rst``: trial layouts of release 1.2, the ECO's
   setup margin and the capture-mode hold behind a full adder
 * ``34_release_run.rst``: release run of commit 59c2cd6, release 1.2
+* ``35_seq_stop_eco.rst``: ECO trials of the sequence-number stop on release
+  1.2's layout, metal-only ruled out, setup at SS from -328.6 to +11.6 ps in
+  the flow
 
 ``runs/signoff.csv`` holds the figures of run 34, written by sign-off's
 ``--record`` (run 27's are in the file at commit 4ee479c, and run 20's at

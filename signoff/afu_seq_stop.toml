@@ -25,3 +25,27 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/afu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Goals of the change, from trial t17 (run 35), the ECO as make runs it on release 1.2's layout
+# No cell of release 1.2 may go, move or change size.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 236 cells of the stop terms, their selects and the write-back gates, and 24 buffers of repair
+[[goal]]
+figure = "cells_added"
+max = 260
+
+# 652 nets with a pin on a new cell, and 49 nets beside them whose wires the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 701
