@@ -336,6 +336,12 @@ for {set round 0} {$round < 20} {incr round} {
 # three quarters of the way from the stop gate.
 set bypass_place [[register_pin "$setup.bypass_f\$_DFF_P_" D] getInst]
 set place([$block findInst seq_stop_bypass]) [$bypass_place getLocation]
+
+# The direction's gates sit at its driver, about 200 um west of the SA table, so that the long wire
+# is on their own outputs, which repair may buffer, and not on the entry stage's net, which it may not.
+foreach name {transmit transmit_alone} {
+    set place([$block findInst seq_stop_$name]) [[[$dir getFirstOutput] getInst] getLocation]
+}
 set place([$block findInst seq_stop_stopped]) $place([$block findInst seq_stop_entry_lower])
 lassign $place([$block findInst seq_stop_stopped]) from_x from_y
 lassign [$bypass_place getLocation] to_x to_y

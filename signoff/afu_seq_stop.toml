@@ -26,7 +26,7 @@ gds = "$layout/final.gds"
 start = "build/afu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Goals of the change, from trial t17 (run 35), the ECO as make runs it on release 1.2's layout
+# Goals of the change, from trial t18 (run 35), the ECO as make runs it on release 1.2's layout
 # No cell of release 1.2 may go, move or change size.
 [[goal]]
 figure = "cells_removed"
@@ -40,12 +40,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 236 cells of the stop terms, their selects and the write-back gates, and 24 buffers of repair
+# 236 cells of the stop terms, their selects and the write-back gates, and 15 buffers of repair
 [[goal]]
 figure = "cells_added"
-max = 260
+max = 251
 
-# 652 nets with a pin on a new cell, and 49 nets beside them whose wires the router moved
+# 643 nets with a pin on a new cell, and 49 nets beside them whose wires the router moved
 [[goal]]
 figure = "nets_rerouted"
-max = 701
+max = 692
