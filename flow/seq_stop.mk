@@ -59,8 +59,8 @@ seq-stop-layout: $(SEQ_STOP_DIR)/final.gds $(SEQ_STOP_DIR)/synth.v
 # The steps of release 1.2's sign-off run on the ECO's layout, with its own configuration and
 # reports, and so do the model comparison of the hand-off views and the area breakdown. The
 # floorplan check reads release 1.2's placed database, which the ECO keeps.
-SEQ_STOP_STEPS := $(filter-out floorplan-check,$(SIGNOFF_STEPS)) handoff-compare area-breakdown
-SEQ_STOP_SETTINGS := OUT_DIR=$(SEQ_STOP_DIR) SIGNOFF_CONFIG=signoff/afu_seq_stop.toml SIGNOFF_REPORTS=build/signoff_seq_stop \
+SEQ_STOP_STEPS = $(filter-out floorplan-check,$(SIGNOFF_STEPS)) handoff-compare area-breakdown
+SEQ_STOP_SETTINGS = OUT_DIR=$(SEQ_STOP_DIR) SIGNOFF_CONFIG=signoff/afu_seq_stop.toml SIGNOFF_REPORTS=build/signoff_seq_stop \
     SIGNOFF_STEPS="$(SEQ_STOP_STEPS)" \
     STEP_FLAGS="$(foreach type,def odb v gds,-o $(SEQ_STOP_DIR)/final.$(type)) -o signoff/power_sources.toml"
 
