@@ -10,7 +10,8 @@ smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
 The figures below come from the release run of release 1.2, commit 59c2cd6,
 run 34 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
-and ``afu.shift``), through the
+and ``afu.shift``), and release 1.3 changes them only as its section at the
+end says. They come through the
 hand-off views that ``make handoff`` writes from its final database. A later
 layout will change them, so every table here is printed from a build by
 ``scripts/handoff_tables.py`` (see `Regenerating the figures`_). A figure
@@ -432,18 +433,29 @@ there until software writes it without KEEP_SEQ. It is built as an ECO on
 release 1.2's routed database (``flow/seq_stop.tcl``), with new cells in free
 sites and every cell of release 1.2 in its place. For the top level:
 
-* The outline, the LEF abstract, the pins and their order, the bump pads and
-  the clock tree are release 1.2's.
-* The Liberty views, the netlist, the SPEF and the GDS are new, since about
-  145 cells and 380 nets change next to the set-up unit and the SA table.
+* The outline, the LEF abstract (the same file), the pins and their order,
+  the bump pads and the clock tree are release 1.2's.
+* The Liberty views, the netlist, the SPEF and the GDS are new, since 251
+  cells are added between the set-up unit and the SA table and 692 nets are
+  routed again (run 36).
 * No port or register changes. Software must rewrite an entry before it
   stops, or it sees its packets flagged and counted in ERROR_PACKETS, and it
   must change an entry's format only by a write without KEEP_SEQ.
 * The ECO uses none of the spare clusters, so all 58 (1,044 cells) are left
   for the next change, as ``afu_spares.csv`` lists them.
 
-Release 1.3 is not signed off yet, and no hand-off views of it have been made.
-The figures on this page are release 1.2's.
+The tables on this page are release 1.2's (run 34). Release 1.3's views
+(run 36, ``make handoff`` on ``build/afu_seq_stop``) are the same files, and
+its tables from ``scripts/handoff_tables.py`` differ from them only as
+follows:
+
+* The DEF, GDS, database and SPEF are 0.2 to 4% larger.
+* Clock insertion moves by 0.3 ps at most.
+* Port margins in the hand-off frame move by 0.2 ps at most, except setup at
+  SS on the scan outputs, +35.1 ps against +42.1 ps, since the ECO loads
+  the output of ``peek_entry[121]``, which drives ``scan_out[7]``.
+* The worst hold between scan groups in capture at FF is +19.3 ps, against
+  +17.4 ps.
 
 Hand-off views
 --------------

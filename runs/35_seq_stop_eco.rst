@@ -46,9 +46,12 @@ Trials
 ------
 
 Each trial changed the ECO script and ran it again on the same database.
-"Setup" is the worst setup slack of the functional mode at SS after the ECO,
-as the flow reads it (release 1.2: +33.2 ps). Hold at FF stayed at +17.2 ps,
-release 1.2's worst end, in every trial.
+"Setup" is the worst setup slack at SS after the ECO as the flow reads it
+(release 1.2: +33.2 ps), in the functional mode up to t16 and in all four
+modes in t17. Hold at FF stayed at +17.2 ps, release 1.2's worst end, up to
+t16, and read +16.6 ps in t17. Every trial repeated exactly: t9, the script
+of t8 with its two trees written as one procedure, gave t8's ``final.def``
+byte for byte.
 
 ====== ==================================================== ======== =======
 Trial  Change                                               Setup    Cells
@@ -67,6 +70,22 @@ t6     lookup select from lookup_data in place of the       -221.3   140
 t7     bypass gates at the bypass register, two repeaters   +3.9     145
        on each long term
 t8     repeaters BUFx12f, AO221x2 at the bypass register    +11.6    145
+t10    one stop term for the bypass register, three         -2.6     143
+       repeaters
+t11    write-back's upper half in two gates, the            -5.5     176
+       incremented number through the last one only
+t12    trees ordered by arrival (latest bits last)          -15.2    176
+t13    stop terms on each source register (early-read,      -3.6     243
+       forward, both bank output registers), selects
+       built from registers
+t14    repair on wires estimated from the placement,        +18.7    253
+       release 1.2's nets held
+t15    one final gate for each of the pending and forward   +15.6    332
+       registers
+t16    back to one final gate for both, an OR in the        +22.3    250
+       lower half
+t17    t16 timed in all four modes, as make runs it         +21.7    260
+t18    the direction's gates at its driver                  +22.1    251
 ====== ==================================================== ======== =======
 
 In t1 the cells sat at the middle of every pin on their nets, and the entry
@@ -75,54 +94,100 @@ x = 19 um, the SA table's registers at x = 220 um), so x1 gates drove long
 wires (165 ps for one inverter). In t4 and t5 the peek take, which follows the
 pop at about 840 ps, became the worst input. The lookup result is what the
 entry stage takes whenever a lookup returns (lookup_data), and only then or on
-a peek take do the bypass and write-back registers load, so t6 picks the side
-by lookup_data, a register output. In t6 the write-back paths met their
-setup with +43.5 ps, and the bypass register, 170 um west of the SA table,
-was left with one gate at the midpoint of that distance. t7 and t8 put the
-bypass gates at the register and repeat each long term twice.
+a peek take do the bypass and write-back registers load, so from t6 the side
+is picked by lookup_data, a register output. The bypass register sits 170 um
+west of the SA table, and from t7 its gate sits at the register with the stop
+term repeated on the way.
 
-t8 in the flow's timer:
+Up to t12 the trees read the entry's sequence bits behind the multiplexers
+that pick the lookup result, at up to 1,080 ps. Ordering the trees by arrival
+(t12) made it worse, since it gathered bits from far apart and loaded their
+drivers with long wires (the inverter before one tap went from 40 to 87 ps).
+From t13 each source of the entry is a register: peek_entry, forward_entry
+and the output register of each SA bank (rdata in the bank wrapper). The
+stop term is worked out on each from its inverted outputs, with trees that
+gather neighbours, and the one-bit results are picked by a forward hit and a
+bank select built anew from forward_valid, forward_index and read_index_2.
+Repair then had no wires to time on the new nets, so from t14 it works on
+wires estimated from the placement, with every cell and net of release 1.2
+held.
+
+Sign-off's electrical check on t16 found one slew over the limit, 0.3258 ns
+against 0.32 at the input of the gate that joins the packet's direction with
+the command write. That gate sat at the SA table and loaded the entry stage's
+direction net with 200 um of wire, and repair may not buffer a net of
+release 1.2. In t18 the two direction gates sit at the net's driver, so the
+long wire is on their own outputs.
+
+What is left is the incremented number itself. It arrives at the pending
+and forward registers of bits 56 and 62 about 1,300 ps into the cycle, 51 ps
+before its required time in release 1.2, and any gate in series costs 30 to
+36 ps at SS (AO21x2 35.8 ps in t15). A gate for each register (t15) gained
+nothing, so t16 went back to one gate a bit.
+
+t18 in the flow's timer:
 
 ::
 
-   seq stop: 145 cells after repair
-   seq stop: 382 cells added (237 fill), 888 removed (888 fill), 296 moved or resized
-   seq stop: 384 nets routed again, 32 other nets with changed wires
-   seq stop: after func_slow        setup 11.6 ps, hold 34.9 ps
-   seq stop: after func_fast        setup 208.6 ps, hold 17.2 ps
+   seq stop: 236 cells added
+   seq stop: 251 cells after repair
+   seq stop: 948 cells added (697 fill), 1517 removed (1517 fill), 396 moved or resized
+   seq stop: 643 nets routed again, 49 other nets with changed wires
+   seq stop: after func_slow        setup 22.1 ps, hold 34.9 ps
+   seq stop: after func_fast        setup 211.0 ps, hold 17.2 ps
+   seq stop: after mbist_slow       setup 22.1 ps, hold 34.9 ps
+   seq stop: after shift_fast       setup 895.6 ps, hold 17.2 ps
+   seq stop: after capture_fast     setup 1431.7 ps, hold 17.2 ps
 
 A comparison of t8's ``final.def`` with run 34's, instance by instance,
 found the 296 moved or resized cells all fill (280 FILLER and 16 FILLERxp5,
 laid again in the same sites in another flavour), and the 888 removed cells
-all fill too. The 382 added cells are 237 fill, the script's 140 cells and
-5 buffers of its repair. No other cell of release 1.2 moved, changed size or
-went. The 384 rerouted nets are every net with a pin on a new cell, and the
-bypass register's old data net.
+all fill too. The script counts fill the same way in every trial. Sign-off's
+frozen check on t18 gave the figures that the configuration's goals hold:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 204 s
+   cells_added 251, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 692
 
 Sign-off on the trials
 ----------------------
 
-Sign-off's equivalence check proved t6's netlist equal to the patched RTL's
-synthesis (``signoff run signoff/afu_seq_stop.toml --only equiv,frozen -D
-layout=build/seq_t6``):
+Sign-off ran on the patched copies and on three trial layouts, each with
+``--only`` and its own ``--out``:
+
+================================= ============ ==================================
+Run                               Layout       Result
+================================= ============ ==================================
+lock, design, bench, coverage,    (RTL)        PASS; one mutant survives, the
+mutants                                        same as in release 1.2
+                                               (slot_base[13])
+equiv, frozen                     t6           equiv PASS, frozen failed on an
+                                               ``except`` that matched nothing
+                                               (removed)
+slack, electrical, clocks,        t16          slack, equiv and frozen PASS;
+equiv, frozen                                  electrical FAIL, one slew of
+                                               0.3258 ns (fixed in t18)
+slack, electrical, equiv          t18          PASS
+================================= ============ ==================================
+
+The lookup_data select differs from the RTL's peek take only in cycles in
+which the bypass and write-back registers keep their values, and the
+equivalence check, which takes clock gates as enables, proves it:
 
 ::
 
-   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 62 s
            note: compared only with scan_en = 0
-
-The lookup_data select differs from the RTL's peek take only in cycles in
-which the bypass and write-back registers keep their values, and the check,
-which takes clock gates as enables, proves it.
+   PASS  electrical   25 of 25 items passed, 1062 s
+   PASS  slack        90 of 90 items passed, 1066 s
 
 Not done
 --------
 
-* Setup at SS is +11.6 ps in the flow, against the aim of +30 ps, on the
-  bypass register's input (the stop term crosses 170 um). No sign-off timing
-  has been read on an ECO layout beyond what the README gives.
-* No full sign-off, idle or shift variant run, hand-off or project check has
-  run on an ECO layout, and release 1.2 has not been rebuilt from a clean
-  checkout with the ECO (``make signoff``).
+* Setup at SS is +22.1 ps in the flow on t18, against release 1.2's aim of
+  +30 ps, at the pending and forward registers of bits 56 and 62 (see above).
+* The clocks check on t18 and the rest of the sign-off ran only in the
+  release run (run 36).
 * The first form (no write-back) was not tried in layout beyond the timer's
   reading above.

@@ -87,6 +87,14 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 34    release7         59c2cd6 make signoff from      +36.8     0       +16.2     741       0     82,695   12,960 um2
                                a clean checkout,
                                PASS, release 1.2
+35    t1 to t18,       see 35  ECO on run 34's        +22.1     0       +17.2     n/a       0     82,946   12,985 um2
+      seq_t6 to                routes; sign-off       (t18,             (t18,
+      seq_t18                  slack and more on      flow)             flow)
+                               t16 and t18
+36    release8         d6b11af make signoff from      +30.2     0       +16.2     741       0     82,946   12,985 um2
+                               a clean checkout:      
+                               release 1.2, then the
+                               ECO; PASS, release 1.3
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -165,14 +173,17 @@ Records
   setup margin and the capture-mode hold behind a full adder
 * ``34_release_run.rst``: release run of commit 59c2cd6, release 1.2
 * ``35_seq_stop_eco.rst``: ECO trials of the sequence-number stop on release
-  1.2's layout, metal-only ruled out, setup at SS from -328.6 to +11.6 ps in
+  1.2's layout, metal-only ruled out, setup at SS from -328.6 to +22.1 ps in
   the flow
+* ``36_release_run.rst``: release run of commit d6b11af, release 1.3,
+  SIGNOFF PASS on the ECO layout with release 1.2's layout frozen
 
-``runs/signoff.csv`` holds the figures of run 34, written by sign-off's
-``--record`` (run 27's are in the file at commit 4ee479c, and run 20's at
-commit 33e22e3). ``runs/layout.png`` is the floorplan of run 34's routed
-layout (macros, placed cells, the M8 and M9 mesh and the pins, with signal
-routing hidden), made by ``make layout-picture`` from trial t10 of run 33,
-whose ``final.def`` equals the release run's, and ``runs/congestion.png`` the
-congestion map of that layout's first global route, made by ``make
-congestion-picture``.
+``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``) and of run
+36 (rows ``afu_seq_stop``), written by sign-off's ``--record`` (run 27's are
+in the file at commit 4ee479c, and run 20's at commit 33e22e3).
+``runs/layout.png`` is the floorplan of run 36's routed layout (macros,
+placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
+made by ``make layout-picture OUT_DIR=build/seq_t18`` from trial t18 of run
+35, whose ``final.def`` equals the release run's, and ``runs/congestion.png``
+the congestion map of release 1.2's first global route (run 34), made by
+``make congestion-picture``; the ECO does not route globally from scratch.

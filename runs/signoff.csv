@@ -26,3 +26,30 @@ afu,setup_slack_ns,0.036837
 afu,synth_cells,61588
 afu,timed_endpoints,148427
 afu,wire_length_um,1.38283e+06
+afu_seq_stop,bench_burst_egress_stall,427
+afu_seq_stop,bench_burst_none,415
+afu_seq_stop,bench_burst_sa_read,417
+afu_seq_stop,bench_burst_sa_reads,421
+afu_seq_stop,bench_burst_sa_write,421
+afu_seq_stop,bench_cycles,1621
+afu_seq_stop,bench_extra_cycles,1
+afu_seq_stop,bench_first_beat_latency,15
+afu_seq_stop,bench_idle_end_ns,3151
+afu_seq_stop,bench_idle_start_ns,1269
+afu_seq_stop,bench_load_end_ns,24252
+afu_seq_stop,bench_load_start_ns,22726
+afu_seq_stop,bench_shift_end_ns,14028
+afu_seq_stop,bench_shift_start_ns,28
+afu_seq_stop,cell_area_um2,12778.5
+afu_seq_stop,core_area_um2,52986.8
+afu_seq_stop,die_area_um2,57946.5
+afu_seq_stop,excepted_endpoints,2346
+afu_seq_stop,exceptions,22
+afu_seq_stop,hold_slack_ns,0.016155
+afu_seq_stop,max_delays_ns,4.30534
+afu_seq_stop,period_ns,0.941
+afu_seq_stop,power_mw,133.817
+afu_seq_stop,setup_slack_ns,0.030245
+afu_seq_stop,synth_cells,61966
+afu_seq_stop,timed_endpoints,148427
+afu_seq_stop,wire_length_um,1.38843e+06
