@@ -29,6 +29,7 @@ same file.
    PASS  frozen       6 of 6 items passed, 297 s
    PASS  equiv        6 of 6 items passed, 655 s
    PASS  gatesim      24 of 24 items passed, 2009 s
+           final/test=formats,then=seq_stop: passes from seed1, seed2, seed3, ones
    PASS  slack        90 of 90 items passed, 2751 s
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS afu_seq_stop: 29 passed; not applicable: antenna, rebuilt,
