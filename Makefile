@@ -7,8 +7,8 @@ SIGNOFF_OUT := build/signoff
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants
 .PHONY: ci function docs-check
-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
+function: bench-sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
 	    --out $(SIGNOFF_OUT)/function
 
 # Every document must parse as reStructuredText
@@ -23,7 +23,7 @@ docs-check:
 # The function checks and the flow overlap for most of the run. Six cores for the function checks
 # and four for the flow let the two end at about the same time.
 CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail \
-    eco-test eco-test-fail function ci-place
+    seq-stop-test-fail function ci-place
 CI_LOGS := build/ci
 CI_FUNCTION_JOBS := 6
 CI_THREADS := 4
@@ -39,7 +39,7 @@ ci: tools-check
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
-CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|eco-test-fail): (PASS|FAIL)|^reset (x|gates): |^eco test|Verdict:
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|Verdict:
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
@@ -52,7 +52,6 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 
 include flow/targets.mk
 include flow/conversions.mk
-include flow/eco_sources.mk
-include flow/seq_stop.mk
+include flow/bench_sources.mk
 
 include flow/handoff.mk

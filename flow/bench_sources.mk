@@ -1,0 +1,106 @@
+# The bench of record: the locked bench and model with their release 1.3 patches, on copies
+
+BENCH_SRC ?= build/bench/src
+BENCH_TEST_DIR ?= build/bench/test
+BENCH_PATCHES := eco/model.patch eco/tb.patch
+# A deliberately broken copy of the RTL for seq-stop-test-fail, applied after the bench patches
+BENCH_CASE_PATCH ?=
+SEQ_STOP_TEST ?= seq_stop
+BENCH_THREADS ?= 4
+BENCH_SIM_SECONDS ?= 600
+
+BENCH_INPUTS = $(sort $(shell find rtl model tb -type f)) design.json $(BENCH_PATCHES) $(BENCH_CASE_PATCH) flow/bench_sources.mk
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_SRC_FILES = $(addprefix $(BENCH_SRC)/,$(BENCH_FILES))
+
+.PHONY: bench-sources seq-stop-test-rtl seq-stop-test-fail
+
+bench-sources: $(BENCH_SRC)/design.json
+
+# design.json with every rtl/, model/ and tb/ path moved under the copies. Sign-off takes twelve bench
+# runs at most, so the seq_stop test follows the formats test in its run.
+define BENCH_DESIGN_SCRIPT
+import json, sys
+source, copies, test = sys.argv[1:]
+
+def moved(value):
+    if isinstance(value, str) and value.split("/")[0] in ("rtl", "model", "tb"):
+        return copies + "/" + value
+    if isinstance(value, list):
+        return [moved(item) for item in value]
+    if isinstance(value, dict):
+        return {key: moved(item) for key, item in value.items()}
+    return value
+
+design = moved(json.load(open(source)))
+plusargs = design["bench"]["plusargs"]
+plusargs[plusargs.index("+test=formats")] += " +then=" + test
+print(json.dumps(design, indent=2))
+endef
+export BENCH_DESIGN_SCRIPT
+
+# model/ and tb/ stay as locked, and the patches apply to the copies. rtl/ is copied as well, so that
+# a broken case can patch it.
+$(BENCH_SRC).inputs: $(BENCH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	$(call hash_inputs,BENCH_SRC=$(BENCH_SRC) SEQ_STOP_TEST=$(SEQ_STOP_TEST))
+
+$(BENCH_SRC)/design.json: $(BENCH_SRC).inputs
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp -r rtl model tb $(BENCH_SRC)/
+	@for patch in $(BENCH_PATCHES) $(BENCH_CASE_PATCH); do \
+	    patch -s -N -p1 -F0 --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch \
+	        || { echo "bench sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(BENCH_SRC) $(SEQ_STOP_TEST) > $@.new && mv $@.new $@
+	@echo "bench sources: $(BENCH_SRC), patched by $(BENCH_PATCHES) $(BENCH_CASE_PATCH)"
+
+# bench_run(name, rtl files, plusargs): runs the bench into BENCH_TEST_DIR/NAME.log and sets the shell
+# variable verdict to pass, fail (the bench ran and reported errors) or none (no verdict: a build
+# error, a crash or the time-out)
+define bench_run
+	mkdir -p $(BENCH_TEST_DIR); \
+	printf '%s\n' $(CELL_MODELS) $(2) $(BENCH_SRC_FILES) $(3) > $(BENCH_TEST_DIR)/$(1).f; \
+	timeout $(BENCH_SIM_SECONDS) $(SIMULATOR) sim -f $(BENCH_TEST_DIR)/$(1).f --top afu_tb -nospecify \
+	    --threads $(BENCH_THREADS) < /dev/null > $(BENCH_TEST_DIR)/$(1).log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_TEST_DIR)/$(1).log && ! grep -q '^BENCH FAIL' $(BENCH_TEST_DIR)/$(1).log; then \
+	    verdict=pass; \
+	elif [ $$code -ne 0 ] && grep -q '^BENCH FAIL' $(BENCH_TEST_DIR)/$(1).log; then \
+	    verdict=fail; \
+	else \
+	    verdict=none; \
+	fi
+endef
+
+bench_first_error = grep -m 1 '^BENCH ERROR' $(BENCH_TEST_DIR)/$(1).log | sed 's/^BENCH ERROR //' | cut -c 1-200
+
+# The seq_stop run alone on the RTL
+seq-stop-test-rtl: $(BENCH_SRC)/design.json
+	@$(call bench_run,rtl,$(addprefix $(BENCH_SRC)/,$(DESIGN_FILES)),+test=$(SEQ_STOP_TEST)); \
+	case $$verdict in \
+	    pass) echo "seq stop test: RTL: PASS";; \
+	    fail) echo "seq stop test: RTL: FAIL, the bench failed: $$($(call bench_first_error,rtl))"; exit 1;; \
+	    *) echo "seq stop test: RTL: FAIL, no verdict from the bench, log $(BENCH_TEST_DIR)/rtl.log"; exit 1;; \
+	esac
+
+# The seq_stop run on deliberately broken copies of the RTL
+# Each case must make the bench fail. A case that does not apply, or a run without a verdict, fails.
+SEQ_STOP_FAIL_CASES := seq_stop_format1_dropped seq_stop_writeback_advances seq_stop_early_read_unchecked \
+    seq_stop_keep_seq_restarts
+SEQ_STOP_CASES_DIR ?= build/bench/cases
+seq-stop-test-fail:
+	@mkdir -p $(SEQ_STOP_CASES_DIR); status=0; \
+	for case in $(SEQ_STOP_FAIL_CASES); do \
+	    log=$(SEQ_STOP_CASES_DIR)/$$case.log; \
+	    if $(MAKE) --no-print-directory seq-stop-test-rtl BENCH_SRC=$(SEQ_STOP_CASES_DIR)/$$case/src \
+	        BENCH_TEST_DIR=$(SEQ_STOP_CASES_DIR)/$$case/test BENCH_CASE_PATCH=tests/cases/$$case.patch > $$log 2>&1; then \
+	        echo "seq stop test fail: $$case: FAIL, the broken copy passed, log $$log"; status=1; \
+	    elif grep -q '^seq stop test: RTL: FAIL, the bench failed' $$log; then \
+	        echo "seq stop test fail: $$case: fails, as expected, first $$(grep -m 1 '^BENCH ERROR' $(SEQ_STOP_CASES_DIR)/$$case/test/rtl.log | sed 's/^BENCH ERROR //' | cut -c 1-200)"; \
+	    else \
+	        echo "seq stop test fail: $$case: FAIL, no verdict, log $$log"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "seq-stop-test-fail: PASS, the $(SEQ_STOP_TEST) run fails on each broken copy"; \
+	else echo "seq-stop-test-fail: FAIL"; fi; \
+	exit $$status
