@@ -1,6 +1,8 @@
 # Functional clocks, in ps
 
-create_clock -name clk_core -period 941 [get_ports clk_core]
+source constraints/grade.sdc
+
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -278,7 +278,7 @@ congestion-picture:
 
 # Sign-off timing of the final layout
 signoff-timing: $(OUT_DIR)/final.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
 # Checks for CI
 # The timer only warns of a constraint whose object is missing or whose path list is empty.

@@ -1,19 +1,9 @@
 include = ["signoff/afu.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml"]
-design = "design.json"
-
-# Every tool's time-out times 4: sign-off gives one tool 60 minutes, so each gets 240. The longest
-# are the four clock audits at SS, one thread each and side by side. Run 20 (15 cores, 8 jobs) took
-# 23 minutes for func, 35 for shift, 19 for capture and 23 for mbist; release 1.0 rebuilt on a slower
-# 15-core machine took 58, 50 and 53 for func, capture and mbist, about 2.5 times as long, and its
-# shift audit, which writes about a third more, reached the 60-minute time-out (about 90 minutes
-# there by that ratio). A machine twice as slow again needs about 180 minutes for shift: 240 covers
-# it with a third to spare. The times are in the run record of release 1.0.1 (run 21).
+# Release 2.0's layout against release 1.3's limits at 1,062.5 MHz, for the 200G ports. Only the
+# timing checks are run on it (make signoff-1062).
+design = "build/bench/src/design.json"
 patience = 4
 
-# Layout under judgement; -D layout=FOLDER judges a saved copy
-# The power runs take their bench run, mode and window from -D workload=..., -D power_mode=...,
-# -D power_from=... and -D power_to=...; the window's ends are FIGUREs that the run prints. The
-# full-load window is the workload run's 800 back-to-back packets, after reset and SA set-up.
 [vars]
 layout = "build/afu"
 workload = "test=workload"
@@ -26,3 +16,18 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Functional modes at release 1.3's grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1062.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist_1062.sdc"]
+
+# Scan pins outside test, half a clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]

@@ -19,17 +19,7 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Outline of release 1.1: core 291.168 x 181.98 um, 50% utilization at the 1.1 freeze, 5.13 um to the
-# die edge (Plan, "RTL freeze of release 1.1"). The locked goal of 63,500 um2 holds as well.
-[[goal]]
-figure = "die_area_um2"
-max = 57950
-
-# Modes, each with its own SDC
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
+# Test modes
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
@@ -38,22 +28,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
 # Port driver and load as the SDC sets them
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-# Scan pins outside test, half a clk_core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
 
 # Functional pins under the tester
 [[timing.port]]

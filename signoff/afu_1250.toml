@@ -1,0 +1,45 @@
+include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml"]
+# Release 2.0: the RTL in rtl/, with the bench and model of record (make bench-sources)
+design = "build/bench/src/design.json"
+
+# Every tool's time-out times 4, as for release 1.0.1: the longest are the four clock audits at SS,
+# one thread each and side by side, which took up to 58 minutes on a slow machine (run 21).
+patience = 4
+
+# Layout under judgement; -D layout=FOLDER judges a saved copy
+# The power runs take their bench run, mode and window from -D workload=..., -D power_mode=...,
+# -D power_from=... and -D power_to=...; the window's ends are FIGUREs that the run prints. The
+# full-load window is the workload run's 800 back-to-back packets, after reset and SA set-up.
+[vars]
+layout = "build/afu"
+workload = "test=workload"
+power_mode = "func"
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Functional modes at 1,250 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Scan pins outside test, half a clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# Release 1.3's outline, pins and pin order, so that release 2.0 drops into its place at the top level
+# (signoff/release_1_3_pins.def holds that DEF's outline and pins alone)
+[frozen]
+start = "signoff/release_1_3_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
