@@ -88,7 +88,7 @@ clock-tree:
 # the shift run's 1,400 shift cycles, the workload's back-to-back packets. SIGNOFF_DEFINES adds
 # more, such as -D layout=FOLDER for a saved layout.
 SIGNOFF_DEFINES ?=
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/afu_1250.toml
 SIGNOFF_REPORTS ?= build/signoff
 WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
 IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
@@ -112,6 +112,17 @@ AREA_ACTIVITY = $(dir $(WORKLOAD_REPORT))activity/activity.tcl
 area-breakdown:
 	python3 scripts/area_breakdown.py placed $(AREA_DEF) $(OUT_DIR)/synth.v --groups '$(AREA_GROUPS)' \
 	    $(if $(wildcard $(AREA_POWER)),--power $(AREA_POWER) --activity $(AREA_ACTIVITY))
+
+# Failing setup ends of a routed database at SS, by unit and by path class
+ENDPOINTS_DB ?= $(OUT_DIR)/final.odb
+ENDPOINTS_SPEF ?= $(OUT_DIR)/final.spef
+ENDPOINTS_LOG ?= $(OUT_DIR)/endpoints.log
+.PHONY: endpoints
+endpoints:
+	$(call require,$(ENDPOINTS_DB),endpoints)
+	ROUTED_DB=$(ENDPOINTS_DB) ROUTED_SPEF=$(ENDPOINTS_SPEF) CORNERS=slow TIMING_MODES="func mbist" \
+	    $(call run_stage,flow/endpoints.tcl,$(ENDPOINTS_LOG))
+	grep -A200 '^endpoints ' $(ENDPOINTS_LOG) | grep -v '^ *-[0-9.]* [a-z-]* .* -> ' | head -60
 
 idle-power:
 	python3 scripts/check_power.py idle $(WORKLOAD_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)
