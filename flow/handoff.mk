@@ -22,7 +22,7 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(VIEW).lef $(VIEW)_pg.v $(HANDOFF_SDC) $(VIE
 HANDOFF_CHECKS := $(foreach check,gds pg_netlist sdc,$(HANDOFF_WORK)/$(check).ok)
 
 .PHONY: handoff handoff-ir-full handoff-ir-shift handoff-compare handoff-compare-signoff handoff-tables handoff-checks-fail \
-    signoff-release-1.2 signoff-steps signoff-full
+    signoff signoff-steps signoff-full signoff-1062
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-ir-full handoff-ir-shift
 	@echo "handoff: views in $(HANDOFF_DIR)"
@@ -235,19 +235,30 @@ handoff-checks-fail:
 # would count the fill as cells.
 SIGNOFF_JOBS := 8
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
-SIGNOFF_STEPS := signoff-full idle-power-run shift-ir-run handoff scan-chains cell-usage clock-tree scan-flush scan-capture placed-cells \
-    reset-x idle-power shift-ir floorplan-check
+# The steps that a sign-off of the block must run. signoff-steps refuses a list that lacks one,
+# because a list cut short by make's expansion once ended a release run after two steps.
+SIGNOFF_REQUIRED := signoff-full idle-power-run shift-ir-run signoff-1062 handoff handoff-compare scan-chains cell-usage \
+    clock-tree scan-flush scan-capture placed-cells reset-x mbist-stuck-bit idle-power shift-ir area-breakdown floorplan-check
+SIGNOFF_STEPS = $(SIGNOFF_REQUIRED)
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)
 
-# STEP_FLAGS keeps make from rebuilding a layout that the steps only read, such as the ECO's.
+# Release 2.0's layout against release 1.3's limits, for the 200G ports
+SIGNOFF_1062_OUT ?= $(SIGNOFF_REPORTS)/$(DESIGN).1062
+signoff-1062:
+	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+	    $(SIGNOFF_DEFINES) --out $(SIGNOFF_1062_OUT)
+
+# STEP_FLAGS keeps make from rebuilding a layout that the steps only read.
 STEP_FLAGS ?=
-signoff-release-1.2: $(OUT_DIR)/final.gds signoff/power_sources.toml
+signoff: $(OUT_DIR)/final.gds bench-sources signoff/power_sources.toml
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
-	@failed=; \
+	@missing="$(filter-out $(SIGNOFF_STEPS),$(SIGNOFF_REQUIRED))"; \
+	if [ -n "$$missing" ]; then echo "signoff: FAIL, the step list lacks$$(printf ' %s' $$missing)"; exit 1; fi; \
+	failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory -k $$step $(FINAL_CHECKS) $(STEP_FLAGS) || failed="$$failed $$step"; \
