@@ -33,7 +33,8 @@ proc path_class {start end} {
     if {[string match ICG* [master_of $end]]} {
         return clock-gate-enable
     }
-    if {[string match fakeram* [master_of $start]]} {
+    # Every macro output is registered in its wrapper, so the read data starts at those registers.
+    if {[string match fakeram* [master_of $start]] || [regexp {u_(sram|bank)\.rdata} [get_full_name $start]]} {
         return sram-output
     }
     if {[string match fakeram* [master_of $end]]} {

@@ -118,7 +118,10 @@ ENDPOINTS_DB ?= $(OUT_DIR)/final.odb
 ENDPOINTS_SPEF ?= $(OUT_DIR)/final.spef
 ENDPOINTS_LOG ?= $(OUT_DIR)/endpoints.log
 .PHONY: endpoints
-endpoints:
+$(OUT_DIR)/final.spef: $(OUT_DIR)/final.def flow/extract.tcl
+	EXTRACT_DB=$(OUT_DIR)/final.odb EXTRACT_SPEF=$@ $(call run_stage,flow/extract.tcl,$(OUT_DIR)/final_extract.log)
+
+endpoints: $(ENDPOINTS_SPEF)
 	$(call require,$(ENDPOINTS_DB),endpoints)
 	ROUTED_DB=$(ENDPOINTS_DB) ROUTED_SPEF=$(ENDPOINTS_SPEF) CORNERS=slow TIMING_MODES="func mbist" \
 	    $(call run_stage,flow/endpoints.tcl,$(ENDPOINTS_LOG))
