@@ -90,6 +90,7 @@ module afu_back_end
   sa_entry_t    peek_entry;
   logic         peek_take;
   logic         writeback_valid;
+  logic         writeback_window;
   logic [8:0]   writeback_index;
   sa_entry_t    writeback_entry;
   logic         setup_idle;
@@ -157,6 +158,7 @@ module afu_back_end
     .peek_entry            (peek_entry),
     .peek_take             (peek_take),
     .writeback_valid       (writeback_valid),
+    .writeback_window      (writeback_window),
     .writeback_index       (writeback_index),
     .writeback_entry       (writeback_entry),
     .setup_idle            (setup_idle),
@@ -217,6 +219,7 @@ module afu_back_end
     .peek_entry       (peek_entry),
     .peek_take        (peek_take),
     .writeback_valid  (writeback_valid),
+    .writeback_window (writeback_window),
     .writeback_index  (writeback_index),
     .writeback_entry  (writeback_entry),
     .peek_valid       (peek_valid),

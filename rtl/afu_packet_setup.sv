@@ -40,6 +40,7 @@ module afu_packet_setup
   input  sa_entry_t    peek_entry,
   output logic         peek_take,
   output logic         writeback_valid,
+  output logic         writeback_window,
   output logic [8:0]   writeback_index,
   output sa_entry_t    writeback_entry,
   output logic         setup_idle,
@@ -177,9 +178,11 @@ module afu_packet_setup
   logic        entry_stopped;
   logic        bypass_e;
 
+  // A lookup's data and an early entry never meet in one cycle (peek_hit needs ~lookup_data), so the
+  // stage selects by the registered lookup_data and keeps the pop decision out of the wide muxes.
   assign stage_e = peek_take | lookup_data;
-  assign desc_e = peek_take ? desc_head : desc_q;
-  assign entry_e = peek_take ? peek_entry : lookup_entry;
+  assign desc_e = lookup_data ? desc_q : desc_head;
+  assign entry_e = lookup_data ? lookup_entry : peek_entry;
 
   assign entry_ok = (entry_e.format >= 3'd1) & (entry_e.format <= 3'd4) & (entry_e.tag_len == 8'd16);
   assign head_len = {entry_e.format, 3'b000};
@@ -205,6 +208,8 @@ module afu_packet_setup
   end
 
   assign writeback_valid = stage_e & ~desc_e.dir & ~bypass_e;
+  // Registered cover of every cycle that can write back, for the SA table's update gate
+  assign writeback_window = lookup_data | peek_entry_valid;
   assign writeback_index = desc_e.sa;
 
   always_comb begin

@@ -32,6 +32,7 @@ module afu_sa_table
   output sa_entry_t    peek_entry,
   input  logic         peek_take,
   input  logic         writeback_valid,
+  input  logic         writeback_window,
   input  logic [8:0]   writeback_index,
   input  sa_entry_t    writeback_entry,
 
@@ -161,7 +162,10 @@ module afu_sa_table
   logic        entry_update;
   logic        update_clk;
 
-  assign entry_update = cmd_update | writeback_valid;
+  // The gate opens on registered state only (the write-back window and the command update), since a
+  // gate near the root of this branch has too little of the cycle for the write-back decision. That
+  // decision selects the load at the registers instead.
+  assign entry_update = cmd_update | writeback_window;
 
   afu_clock_gate u_update_gate (.clk(ctrl_clk), .en(entry_update), .test_en(scan_en), .gclk(update_clk));
 
@@ -171,7 +175,7 @@ module afu_sa_table
       pending_entry <= command_entry;
       forward_index <= command_index;
       forward_entry <= command_entry;
-    end else begin
+    end else if (writeback_valid) begin
       pending_index <= writeback_index;
       pending_entry <= writeback_entry;
       forward_index <= writeback_index;
