@@ -168,7 +168,7 @@ module afu_desc_queue
 
   // End status queue
   assign status_count = status_write_ptr - status_read_ptr;
-  assign status_valid = status_count != 7'd0;
+  assign status_valid = status_write_ptr != status_read_ptr;
   assign status_len_error_head = status_entries[status_read_ptr[5:0]];
 
   always_ff @(posedge clk[CTRL_GROUP]) begin

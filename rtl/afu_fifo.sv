@@ -205,7 +205,7 @@ module afu_fifo
     else room <= used_rows <= 8'(ROWS - ROOM_ROWS);
   end
 
-  assign empty = used_rows == 8'd0 && !first_valid && !second_valid;
+  assign empty = write_row == read_row && !first_valid && !second_valid;
   assign busy = ~empty | in_flight | ~room;
 
 endmodule

@@ -64,7 +64,9 @@ module afu_sram_64x256 (
   // MBIST compare
   always_ff @(posedge clk) check_enable <= {check_enable[0], mbist_ce & ~mbist_we & mbist_in_range};
 
-  assign mismatch = rdata != {256{mbist_expect}};
+  // The expected value is one bit for the whole word, so the word is reduced first and the late
+  // expect bit only picks the result.
+  assign mismatch = mbist_expect ? ~&rdata : |rdata;
 
   always_ff @(posedge clk) begin
     if (mbist_clear) mbist_fail <= 1'b0;
