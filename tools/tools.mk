@@ -127,10 +127,12 @@ define unit_netlist
 	    || { tail -5 $(1)/synth.log; exit 1; }
 endef
 
-# conversion_jobs(folder, top): parent.yaml and child.yaml, each RTL against its netlist, and
-# conversion.yaml, parent netlist against child netlist
+# conversion_jobs(folder, top, clocks): parent.yaml and child.yaml, each RTL against its netlist, and
+# conversion.yaml, parent netlist against child netlist; clocks defaults to CONVERSION_CLOCKS
 define conversion_jobs
 	@python3 scripts/tie_ports.py scan_en < $(1)/child/net.v > $(1)/child/tied.v
+	@if grep -q '^ *input scan_en;' $(1)/parent/net.v; then python3 scripts/tie_ports.py scan_en < $(1)/parent/net.v; \
+	    else cat $(1)/parent/net.v; fi > $(1)/parent/tied.v
 	@for side in parent child; do \
 	    printf '%s\n' \
 	        "input_paths:" \
@@ -142,7 +144,7 @@ define conversion_jobs
 	        "mode: replace" \
 	        "golden_x: free" \
 	        "coarse_cells: true" \
-	        "clock: [$(CONVERSION_CLOCKS)]" \
+	        "clock: [$(or $(3),$(CONVERSION_CLOCKS))]" \
 	        "control_rule: off" \
 	        "hints: ['$$side/stages']" \
 	        "threads: $(THREADS)" \
@@ -152,13 +154,13 @@ define conversion_jobs
 	@echo "constants: {scan_en: 0}" >> $(1)/child.yaml
 	@printf '%s\n' \
 	    "input_paths:" \
-	    "  - ['parent/net.v']" \
+	    "  - ['parent/tied.v']" \
 	    "  - ['child/tied.v']" \
 	    "verilog_design1_top: '$(2)'" \
 	    "verilog_design2_top: '$(2)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(CONVERSION_LIBS)))]" \
 	    "registers: paired" \
-	    "clock: [$(CONVERSION_CLOCKS)]" \
+	    "clock: [$(or $(3),$(CONVERSION_CLOCKS))]" \
 	    "clock_gates: as_enables" \
 	    "control_rule: off" \
 	    "threads: $(THREADS)" \
