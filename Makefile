@@ -53,5 +53,6 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 include flow/targets.mk
 include flow/conversions.mk
 include flow/bench_sources.mk
+include flow/correlate.mk
 
 include flow/handoff.mk

@@ -81,22 +81,19 @@ ECO_TIMING = CORNERS="slow fast" TIMING_MODES="func mbist shift capture"
 
 # Timing ECO on the routed layout
 # The ECO is the stage between routing and the final files: it closes what routing left, and the
-# final files are written from its database. Its hold margin is the +15 ps at FF that the integration
-# notes give the top level, and 2 ps for the difference between the flow's extraction and sign-off's.
-# Its setup margin is the 30 ps at SS that release 1.2 aims at, and 3 ps for the ends that the ECO
-# brings only near its margin (29.9 ps at a margin of 30 in run 33). Routing's repair leaves a few
-# ends below the aim, with a spread from one layout to the next (4 to 26 ps in run 33), and the ECO
-# sizes and buffers them up to it.
+# final files are written from its database. Its margins are sign-off's aims for release 2.0 (+24 ps
+# of setup at SS, +15 ps of hold at FF) and the guards of flow/README.rst, "Timer correlation":
+# 12 ps where the flow reads setup above sign-off (egress outputs), 4.1 ps for hold, and 3 ps for
+# the ends that repair leaves just under its margin.
 ECO_DB ?= $(OUT_DIR)/route.odb
-export ECO_SETUP_MARGIN ?= 33
-# Hold repair may take setup down to the aim itself. In capture mode a length patch register met its
-# setup at 33 ps and its hold at FF at only 15.1 ps, and the setup margin kept hold repair off it (run 33).
-export ECO_HOLD_SETUP_MARGIN ?= 30
+export ECO_SETUP_MARGIN ?= 39
+# Hold repair may take setup down to the aim and its guard.
+export ECO_HOLD_SETUP_MARGIN ?= 36
 # A hold end that repair leaves under the margin gets this buffer on the input pin of its path
 # nearest the end that has the setup margin and ECO_HOLD_PIN_SETUP ps more for the buffer at SS.
 export ECO_HOLD_PIN_CELL ?= BUFx2_ASAP7_75t_R
 export ECO_HOLD_PIN_SETUP ?= 40
-export ECO_HOLD_MARGIN ?= 17
+export ECO_HOLD_MARGIN ?= 20
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place placed ci-place floorplan-check early report image clean FORCE
