@@ -142,6 +142,14 @@ the standard-cell area, and writes the list to ``SPARES_LIST`` (default
 ``build/afu/spares.csv``). The hand-off writes ``afu_spares.csv`` through
 the same check on ``final.odb``.
 
+The clusters are counted by size, which tells the grid's small clusters from
+the large ones over the set-up unit and the SA table. Two more columns count
+the spares of each cell that lie within ``SPARE_REACH`` (30 um) of a named
+cell of ``u_back_end.u_setup`` and of ``u_back_end.u_sa_table``, measured
+centre to centre along x and y. These columns are reported only, and the
+counts that a change needs are set in *Plan of smaltite-afu*, "Spare cells of
+release 2.0".
+
 Power and IR
 ------------
 

@@ -39,9 +39,12 @@ export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 export UTILIZATION_MAX ?= 0.60
 export SLVT_SHARE_MAX ?= 0.28
 # Spare clusters on a grid of this pitch (um), and more over the control logic, up to this share of
-# the standard-cell area
+# the standard-cell area. The set-up unit and the SA table take this many large clusters in place
+# of their share, derived in the Plan ("Spare cells of release 2.0").
 export SPARE_SHARE ?= 0.01
 export SPARE_PITCH ?= 30
+export SPARE_SETUP_CLUSTERS ?= 13
+export SPARE_TABLE_CLUSTERS ?= 20
 
 # Clock trees, routing and the final files
 export CLOCK_SLEW ?= 44
@@ -171,7 +174,7 @@ $(OUT_DIR)/global.odb: $(OUT_DIR)/global.inputs
 
 # Timing repair and detailed placement
 $(OUT_DIR)/placed.inputs: $(OUT_DIR)/global.odb flow/repair.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
-	$(call hash_inputs,SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) PORT_BUFFER=$(PORT_BUFFER))
+	$(call hash_inputs,SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) SPARE_SETUP_CLUSTERS=$(SPARE_SETUP_CLUSTERS) SPARE_TABLE_CLUSTERS=$(SPARE_TABLE_CLUSTERS) PORT_BUFFER=$(PORT_BUFFER))
 
 $(OUT_DIR)/placed.def: $(OUT_DIR)/placed.inputs
 	$(call run_stage,flow/repair.tcl,$(OUT_DIR)/placed.log)

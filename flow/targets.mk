@@ -13,6 +13,7 @@ IDLE_POWER_MAX ?= 0.15
 SHIFT_IR_MAX ?= 3.0
 PLACED_CELLS_PLAN ?= 83000
 PLACED_CELLS_BAND ?= 0.10
+SPARE_REACH ?= 30
 
 .PHONY: project-checks scan-chains scan-chains-check cell-usage spare-cells clock-tree idle-power idle-power-run sram-models \
     shift-ir shift-ir-run scan-flush scan-capture placed-cells reset-x reset-x-rtl reset-gates egress-skid mbist-stuck-bit \
@@ -51,7 +52,8 @@ cell-usage:
 # Spare cells: tied, open and fixed, with their list
 spare-cells:
 	$(call require,$(CHECK_DB),spare cells)
-	DB=$(CHECK_DB) SPARES_LIST=$(SPARES_LIST) $(call run_check,scripts/spare_cells.tcl,$(CHECK_LOGS)/spare_cells.log,spare cells)
+	DB=$(CHECK_DB) SPARES_LIST=$(SPARES_LIST) SPARE_REACH=$(SPARE_REACH) \
+	    $(call run_check,scripts/spare_cells.tcl,$(CHECK_LOGS)/spare_cells.log,spare cells)
 
 # Placed cells against the planned size
 placed-cells:

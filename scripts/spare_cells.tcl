@@ -86,12 +86,66 @@ if {[info exists ::env(SPARES_LIST)] && $::env(SPARES_LIST) ne ""} {
     close $file
 }
 
-set clusters [llength [lsearch -all -regexp [lmap inst $spares { [$inst getMaster] getName }] {^TIELO}]]
-puts [format "spare cells: %s, %d cells in %d clusters, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
-    $::env(DB) [llength $spares] $clusters $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
-foreach master [lsort [array names by_master]] {
-    puts [format "spare cells: %-22s %5d" $master $by_master($master)]
+# Clusters by size
+array set cluster_size {}
+foreach inst $spares {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} { incr cluster_size($cluster) }
 }
+array set clusters_of {}
+foreach cluster [array names cluster_size] {
+    incr clusters_of($cluster_size($cluster))
+}
+set sizes [lmap size [lsort -integer [array names clusters_of]] { string cat "$clusters_of($size) of $size cells" }]
+
+# Spares near the set-up unit and the SA table
+# A spare counts for a unit when its centre lies within SPARE_REACH um of a named cell of the unit,
+# measured along x and y as a wire would run.
+set units {u_back_end.u_setup u_back_end.u_sa_table}
+set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+array set bins {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach unit $units {
+        if {![string match $unit.* $name]} continue
+        set box [$inst getBBox]
+        lappend bins($unit,[expr {[$box xCenter] / $reach}],[expr {[$box yCenter] / $reach}]) \
+            [$box xCenter] [$box yCenter]
+    }
+}
+proc near_unit {unit x y} {
+    global bins reach
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key $unit,[expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]
+            if {![info exists bins($key)]} continue
+            foreach {cell_x cell_y} $bins($key) {
+                if {abs($cell_x - $x) + abs($cell_y - $y) <= $reach} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+array set near {}
+foreach inst $spares {
+    set box [$inst getBBox]
+    foreach unit $units {
+        if {[near_unit $unit [$box xCenter] [$box yCenter]]} { incr near($unit,[[$inst getMaster] getName]) }
+    }
+}
+
+puts [format "spare cells: %s, %d cells in %d clusters (%s), %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+    $::env(DB) [llength $spares] [array size cluster_size] [join $sizes {, }] $spare_area \
+    [expr {100 * $spare_area / $cell_area}] $cell_area]
+puts [format "spare cells: %-22s %5s %s" cell all [join [lmap unit $units {
+    format "%14s" [lindex [split $unit .] end]
+}] ""]]
+foreach master [lsort [array names by_master]] {
+    set counts [lmap unit $units {
+        format "%14d" [expr {[info exists near($unit,$master)] ? $near($unit,$master) : 0}]
+    }]
+    puts [format "spare cells: %-22s %5d %s" $master $by_master($master) [join $counts ""]]
+}
+puts "spare cells: the unit columns count spares within $::env(SPARE_REACH) um of the unit's named cells"
 foreach problem [lrange $problems 0 19] {
     puts "spare cells: MISS $problem"
 }
