@@ -4,7 +4,8 @@
 # the block gives it. Two conversions also moved a register's load to other cycles, so their child
 # copy gets that register back as the parent had it (tests/conversions), and only the other gates
 # are proved. The skid commit changed what the egress does, so its job must find a difference.
-CONVERSIONS := fifo len_patch shift_head packet_setup sa_table parser desc_queue egress_skid
+CONVERSIONS := fifo len_patch shift_head packet_setup sa_table parser desc_queue egress_skid \
+    setup_window sa_table_compare fifo_compare desc_queue_compare
 CONVERSION_DIR ?= $(OUT_DIR)/conversions
 CONVERSION_THREADS ?= 4
 CONVERSION_BUDGET ?= 1800
@@ -54,6 +55,28 @@ egress_skid_PARAMETERS := CTRL_GROUP=2
 egress_skid_EXPECT := 1
 egress_skid_CHANGE := one skid entry in place of two, and adv falls at an occupancy of two
 
+# Release 2.0's changes for 800 ps, each proved against its parent commit
+setup_window_COMMIT := bf511ef
+setup_window_UNIT := afu_back_end
+setup_window_FILES := afu_pkg afu_back_end afu_packet_setup afu_sa_table afu_sram_256x128 afu_len_patch afu_shift_head \
+    afu_header_build afu_mask afu_shift_tail afu_len_crc afu_egress afu_clock_gate
+setup_window_CLOCKS = $(subst $(space),$(comma) ,$(foreach domain,back fifo,$(foreach group,0 1 2 3,'clk_$(domain)[$(group)]')))
+
+sa_table_compare_COMMIT := fbafd81
+sa_table_compare_UNIT := afu_sa_table
+sa_table_compare_FILES := afu_pkg afu_sa_table afu_sram_256x128 afu_clock_gate
+sa_table_compare_PARAMETERS := CTRL_GROUP=1
+
+fifo_compare_COMMIT := fbafd81
+fifo_compare_UNIT := afu_fifo
+fifo_compare_FILES := afu_pkg afu_fifo afu_sram_64x256 afu_clock_gate
+fifo_compare_PARAMETERS := CTRL_GROUP=3
+
+desc_queue_compare_COMMIT := fbafd81
+desc_queue_compare_UNIT := afu_desc_queue
+desc_queue_compare_FILES := afu_pkg afu_desc_queue afu_sram_128x64 afu_clock_gate
+desc_queue_compare_PARAMETERS := CTRL_GROUP=3
+
 .PHONY: conversion-equivalence conversion-equivalence-case $(addprefix conversion-,$(CONVERSIONS))
 
 # One line a conversion, with the logs in each conversion's folder
@@ -91,7 +114,7 @@ $(addprefix conversion-,$(CONVERSIONS)): conversion-%:
 	echo $$start > $$folder/start
 	$(call unit_netlist,$(CONVERSION_DIR)/$*/parent,$($*_UNIT),$($*_PARAMETERS),$(patsubst %,rtl/%.sv,$($*_FILES)))
 	$(call unit_netlist,$(CONVERSION_DIR)/$*/child,$($*_UNIT),$($*_PARAMETERS),$(patsubst %,rtl/%.sv,$($*_FILES)))
-	$(call conversion_jobs,$(CONVERSION_DIR)/$*,$($*_UNIT))
+	$(call conversion_jobs,$(CONVERSION_DIR)/$*,$($*_UNIT),$($*_CLOCKS))
 	@folder=$(CONVERSION_DIR)/$*; \
 	($(call prove_conversion,$$folder)) > $$folder/proofs.txt; cat $$folder/proofs.txt; \
 	seconds=$$(( $$(date +%s) - $$(cat $$folder/start) )); \
