@@ -11,17 +11,18 @@ BENCH_SIM_SECONDS ?= 600
 
 BENCH_INPUTS = $(sort $(shell find rtl model tb -type f)) design.json $(BENCH_PATCHES) $(BENCH_CASE_PATCH) flow/bench_sources.mk
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_SRC_FILES = $(addprefix $(BENCH_SRC)/,$(BENCH_FILES))
 
 .PHONY: bench-sources seq-stop-test-rtl seq-stop-test-fail
 
 bench-sources: $(BENCH_SRC)/design.json
 
 # design.json with every rtl/, model/ and tb/ path moved under the copies. Sign-off takes twelve bench
-# runs at most, so the seq_stop test follows the formats test in its run.
+# runs at most, so the seq_stop test follows the formats test in its run. design_1062.json runs the
+# bench at release 1.3's 941 ps, for signoff/afu.toml.
 define BENCH_DESIGN_SCRIPT
 import json, sys
-source, copies, test = sys.argv[1:]
+source, copies, test = sys.argv[1:4]
+period = sys.argv[4] if len(sys.argv) > 4 else None
 
 def moved(value):
     if isinstance(value, str) and value.split("/")[0] in ("rtl", "model", "tb"):
@@ -35,6 +36,8 @@ def moved(value):
 design = moved(json.load(open(source)))
 plusargs = design["bench"]["plusargs"]
 plusargs[plusargs.index("+test=formats")] += " +then=" + test
+if period:
+    design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = float(period)
 print(json.dumps(design, indent=2))
 endef
 export BENCH_DESIGN_SCRIPT
@@ -52,15 +55,16 @@ $(BENCH_SRC)/design.json: $(BENCH_SRC).inputs
 	    patch -s -N -p1 -F0 --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch \
 	        || { echo "bench sources: FAIL, $$patch does not apply"; exit 1; }; \
 	done
+	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(BENCH_SRC) $(SEQ_STOP_TEST) 0.941 > $(BENCH_SRC)/design_1062.json
 	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(BENCH_SRC) $(SEQ_STOP_TEST) > $@.new && mv $@.new $@
 	@echo "bench sources: $(BENCH_SRC), patched by $(BENCH_PATCHES) $(BENCH_CASE_PATCH)"
 
-# bench_run(name, rtl files, plusargs): runs the bench into BENCH_TEST_DIR/NAME.log and sets the shell
-# variable verdict to pass, fail (the bench ran and reported errors) or none (no verdict: a build
-# error, a crash or the time-out)
+# bench_run(name, rtl files, plusargs, bench folder): runs the bench (from BENCH_SRC unless a folder
+# is given) into BENCH_TEST_DIR/NAME.log and sets the shell variable verdict to pass, fail (the bench
+# ran and reported errors) or none (no verdict: a build error, a crash or the time-out)
 define bench_run
 	mkdir -p $(BENCH_TEST_DIR); \
-	printf '%s\n' $(CELL_MODELS) $(2) $(BENCH_SRC_FILES) $(3) > $(BENCH_TEST_DIR)/$(1).f; \
+	printf '%s\n' $(CELL_MODELS) $(2) $(addprefix $(or $(4),$(BENCH_SRC))/,$(BENCH_FILES)) $(3) > $(BENCH_TEST_DIR)/$(1).f; \
 	timeout $(BENCH_SIM_SECONDS) $(SIMULATOR) sim -f $(BENCH_TEST_DIR)/$(1).f --top afu_tb -nospecify \
 	    --threads $(BENCH_THREADS) < /dev/null > $(BENCH_TEST_DIR)/$(1).log 2>&1; code=$$?; \
 	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_TEST_DIR)/$(1).log && ! grep -q '^BENCH FAIL' $(BENCH_TEST_DIR)/$(1).log; then \
@@ -103,4 +107,30 @@ seq-stop-test-fail:
 	done; \
 	if [ $$status -eq 0 ]; then echo "seq-stop-test-fail: PASS, the $(SEQ_STOP_TEST) run fails on each broken copy"; \
 	else echo "seq-stop-test-fail: FAIL"; fi; \
+	exit $$status
+
+# The early-read sweep at the clock ratio it was built for
+# The locked bench places each CSR access a number of clk_core cycles after a clk_csr edge, and one
+# slip of clk_csr by a clk_core period must move later accesses to the other clk_core parity. That
+# holds while clk_csr is exactly twice clk_core (1,882 = 2 x 941 ps). At 800 ps the ratio is 2.35,
+# and the workload, formats and mbist runs fail on the sweep's own coverage (offsets never reached),
+# with no output in error. This copy of the bench of record runs those three with clk_csr at
+# 1,600 ps and clk_core at 800 ps, so that every offset is reached on the RTL at the new clock.
+SWEEP_SRC ?= build/bench/sweep
+SWEEP_TEST_DIR ?= build/bench/sweep_test
+SWEEP_RUNS := test=workload test=formats,then=seq_stop test=mbist
+.PHONY: bench-sweep-2to1
+bench-sweep-2to1: BENCH_TEST_DIR = $(SWEEP_TEST_DIR)
+bench-sweep-2to1: $(BENCH_SRC)/design.json
+	@rm -rf $(SWEEP_SRC) && mkdir -p $(SWEEP_SRC) && cp -r $(BENCH_SRC)/tb $(BENCH_SRC)/model $(SWEEP_SRC)/
+	@sed -i -f tests/cases/bench_csr_2to1.sed $(SWEEP_SRC)/tb/afu_tb.sv
+	@! cmp -s $(BENCH_SRC)/tb/afu_tb.sv $(SWEEP_SRC)/tb/afu_tb.sv \
+	    || { echo "bench sweep 2:1: FAIL, tests/cases/bench_csr_2to1.sed changes nothing"; exit 1; }
+	@status=0; \
+	for run in $(SWEEP_RUNS); do \
+	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	    $(call bench_run,$$run,$(addprefix $(BENCH_SRC)/,$(DESIGN_FILES)),$$args +period_ns=0.8,$(SWEEP_SRC)); \
+	    if [ $$verdict = pass ]; then echo "bench sweep 2:1: $$run: PASS"; \
+	    else echo "bench sweep 2:1: $$run: FAIL ($$verdict), log $(SWEEP_TEST_DIR)/$$run.log"; status=1; fi; \
+	done; \
 	exit $$status

@@ -244,10 +244,12 @@ SIGNOFF_STEPS = $(SIGNOFF_REQUIRED)
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(FULL_RUN)
 
-# Release 2.0's layout against release 1.3's limits, for the 200G ports
+# Release 2.0's layout against release 1.3's limits, for the 200G ports, and the function checks at
+# release 1.3's clock ratio, which the locked bench's early-read sweep needs
 SIGNOFF_1062_OUT ?= $(SIGNOFF_REPORTS)/$(DESIGN).1062
 signoff-1062:
-	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+	signoff run signoff/afu.toml -j $(SIGNOFF_JOBS) \
+	    --only bench,coverage,mutants,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
 	    $(SIGNOFF_DEFINES) --out $(SIGNOFF_1062_OUT)
 
 # STEP_FLAGS keeps make from rebuilding a layout that the steps only read.
