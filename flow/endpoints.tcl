@@ -1,4 +1,4 @@
-# Failing setup endpoints of a routed database, by unit and by path class
+# Setup ends of a routed database below ENDPOINTS_SLACK ps (0: failing), by unit and by path class
 
 source flow/load_routed.tcl
 
@@ -61,7 +61,7 @@ proc add_to {table_name key slack} {
         set table($key) [list 0 0.0 $slack]
     }
     lassign $table($key) count total worst
-    set table($key) [list [incr count] [expr {$total + $slack}] [expr {min($worst, $slack)}]]
+    set table($key) [list [incr count] [expr {$total + min($slack, 0.0)}] [expr {min($worst, $slack)}]]
 }
 
 proc print_table {title table_name} {
@@ -78,26 +78,27 @@ proc print_table {title table_name} {
 }
 
 set worst_count [expr {[info exists ::env(WORST_PATHS)] ? $::env(WORST_PATHS) : 40}]
+set slack_limit [expr {[info exists ::env(ENDPOINTS_SLACK)] ? $::env(ENDPOINTS_SLACK) : 0}]
 foreach scene $scenes {
     array unset by_unit
     array unset by_class
     set failing {}
     set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 0.0]
+        -endpoint_path_count 1 -slack_max $slack_limit]
     set total 0.0
-    set worst 0.0
+    set worst $slack_limit
     foreach path_end $ends {
         set start [get_property $path_end startpoint]
         set end [get_property $path_end endpoint]
         set slack [expr {[$path_end slack] * 1e12}]
-        set total [expr {$total + $slack}]
+        set total [expr {$total + min($slack, 0.0)}]
         set worst [expr {min($worst, $slack)}]
         add_to by_unit [unit_of $end] $slack
         set class [path_class $start $end]
         add_to by_class $class $slack
         lappend failing [list $slack $class [get_full_name $start] [get_full_name $end]]
     }
-    puts "\nendpoints $scene: [llength $ends] failing, WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+    puts "\nendpoints $scene: [llength $ends] below $slack_limit ps, WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
     print_table "unit of the endpoint" by_unit
     puts ""
     print_table "path class" by_class
