@@ -1,8 +1,9 @@
 Interface of smaltite-afu
 =========================
 
-smaltite-afu sits between the adjacent packet pipeline of one 200G port and
-that port's AES-GCM engine. Transmit and receive packets arrive interleaved on
+smaltite-afu sits between the adjacent packet pipeline of one port and that
+port's AES-GCM engine. Release 2.0 runs at 1.25 GHz and carries a 400G port at
+line rate, and up to release 1.3 the block ran at 1.0625 GHz for a 200G port. Transmit and receive packets arrive interleaved on
 one 512-bit AXI4-Stream. The block inserts (transmit) or strips (receive) the
 security header and the 16-byte tag, moves the packet so that the first
 encrypted byte starts a 16-byte lane, patches the length fields, rewrites the
@@ -22,7 +23,7 @@ Clocks and resets
 =============== ===== ================================================================
 Port            Dir   Description
 =============== ===== ================================================================
-clk_core        in    Core clock, 1.0625 GHz (941 ps)
+clk_core        in    Core clock, 1.25 GHz (800 ps); 1.0625 GHz (941 ps) up to release 1.3
 clk_csr         in    AXI4-Lite clock, 531.25 MHz (1882 ps), asynchronous to clk_core
 clk_test0..3    in    Test clocks, 100 MHz, one per scan group
 rst_core_n      in    Core reset, active low, asserted asynchronously
@@ -331,7 +332,10 @@ most every second cycle, and only while the FIFO has room for a packet of the
 largest size (144 beats) and the descriptor queue has an entry. A packet of *n*
 input beats leaves within *n* + 1 egress cycles while egr_tready is high. With
 the block empty, the first beat of a packet leaves at most 16 cycles after it
-was accepted.
+was accepted, which is 12.8 ns at 1.25 GHz. At 1.25 GHz the block takes 625
+million packets a second, 5% more than the 595.2 million smallest packets (64
+bytes with 20 bytes of preamble and gap) of a 400G port, each of which leaves
+as two beats on transmit.
 
 Registers
 ---------
