@@ -28,12 +28,6 @@ module afu_len_patch #(
   output logic [511:0] beat_patched
 );
 
-  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[15:0] + {15'b0, sum[16]};
-  endfunction
-
   // fields are 16 bits at even offsets
   function automatic logic [15:0] field(input logic [511:0] beat, input logic [4:0] pair);
     logic [15:0] value;
@@ -57,6 +51,60 @@ module afu_len_patch #(
   assign old_sum = field(rd_data, next_sum_pos[5:1]);
   assign old_udp = field(rd_data, next_udp_pos[5:1]);
 
+  // Sums, as Kogge-Stone trees
+  // The first three take rd_data, which comes late from the FIFO. The tree nodes
+  // are kept, or synthesis trades their depth back for area. The one's complement
+  // sums (first half of the checksum, new checksum) wrap the tree around, which
+  // folds the end-around carry into the same four levels.
+  logic [15:0] new_len;
+  logic [15:0] sum_part;
+  logic [15:0] new_udp;
+  logic [15:0] add_a [4];
+  logic [15:0] add_b [4];
+  logic [15:0] add_sum [4];
+
+  assign add_a[0] = old_len;
+  assign add_b[0] = next_delta;
+  assign add_a[1] = ~old_sum;
+  assign add_b[1] = ~old_len;
+  assign add_a[2] = old_udp;
+  assign add_b[2] = next_delta;
+  assign add_a[3] = sum_part;
+  assign add_b[3] = new_len;
+
+  for (genvar k = 0; k < 4; k++) begin : g_add
+    localparam bit END_AROUND = k % 2 == 1;
+
+    (* keep *) logic [15:0] carry_g [5];
+    (* keep *) logic [15:0] carry_t [4];
+    logic [15:0] half_sum;
+
+    assign half_sum = add_a[k] ^ add_b[k];
+    assign carry_g[0] = add_a[k] & add_b[k];
+    assign carry_t[0] = add_a[k] | add_b[k];
+
+    for (genvar level = 1; level < 5; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 16; i++) begin : g_bit
+        if (i >= SPAN || END_AROUND) begin : g_join
+          localparam int J = (i - SPAN + 16) % 16;
+          assign carry_g[level][i] = carry_g[level - 1][i] | carry_t[level - 1][i] & carry_g[level - 1][J];
+          if (level < 4) begin : g_transmit
+            assign carry_t[level][i] = carry_t[level - 1][i] & carry_t[level - 1][J];
+          end
+        end else begin : g_pass
+          assign carry_g[level][i] = carry_g[level - 1][i];
+          if (level < 4) begin : g_transmit
+            assign carry_t[level][i] = carry_t[level - 1][i];
+          end
+        end
+      end
+    end
+
+    assign add_sum[k] = half_sum ^ {carry_g[4][14:0], END_AROUND & carry_g[4][15]};
+  end
+
   // beat register, behind a gate per lane group
   logic [3:0]   move_clk;
   logic [511:0] beat_q;
@@ -67,15 +115,11 @@ module afu_len_patch #(
     always_ff @(posedge move_clk[g]) beat_q[128*g +: 128] <= rd_data[128*g +: 128];
   end
 
-  // old values, first half of the checksum
-  logic [15:0] new_len;
-  logic [15:0] sum_part;
-  logic [15:0] new_udp;
-
+  // new length and UDP length, first half of the checksum
   always_ff @(posedge move_clk[CTRL_GROUP]) begin
-    new_len <= old_len + next_delta;
-    sum_part <= ones_add(~old_sum, ~old_len);
-    new_udp <= old_udp + next_delta;
+    new_len <= add_sum[0];
+    sum_part <= add_sum[1];
+    new_udp <= add_sum[2];
   end
 
   assign beat_next = beat_q;
@@ -91,7 +135,7 @@ module afu_len_patch #(
   logic        udp_here;
   logic        zero_here;
 
-  assign new_sum = ~ones_add(sum_part, new_len);
+  assign new_sum = ~add_sum[3];
   assign len_pos = {1'b0, pkt_l3} + (pkt_ipv6 ? 6'd4 : 6'd2);
   assign sum_pos = {1'b0, pkt_l3} + 6'd10;
   assign udp_pos = pkt_l4 + 7'd4;
