@@ -1,11 +1,12 @@
-# Stage gate conversions of release 1.1 against their parent commits
+# Unit conversions against their parent commits: the stage gates of release 1.1 and the changes of
+# release 2.0 for 800 ps
 
 # Each unit is taken from git at the conversion commit and at its parent, with the parameters that
 # the block gives it. Two conversions also moved a register's load to other cycles, so their child
 # copy gets that register back as the parent had it (tests/conversions), and only the other gates
 # are proved. The skid commit changed what the egress does, so its job must find a difference.
 CONVERSIONS := fifo len_patch shift_head packet_setup sa_table parser desc_queue egress_skid \
-    setup_window sa_table_compare fifo_compare desc_queue_compare
+    setup_window sa_table_compare fifo_compare desc_queue_compare len_patch_adders
 CONVERSION_DIR ?= $(OUT_DIR)/conversions
 CONVERSION_THREADS ?= 4
 CONVERSION_BUDGET ?= 1800
@@ -76,6 +77,11 @@ desc_queue_compare_COMMIT := fbafd81
 desc_queue_compare_UNIT := afu_desc_queue
 desc_queue_compare_FILES := afu_pkg afu_desc_queue afu_sram_128x64 afu_clock_gate
 desc_queue_compare_PARAMETERS := CTRL_GROUP=3
+
+len_patch_adders_COMMIT := a5367c6
+len_patch_adders_UNIT := afu_len_patch
+len_patch_adders_FILES := afu_pkg afu_len_patch afu_clock_gate
+len_patch_adders_PARAMETERS := CTRL_GROUP=3
 
 .PHONY: conversion-equivalence conversion-equivalence-case $(addprefix conversion-,$(CONVERSIONS))
 
