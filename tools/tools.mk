@@ -130,9 +130,10 @@ endef
 # conversion_jobs(folder, top, clocks): parent.yaml and child.yaml, each RTL against its netlist, and
 # conversion.yaml, parent netlist against child netlist; clocks defaults to CONVERSION_CLOCKS
 define conversion_jobs
-	@python3 scripts/tie_ports.py scan_en < $(1)/child/net.v > $(1)/child/tied.v
-	@if grep -q '^ *input scan_en;' $(1)/parent/net.v; then python3 scripts/tie_ports.py scan_en < $(1)/parent/net.v; \
-	    else cat $(1)/parent/net.v; fi > $(1)/parent/tied.v
+	@for side in parent child; do \
+	    if grep -q '^ *input scan_en;' $(1)/$$side/net.v; then python3 scripts/tie_ports.py scan_en < $(1)/$$side/net.v; \
+	    else cat $(1)/$$side/net.v; fi > $(1)/$$side/tied.v; \
+	done
 	@for side in parent child; do \
 	    printf '%s\n' \
 	        "input_paths:" \
@@ -151,7 +152,7 @@ define conversion_jobs
 	        "budget_wall_s: $(CONVERSION_BUDGET)" \
 	        "report_json: '$$side.json'" > $(1)/$$side.yaml; \
 	done
-	@echo "constants: {scan_en: 0}" >> $(1)/child.yaml
+	@! grep -q '^ *input scan_en;' $(1)/child/net.v || echo "constants: {scan_en: 0}" >> $(1)/child.yaml
 	@printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['parent/tied.v']" \
