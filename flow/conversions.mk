@@ -6,7 +6,7 @@
 # copy gets that register back as the parent had it (tests/conversions), and only the other gates
 # are proved. The skid commit changed what the egress does, so its job must find a difference.
 CONVERSIONS := fifo len_patch shift_head packet_setup sa_table parser desc_queue egress_skid \
-    setup_window sa_table_compare fifo_compare desc_queue_compare len_patch_adders
+    setup_window sa_table_compare fifo_compare desc_queue_compare len_patch_adders ingress_length
 CONVERSION_DIR ?= $(OUT_DIR)/conversions
 CONVERSION_THREADS ?= 4
 CONVERSION_BUDGET ?= 1800
@@ -82,6 +82,11 @@ len_patch_adders_COMMIT := a5367c6
 len_patch_adders_UNIT := afu_len_patch
 len_patch_adders_FILES := afu_pkg afu_len_patch afu_clock_gate
 len_patch_adders_PARAMETERS := CTRL_GROUP=3
+
+ingress_length_COMMIT := edcb714
+ingress_length_UNIT := afu_ingress
+ingress_length_FILES := afu_pkg afu_ingress afu_clock_gate
+ingress_length_PARAMETERS := CTRL_GROUP=2
 
 .PHONY: conversion-equivalence conversion-equivalence-case $(addprefix conversion-,$(CONVERSIONS))
 
