@@ -104,6 +104,40 @@ foreach side {left right} {
     }
 }
 
+# Pins of a released layout
+# From release 2.0 the pins stand where release 1.3 put them, so that the block drops into the same
+# place at the top level. place_pins above still runs, since the edges and layers follow from it, and
+# every signal pin is then moved onto its place, layer and size in PIN_DEF.
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    set def_file [open $::env(PIN_DEF)]
+    set pin_name ""
+    set moved 0
+    set in_pins 0
+    while {[gets $def_file line] >= 0} {
+        if {[string match "PINS *" $line]} { set in_pins 1 }
+        if {!$in_pins} continue
+        if {[string match "END PINS*" $line]} break
+        if {[regexp {^\s+- (\S+) .*USE SIGNAL} $line -> name]} {
+            set pin_name [string map {\\ ""} $name]
+        } elseif {[regexp {^\s+- } $line]} {
+            set pin_name ""
+        } elseif {$pin_name ne "" && [regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set pin_size [list [ord::dbu_to_microns [expr {$x2 - $x1}]] [ord::dbu_to_microns [expr {$y2 - $y1}]]]
+        } elseif {$pin_name ne "" && [regexp {(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y]} {
+            set location [list [ord::dbu_to_microns [expr {$x + ($x1 + $x2) / 2}]] [ord::dbu_to_microns [expr {$y + ($y1 + $y2) / 2}]]]
+            place_pin -pin_name $pin_name -layer $layer -location $location -pin_size $pin_size
+            incr moved
+            set pin_name ""
+        }
+    }
+    close $def_file
+    set signal_pins [llength [lsearch -all -inline -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+    if {$moved != $signal_pins} {
+        error "floorplan: $moved pins placed from $::env(PIN_DEF), the design has $signal_pins signal pins"
+    }
+    puts "floorplan: $moved pins placed as in $::env(PIN_DEF)"
+}
+
 # Taps
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

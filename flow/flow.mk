@@ -27,7 +27,10 @@ export FIFO_CHANNEL ?= 16.0
 export MACRO_PAIR_GAP ?= 4.0
 export MACRO_EDGE_GAP ?= 12.0
 export MACRO_HALO ?= 2.0
-FLOORPLAN_SETTINGS = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) \
+# Release 1.3's pins, places and order (signoff/release_1_3_pins.def, written by scripts/pins_def.py
+# from its final DEF), which release 2.0 keeps
+export PIN_DEF ?= signoff/release_1_3_pins.def
+FLOORPLAN_SETTINGS = PIN_DEF=$(PIN_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN=$(CORE_MARGIN) \
     MACRO_CHANNEL=$(MACRO_CHANNEL) FIFO_CHANNEL=$(FIFO_CHANNEL) MACRO_PAIR_GAP=$(MACRO_PAIR_GAP) MACRO_EDGE_GAP=$(MACRO_EDGE_GAP) \
     MACRO_HALO=$(MACRO_HALO)
 
@@ -145,7 +148,7 @@ $(OUT_DIR)/synth.v: $(OUT_DIR)/synth.inputs
 	grep -E 'FLOW-040|Chip area' $(OUT_DIR)/synth.log
 
 # Floorplan
-$(OUT_DIR)/floorplan.inputs: $(OUT_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(OUT_DIR)/floorplan.inputs: $(OUT_DIR)/synth.v flow/floorplan.tcl $(PIN_DEF) $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,$(FLOORPLAN_SETTINGS))
 
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/floorplan.inputs
