@@ -115,21 +115,30 @@ seq-stop-test-fail:
 # holds while clk_csr is exactly twice clk_core (1,882 = 2 x 941 ps). At 800 ps the ratio is 2.35,
 # and the workload, formats and mbist runs fail on the sweep's own coverage (offsets never reached),
 # with no output in error. This copy of the bench of record runs those three with clk_csr at
-# 1,600 ps and clk_core at 800 ps, so that every offset is reached on the RTL at the new clock.
+# 1,600 ps and clk_core at 800 ps, so that every offset is reached on the RTL at the new clock. The
+# workload run's failure also stops sign-off's power and IR checks at 800 ps, so the full-load power
+# and drop of release 2.0 are measured on this copy's workload run (signoff/afu_1250_power.toml).
 SWEEP_SRC ?= build/bench/sweep
 SWEEP_TEST_DIR ?= build/bench/sweep_test
 SWEEP_RUNS := test=workload test=formats,then=seq_stop test=mbist
-.PHONY: bench-sweep-2to1
-bench-sweep-2to1: BENCH_TEST_DIR = $(SWEEP_TEST_DIR)
-bench-sweep-2to1: $(BENCH_SRC)/design.json
-	@rm -rf $(SWEEP_SRC) && mkdir -p $(SWEEP_SRC) && cp -r $(BENCH_SRC)/tb $(BENCH_SRC)/model $(SWEEP_SRC)/
+.PHONY: bench-sweep-2to1 bench-sweep-sources
+
+bench-sweep-sources: $(SWEEP_SRC)/design.json
+
+# The copy, with its own design.json for the power runs of signoff/afu_1250_power.toml
+$(SWEEP_SRC)/design.json: $(BENCH_SRC)/design.json tests/cases/bench_csr_2to1.sed
+	@rm -rf $(SWEEP_SRC) && mkdir -p $(SWEEP_SRC) && cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_SRC)/model $(SWEEP_SRC)/
 	@sed -i -f tests/cases/bench_csr_2to1.sed $(SWEEP_SRC)/tb/afu_tb.sv
 	@! cmp -s $(BENCH_SRC)/tb/afu_tb.sv $(SWEEP_SRC)/tb/afu_tb.sv \
 	    || { echo "bench sweep 2:1: FAIL, tests/cases/bench_csr_2to1.sed changes nothing"; exit 1; }
+	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(SWEEP_SRC) $(SEQ_STOP_TEST) > $@.new && mv $@.new $@
+
+bench-sweep-2to1: BENCH_TEST_DIR = $(SWEEP_TEST_DIR)
+bench-sweep-2to1: $(SWEEP_SRC)/design.json
 	@status=0; \
 	for run in $(SWEEP_RUNS); do \
 	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-	    $(call bench_run,$$run,$(addprefix $(BENCH_SRC)/,$(DESIGN_FILES)),$$args +period_ns=0.8,$(SWEEP_SRC)); \
+	    $(call bench_run,$$run,$(addprefix $(SWEEP_SRC)/,$(DESIGN_FILES)),$$args +period_ns=0.8,$(SWEEP_SRC)); \
 	    if [ $$verdict = pass ]; then echo "bench sweep 2:1: $$run: PASS"; \
 	    else echo "bench sweep 2:1: $$run: FAIL ($$verdict), log $(SWEEP_TEST_DIR)/$$run.log"; status=1; fi; \
 	done; \

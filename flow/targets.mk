@@ -96,6 +96,12 @@ WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
 IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
 SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
 
+# Full-load power and drop at 800 ps, on the bench copy with clk_csr at 1,600 ps (run 40)
+POWER_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).power/report.json
+.PHONY: power-2to1-run
+power-2to1-run: bench-sweep-sources
+	signoff run signoff/afu_1250_power.toml --only power,ir $(SIGNOFF_DEFINES) --out $(dir $(POWER_REPORT))
+
 idle-power-run:
 	signoff run $(SIGNOFF_CONFIG) --only power -D workload=test=idle \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
@@ -130,7 +136,7 @@ endpoints: $(ENDPOINTS_SPEF)
 	grep -A200 '^endpoints ' $(ENDPOINTS_LOG) | grep -v '^ *-[0-9.]* [a-z-]* .* -> ' | head -60
 
 idle-power:
-	python3 scripts/check_power.py idle $(WORKLOAD_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)
+	python3 scripts/check_power.py idle $(POWER_REPORT) $(IDLE_REPORT) --limit $(IDLE_POWER_MAX)
 
 shift-ir:
 	python3 scripts/check_power.py shift-ir $(SHIFT_REPORT) --limit $(SHIFT_IR_MAX)

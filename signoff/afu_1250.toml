@@ -1,4 +1,4 @@
-include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml"]
+include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml", "signoff/afu_1250_modes.toml"]
 # Release 2.0: the RTL in rtl/, with the bench and model of record (make bench-sources)
 design = "build/bench/src/design.json"
 
@@ -21,22 +21,6 @@ power_to = "load_end_ns"
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Functional modes at 1,250 MHz
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-# Scan pins outside test, half a clk_core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
 
 # Release 1.3's outline, pins and pin order, so that release 2.0 drops into its place at the top level
 # (signoff/release_1_3_pins.def holds that DEF's outline and pins alone)

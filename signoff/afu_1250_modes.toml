@@ -1,0 +1,17 @@
+# Functional modes of release 2.0 at 1,250 MHz, shared by its configurations
+
+# Functional modes at 1,250 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Scan pins outside test, half a clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
