@@ -313,9 +313,9 @@ check-scripts-fail:
 	$(call expect,fail,spare-cells,spare-cells CHECK_DB=tests/cases/spare_cells_bad.def SPARES_LIST=$(OUT_DIR)/cases/spares.csv)
 	$(call expect,fail,placed-cells,placed-cells CHECK_DB=tests/cases/placed_cells_bad.def PLACED_CELLS_PLAN=15)
 	$(call expect,fail,clock-tree,clock-tree CHECK_DB=tests/cases/clock_tree_bad.def CLOCK_MODES=shift CLOCK_CORNERS=SS CLOCK_SDC=tests/cases/clock_tree_bad.sdc)
-	$(call expect,pass,idle-power-fixture,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_good.json)
-	$(call expect,fail,idle-power,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_high.json)
-	$(call expect,fail,idle-power-not-run,idle-power WORKLOAD_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_not_run.json)
+	$(call expect,pass,idle-power-fixture,idle-power POWER_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_good.json)
+	$(call expect,fail,idle-power,idle-power POWER_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_high.json)
+	$(call expect,fail,idle-power-not-run,idle-power POWER_REPORT=tests/cases/power_workload_good.json IDLE_REPORT=tests/cases/power_idle_not_run.json)
 	$(call expect,pass,shift-ir-fixture,shift-ir SHIFT_REPORT=tests/cases/power_shift_good.json)
 	$(call expect,fail,shift-ir,shift-ir SHIFT_REPORT=tests/cases/power_shift_high.json)
 	$(call expect,fail,scan-flush,scan-flush CHECK_NETLIST=tests/cases/scan_flush_bad.v SCAN_FLUSH_DIR=$(OUT_DIR)/cases/scan_flush)
@@ -326,7 +326,7 @@ check-scripts-fail:
 	$(call expect,fail,mbist-stuck-bit,mbist-stuck-bit MBIST_STUCK_MODEL=tb/sram/fakeram7_128x64.v \
 	    MBIST_STUCK_DIR=$(OUT_DIR)/cases/mbist_stuck_bit)
 	$(call expect,fail,sram-models,sram-models SRAM_MODELS="$(filter-out tb/sram/fakeram_256x128.v,$(sort $(wildcard tb/sram/*.v))) tests/cases/sram_model_or_write.v" SRAM_TEST_DIR=$(OUT_DIR)/cases/sram_models)
-	$(call expect,fail,ir-maps,handoff-ir-full FULL_RUN=tests/cases/ir_other_layout/ IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
+	$(call expect,fail,ir-maps,handoff-ir-full POWER_REPORT=tests/cases/ir_other_layout/report.json IR_LAYOUT=tests/cases/cell_usage_bad.def HANDOFF_DIR=$(OUT_DIR)/cases/handoff)
 	$(call expect,fail,reset-x,reset-x CHECK_NETLIST=tests/cases/reset_x_bad.v RESET_X_DIR=$(OUT_DIR)/cases/reset_x)
 	$(call expect,fail,congestion-picture,congestion-picture CONGESTION_REPORT=tests/cases/congestion_bad.rpt \
 	    CONGESTION_DEF=tests/cases/cell_usage_bad.def CONGESTION_PICTURE=$(OUT_DIR)/cases/congestion.png)
