@@ -65,6 +65,27 @@ foreach net [signal_nets] {
     dict set wires [$net getName] [wire_signature $net]
 }
 
+# Request synchronizer
+# Its two flops on clk_core have 675 ps to resolve at SS at 800 ps, and as RVT flops their MTBF came
+# to a few years (run 42). Both become SLVT here, whose latch resolves faster, on the same footprint
+# and wires, and repair may not resize them. Swapped before the tree,
+# they had moved the clock tree and routing by 40 ps of setup (run 41).
+set synchronizers {}
+foreach inst [$block getInsts] {
+    if {[string match *u_sync_request.sync_stage* [$inst getName]]} {
+        set master [regsub {_(R|L|SL)$} [[$inst getMaster] getName] _SL]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend synchronizers $inst
+    }
+}
+if {[llength $synchronizers] != 2} {
+    error "eco: [llength $synchronizers] request synchronizer flops found, expected 2"
+}
+foreach inst $synchronizers {
+    set_dont_touch [get_cells [$inst getName]]
+    puts "eco: synchronizer [$inst getName] is [[$inst getMaster] getName]"
+}
+
 # Repair
 # Sizing and buffering only: no pin swaps, copies or removed buffers, which would change cells
 # that are otherwise left alone.
@@ -94,6 +115,9 @@ foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count
     foreach point [lreverse [get_property $path points]] {
         set pin [get_property $point pin]
         if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+        # The request synchronizer's flops are kept from repair, so their pins take no buffer.
+        set pin_inst [$block findInst [file dirname [get_full_name $pin]]]
+        if {$pin_inst ne "NULL" && [$pin_inst isDoNotTouch]} continue
         if {[get_property $pin slack_max] >= $::env(ECO_HOLD_SETUP_MARGIN) + $::env(ECO_HOLD_PIN_SETUP)} {
             set chosen $pin
             break

@@ -37,34 +37,6 @@ set_dont_use $never_used
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [concat $never_used {*_SL}]
 
-# Request synchronizer
-# Its two flops on clk_core have 675 ps to resolve at SS at 800 ps, and as RVT flops their MTBF came
-# to a few years (run 42). Both are SLVT, whose latch resolves faster, and no later stage may resize
-# them or put a buffer between them.
-set block [ord::get_db_block]
-set synchronizers {}
-foreach inst [$block getInsts] {
-    if {[string match *u_sync_request.sync_stage* [$inst getName]]} {
-        set master [regsub {_(R|L|SL)$} [[$inst getMaster] getName] _SL]
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        lappend synchronizers $inst
-    }
-}
-if {[llength $synchronizers] != 2} {
-    error "repair: [llength $synchronizers] request synchronizer flops found, expected 2"
-}
-foreach inst $synchronizers {
-    set_dont_touch [get_cells [$inst getName]]
-    if {[string match *sync_stage1* [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set_dont_touch [get_nets [[$iterm getNet] getName]]
-            }
-        }
-    }
-    puts "synchronizer: [$inst getName] is [[$inst getMaster] getName]"
-}
-
 # Spare cells
 # They come in after global.v, which the equivalence check proves, so that check never sees the
 # spare flops. Legal placement then finds their sites, and FIRM keeps them there in later stages.
