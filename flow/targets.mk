@@ -141,6 +141,22 @@ idle-power:
 shift-ir:
 	python3 scripts/check_power.py shift-ir $(SHIFT_REPORT) --limit $(SHIFT_IR_MAX)
 
+# Metastability of the request synchronizer's SLVT flop, outside CI (run 42, about 25 minutes on
+# 2 cores): tau and T0 at SS and TT from the kit's extracted cell and models, and the MTBF at 941
+# and 800 ps
+METASTABILITY_DIR ?= $(OUT_DIR)/metastability
+METASTABILITY = cd scripts/metastability && METASTABILITY_DIR=$(abspath $(METASTABILITY_DIR)) /usr/bin/python3
+.PHONY: metastability
+metastability:
+	@mkdir -p $(METASTABILITY_DIR)
+	$(METASTABILITY) prepare_cells.py
+	$(METASTABILITY) sweep.py --corners ss --jobs 2 > $(METASTABILITY_DIR)/sweep_ss.log
+	$(METASTABILITY) sweep.py --corners ss --high-time 75 --jobs 2 > $(METASTABILITY_DIR)/sweep_ss_high.log
+	$(METASTABILITY) sweep.py --corners ss --high-time 110 --jobs 2 > $(METASTABILITY_DIR)/sweep_ss_check.log
+	$(METASTABILITY) sweep.py --corners tt --max-step 0.2 --jobs 2 > $(METASTABILITY_DIR)/sweep_tt.log
+	$(METASTABILITY) sweep.py --corners tt --high-time 50 --max-step 0.2 --jobs 2 > $(METASTABILITY_DIR)/sweep_tt_high.log
+	$(METASTABILITY) fit.py | tee $(METASTABILITY_DIR)/fit.log
+
 # Macro models
 # Write, overwrite and hold on each of the three models in tb/sram. SRAM_MODELS swaps in others.
 SRAM_MODELS ?= $(sort $(wildcard tb/sram/*.v))
