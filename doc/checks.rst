@@ -620,6 +620,27 @@ beaaeba afu_sa_table      equivalent                            2,089          4
 07c8a9f afu_egress        differs at adv, as expected           6,545          7 s
 ======= ================= ===================================== ============== =====
 
+Release 2.0 changed five units for the 800 ps clock, each keeping every
+register and its next-state function, and the same target proves them. Their
+parents already have the stage gates, so scan_en is tied low on both sides
+where the unit has it, and afu_ingress has none. The SA table's update window
+changes two units and the ports between them, so it is proved on afu_back_end
+with its eight clock inputs.
+
+======= ================= ===================================== ============== =====
+Commit  Unit              Change                                Compare points Time
+======= ================= ===================================== ============== =====
+bf511ef afu_back_end      update gate opened on registered      24,639         68 s
+                          state, selects by lookup_data
+fbafd81 afu_sa_table      MBIST compare reduced first           2,098          6 s
+fbafd81 afu_fifo          MBIST compare, empty flag             8,944          11 s
+fbafd81 afu_desc_queue    MBIST compare, status valid           870            6 s
+a5367c6 afu_len_patch     checksum and length adders            2,156          4 s
+edcb714 afu_ingress       length decode and framing step        1,652          3 s
+======= ================= ===================================== ============== =====
+
+Every one of them is equivalent register by register.
+
 The proof does not see glitches on the gated clocks, and it holds scan_en
 low, so shift is left to ``make reset-gates`` and the scan flush. A bad
 input (``tests/cases/conversion_head_no_pop.sed``) opens the descriptor

@@ -19,6 +19,13 @@ or run that does not exist yet, its cover begins with "open:" and says what
 is missing. Every fix below is in the current
 *Plan of smaltite-afu* and *Interface of smaltite-afu*.
 
+Rows 47 to 58 are the findings of a review of the plan of release 2.0 (the
+section "Release 2.0 at 1,250 MHz" of *Plan of smaltite-afu*), by a reviewer
+who had only the specification, the changed plan, the grade's limits, run 37
+and the first two RTL changes. The reviewer proved one claim with a solver,
+traced the clock gate enables in the RTL, and ran the bench of record at
+800 ps with probes that only print. The rest was worked by hand.
+
 Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
 release 1.3, each by a reviewer who had only the specification, the change and
 the RTL around it. The first review worked the cases through the form in
@@ -566,9 +573,13 @@ none failed. The rows list what did.
        a write without KEEP_SEQ, and says why. Making every format 1 number
        from 0xFFFF_FFFF upward a last number, which the second review
        proposed, was not taken, because it changes the rule itself.
-     - open: no bench run changes a format with KEEP_SEQ at a stop and back.
-       The seq_stop run covers the direction from format 3 to format 1
-       (the entry stops).
+     - ``make keep-seq-test`` (in CI, from release 2.0): a copy of the bench
+       of record runs the row's sequence on three entries and its mirror on
+       two, against the patched model. The headers carry 0xFFFF_FFFF and
+       0x1_0000_0000 after the write to format 3, and 1 and 2 again after the
+       write back, as the specification states. ``make keep-seq-test-fail``
+       sees it fail on two broken copies. It stays a weakness, with its
+       software rule.
    * - 42
      - The early-read table said a packet that meets a KEEP_SEQ write keeps
        its own sequence number in either case. At the stop with a format
@@ -617,3 +628,110 @@ none failed. The rows list what did.
      - The hold-off is unchanged from release 1.2 and is covered there by the
        sa_collision run.
      - open: the unit bench is not part of the project.
+   * - 47
+     - The plan booked the root gate end from the descriptor queue's write
+       pointer (-12.0 ps in run 37) as closed by the empty flag change, but
+       that queue already compared its pointers. Only the FIFO's empty flag
+       and the status queue's valid changed.
+     - serious
+     - Plan corrected. The end is not changed by the RTL. In trial g2 the
+       root gate enables read +20.1 to +33.6 ps in the flow's timer, and the
+       release run's sign-off reads them (run 41). A registered empty flag
+       would take the cone off the enable, at the cost of a register that the
+       conversion proof cannot pair.
+     - Run 39 (g2) and run 41.
+   * - 48
+     - The forward loop's slack and the SLVT share were cited from a trial
+       that was not in the record, and the write-back decision now selects
+       the load of all 274 pending and forward bits, behind the same pop cone
+       that failed in run 37.
+     - serious
+     - Run 39 records trial g2: the pending and forward ends are no longer
+       under 39 ps, and the bypass register (-4.7 ps) was the set-up unit's
+       only failing end. The release layout is read by sign-off (run 41).
+     - Run 39, run 41.
+   * - 49
+     - The plan said a stage between the parser and the egress costs one
+       cycle. With a stage in the parser the descriptor pops in cycle 6, the
+       parameters are valid in 8, the FIFO row returns in 9 and the first
+       beat leaves in cycle 17.
+     - minor
+     - Plan corrected: a stage up to the set-up's parameters costs two
+       cycles, and one after the slot issue costs one and lands on 16. No
+       change of release 2.0 adds a stage.
+     - FIGURE first_beat_latency stays 15 in the workload run (run 40 and the
+       release run).
+   * - 50
+     - The synchronizer section was unfinished. It left out the setup
+       uncertainty from the resolution time, the clk_csr side synchronizers
+       and any characterization of the flops.
+     - minor
+     - The section lists every synchronizer and gives the MTBF from a
+       characterization of the scan flop in the kit's SPICE models (run 42).
+     - Run 42.
+   * - 51
+     - "A read has 400 ps to spare" holds only for the hop from the macro to
+       its read register (451 ps before wire), and the floorplan argument
+       stretched it to the read and write paths beyond.
+     - minor
+     - Plan corrected: the figure is derived and limited to that hop, and the
+       paths beyond are register paths like any other.
+     - Text only.
+   * - 52
+     - At a clock ratio of 2.35 the bench labels some sweep cases one cycle
+       early (the request reached the core 5 cycles after the data handshake
+       in 83 of 90 cases, 6 in 7), so the offsets that it reports as never
+       reached are partly labels. By true arrival an SA read to another SA at
+       +2 and a KEEP_SEQ write to another SA at -2 and +3 were not reached.
+       The longest SA access was 25.9 clk_core cycles, and the RTL bounds it
+       at about 38.8 at this ratio against the specification's 40.
+     - minor
+     - The bench is locked. Its three failing runs stay pending with their
+       cause (run 40), and ``make bench-sweep-2to1`` runs the sweeps at
+       800 ps with clk_csr at 1,600 ps, which reaches every core-side
+       offset.
+     - open: no run covers those three offsets with clk_csr at 1,882 ps.
+   * - 53
+     - The 5% of headroom at 400G must also carry the starts that SA
+       commands skip. Sequence polling and a rekey together can exceed it,
+       and the FIFO's slack then fills and holds back the ingress.
+     - minor
+     - Plan states the limit. It is a system limit, which software must keep.
+     - open: no bench run holds line-rate traffic with continuous SA
+       commands.
+   * - 54
+     - The ingress and length patch changes had no conversion proofs.
+     - minor
+     - Both are proved register by register (conversions ingress_length and
+       len_patch_adders).
+     - ``make conversion-equivalence``.
+   * - 55
+     - *Integration of smaltite-afu* still gave 941 ps and the stream
+       budgets of 376 and 424 ps.
+     - minor
+     - Its section on release 2.0 gives the new clock, budgets and reset
+       bound for the top level.
+     - Text only.
+   * - 56
+     - The power grid estimate named the SLVT leakage but left it out, and
+       gave no figure for VSS. An SLVT cell leaks ten times its LVT twin and a
+       hundred times its RVT one.
+     - minor
+     - Plan gives both rails and the leakage terms. Sign-off's IR check
+       measures the release layout.
+     - Run 41.
+   * - 57
+     - The large spare clusters are RVT and x1, and release 1.3's change sits
+       on the forward loop, which they cannot close at 800 ps. The plan also
+       counts that change three ways (236, 224 and 214).
+     - minor
+     - Plan says that the clusters serve changes off the loop. The counts
+       are left as the spare plan has them.
+     - open: no change has been made from the spares.
+   * - 58
+     - The specification says nothing of a forward. It fixes a start every
+       second cycle and numbers that never repeat, and the forward register's
+       own loop has two cycles in every reachable case.
+     - none
+     - Plan reworded. No constraint is changed.
+     - Text only.

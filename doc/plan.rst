@@ -1474,3 +1474,401 @@ Sign-off targets
        ci-place``
    * - MBIST passes on all macros
      - +test=mbist in gate simulation of the final netlist
+
+Release 2.0 at 1,250 MHz
+------------------------
+
+Release 2.0 is release 1.3 closed at 1.25 GHz, so that one block carries a
+400G port at line rate. At 400G the smallest packets (64 bytes and 20 bytes
+of preamble and gap) arrive at 595.2 million a second, and a one-beat transmit
+packet leaves as two beats, so the block needs at least 1.19 GHz. At 800 ps it
+has 5% in hand. Everything else stays: release 1.3's function with the
+sequence-number stop, its outline (301.428 x 192.24 um), its pins and pin
+order, the bench and model of record, and every other limit of the
+specification. The grade's own limits are ``signoff/afu_1250.limits.toml``.
+
+The 5% in hand must also carry the starts that SA commands skip. With
+smallest transmit packets on one bank at line rate, a table read costs one
+start and a write two. Software that polls sequence numbers and rekeys at the
+same time can take more than 5% of the starts, and the FIFO's 54 rows of
+slack then fill and the start rule holds the ingress back until the traffic
+eases. At 1.0625 GHz on a 200G port the block had 78% in hand, so this did
+not arise.
+
+Cycle budget at SS
+~~~~~~~~~~~~~~~~~~
+
+The core tree has 457 to 480 ps of insertion at SS (run 37), so most of a
+path's launch and capture clocks run on branches of their own. Sign-off
+derates every cell and wire by 5% each way, and CRPR gives back only the
+shared part, which for two registers in different scan groups is the root
+buffer alone. A register-to-register path then has this much of the cycle:
+
+=============================================== ========= =========
+Item                                            941 ps    800 ps
+=============================================== ========= =========
+Period                                          941       800
+Setup uncertainty                               -30       -30
+OCV on about 440 ps of unshared tree, each side -44       -44
+SDFH clock-to-QN at SS                          -50       -50
+SDFH setup at SS                                -35       -35
+Left for logic and wires, derated               782       641
+The same at nominal SS delay (/1.05)            745       610
+=============================================== ========= =========
+
+A root clock gate sits about 200 ps into the tree, and the registers that
+make its enable launch at about 480 ps. Its enable therefore has about
+280 ps less than a D pin, and the gate's setup is 57 to 70 ps where a flop's
+is about 35. The SA table's update gate sits 262 ps in, behind its group's root
+gate. The fakerams have a typical view only, so sign-off derates them by 10%:
+their 218 ps of clock-to-output becomes 240 ps. Every macro output is
+registered in its wrapper with no logic in between, so the hop from the macro
+to its read register has 800 - 30 - 44 - 240 - 35 = 451 ps before the wire
+and the skew between the macro's clock and the register's. The paths that go
+on from the read registers into the band, and the write side into the macro
+pins, are register paths like any other. The stream budgets keep their share of the period (40% in, 45% out),
+which leaves 800 - 320 - 30 = 450 ps inside for ing\_ and 410 ps for egr\_.
+
+What 800 ps asks of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's own layout fails 3,636 ends at 800 ps, but that layout was
+repaired for 941 ps. Laid out anew at 800 ps, its RTL left 65 ends and
+-53.3 ps after the ECO (*Runs*, run 37), from five causes. Each change below
+keeps every register and its next-state function, so none adds a cycle, and
+each is proved register by register against its parent commit by ``make
+conversion-equivalence``.
+
+=================== ======================================= ====== ========================
+Unit                Change                                  Cycles Ends (run 37)
+=================== ======================================= ====== ========================
+afu_packet_setup,   The entry and descriptor selects take   0      update gate -53.3 ps,
+afu_sa_table        the registered lookup_data in place of         pending and forward
+                    peek_take. The update gate opens on a          -13.9 ps
+                    registered window (lookup_data or a
+                    held early entry, or a command update),
+                    and the write-back decision picks the
+                    load at the registers.
+afu_ingress         The length limits and the last-beat     0      ready -53.1 ps,
+                    index are formed in parallel from              idle, length error
+                    ing_tuser_len, and the registered state
+                    decode meets them only at the last gate
+                    levels before each register.
+afu_len_patch       The checksum partials are formed for    0      checksum partials
+                    both values of the FIFO's unpack select        -42.1 ps
+                    and picked at the end, so the select
+                    no longer leads the adder.
+MBIST wrappers      The word is reduced first, and the      0      mbist_fail -28.8 ps
+                    expect bit only picks the result.
+afu_fifo,           The FIFO's empty flag and the status    0      root gate enables
+afu_desc_queue      queue's valid compare pointers instead         -12.0 ps (the
+                    of subtracting them.                           descriptor queue's own
+                                                                   compare was already one)
+=================== ======================================= ====== ========================
+
+The first-beat latency therefore stays at 15 cycles (see `First-beat
+latency`_), 12.0 ns at 800 ps against the limit of 16 cycles (12.8 ns). Cycle
+5 is still spent waiting for the FIFO row, which comes back before the set-up
+can take it and is read again in the next read slot. That wait cannot absorb
+a stage. A stage anywhere up to the set-up's parameters (ingress, parser,
+descriptor queue, pop or offset stage) costs two cycles, because the row
+returns only in read slots: with one in the parser, the descriptor is popped
+in cycle 6, the parameters are valid in 8, the row comes back in 9 and the
+first beat leaves in cycle 17. A stage after the slot issue costs one cycle
+and lands exactly on the limit. The plan adds none.
+
+RTL freeze of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit edcb714, where the five changes
+above are in, each proved against its parent, and the bench, coverage and
+mutants pass at 941 ps (run 40). The outline is release 1.3's, which the
+grade fixes, so no outline is derived from this synthesis.
+
+The sequence-number forward
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification lets a packet start every second cycle and never repeats a
+header number, so packet k+1 on the same entry must see k's write-back in the
+cycle in which its own read returns, two cycles after k's read. The forward
+gives it that. Its loop runs from the
+forward register through the forward match (forward_index against
+read_index_2, both registers), the read-data select, the entry select, the
+64-bit increment and the stop select back into forward_entry. Every writer of forward_entry that reads it back
+(a write-back or a KEEP_SEQ command) falls in a phase-1 cycle, so the register's
+own loop has two cycles, and the one-cycle paths start at the read registers
+and read_index_2 and pass the same increment. The stop term
+(the 64-input AND of entry_last) runs beside the incrementer and meets it at
+the last select, as release 1.3 built it. On release 1.3's layout the loop
+failed by 118.9 ps at 800 ps. Laid out anew at 800 ps, its ends in the
+pending and forward registers keep more than 39 ps in the flow's timer, and
+the bypass register, which reads the same match and the stop term, -4.7 ps
+(*Runs*, run 39, trial g2). So the loop stays as it is, and the bypass
+register's cone is left to repair.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Every enable is still built from registers, never from a port. What changes
+at 800 ps is how much of the cycle a gate near the root leaves: about 280 ps
+less than a D pin, as above. The SA table's update gate read the whole
+write-back decision (pop, early-entry match, entry select, bypass), fourteen
+cells behind a register that launches from behind two gates. It now opens on
+registered state alone, and the decision selects the load at the pending and
+forward registers, whose clock arrives about 200 ps later than the gate's.
+The root gates of the fifo and back domains read the empty flags of the FIFO
+and the descriptor queue, which now compare pointers without a subtractor.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Five synchronizers cross between the clocks. Only one of them samples on
+clk_core with something to resolve: the request synchronizer of
+afu_csr_bridge (u_sync_request). The acknowledge and core-reset synchronizers
+sample on clk_csr (1,882 ps), and the two reset synchronizers see an edge only
+when a reset is released.
+
+======================= ========= ============================================
+Synchronizer            Clock     Resolution time at SS
+======================= ========= ============================================
+u_sync_request          clk_core  800 - 53 - 20 = 727 ps (SLVT flops), less
+                                  the reset gate between the stages
+u_sync_acknowledge,     clk_csr   about 1,800 ps
+u_sync_core_reset
+u_reset_sync_core       clk_core  reset release only
+u_reset_sync_csr        clk_csr   reset release only
+======================= ========= ============================================
+
+The kit gives no metastability data, so we measured the flop in the kit's
+SPICE models and extracted cell (run 42, ``make metastability``). The scan
+flop that the swap makes of each stage (SDFHx1) has a time constant of 20 ps
+at SS in RVT. With MTBF = exp(t_r / tau) / (T0 f_clk f_data) and a request
+toggling at up to 190 MHz, one synchronizer of RVT flops lasts about 3,100
+years at 941 ps and only 3.5 years at 800 ps. The same flop in SLVT resolves
+twice as fast (tau 9.5 ps at SS), and its shorter clock-to-output leaves more
+of the cycle, so the request synchronizer's two flops are SLVT from release
+2.0. Its MTBF at SS and 800 ps is then about 5e17 years, and 3e13 years even
+without credit for the slave latch and with the 30 ps uncertainty taken off.
+The flops are swapped at the ECO on the routed layout, with the same
+footprint and wires, and kept from repair.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins and pin order are release 1.3's, so release 2.0 drops
+into its place at the top level. Sign-off's frozen check holds them against
+release 1.3's final DEF (``signoff/release_1_3_pins.def`` keeps its outline,
+rows, macros and pins). The macros, channels, grid and bumps stay where
+release 1.3 has them. Run 37 found no failing path that the floorplan causes.
+The macro-to-register hops have over 400 ps to spare, and the paths that
+cross the block (the root gate enables, the egress ready) are set by the
+tree's insertion more than by where the macros stand.
+
+Threshold voltages and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair takes SLVT cells where 800 ps needs them, as before only in timing
+repair. Release 1.3's RTL laid out anew at 800 ps took 6.8% SLVT cells, and
+with the changes above 10.1% (7.8% of the cell area, run 39), against the limit
+of 28% and the plan's own 20%. SLVT leaks about ten times as much as LVT, so
+10% of the cells in SLVT about doubles the standard-cell leakage. Release 1.3
+idled at 4.7% of full load (3.0 mW, run 36), most of it the clock trees, which
+scale with the clock as full load does. The idle share should stay well under
+the 15% budget, and the idle variant run measures it.
+
+Power grid
+~~~~~~~~~~
+
+The grid and bumps are release 1.3's. Static drop scales with current, and
+the full-load power at 800 ps is about 941 / 800 = 1.18 times release 1.3's
+dynamic power, plus the leakage of the added SLVT cells. Release 1.3 dropped
+1.56% on VDD and 1.37% on VSS at full load (run 36), so we expect about 1.84%
+and 1.62% from the clock alone, under the 2.0% that release 2.0 aims at and
+the 2.4% limit, with 0.16% left for the leakage. An SLVT cell leaks about ten
+times its LVT twin and a hundred times its RVT one (INVx1 at TT: 486 against
+5,064 and 49 pW), so how much the leakage adds depends on what the new SLVT
+cells replace. The grade's macro powers (3.6, 5.9
+and 2.4 mW) are scaled the same way. Sign-off's IR check measures it on the
+release layout.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells let us make a logic change in metal only, with every base
+layer as it is. Release 1.2 carried one kind of cluster, 16 gates and flops
+with their own TIELOx1 and TIEHIx1, on a 30 um grid and over the control units.
+Release 1.3's change (the sequence-number stop) could not be made from them.
+It needed about 270 two-input gates in the set-up unit and the SA table, and
+the 20 clusters near those units held 180 gates with only 20 AO22, so it was
+built as an ECO with new cells (run 35). Release 2.0 keeps the grid and adds a
+large cluster kind over the set-up unit (``u_back_end.u_setup``) and the SA
+table (``u_back_end.u_sa_table``), so that a change of that size there can be
+made from spares.
+
+What a change of that size needs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We take release 1.3's change as built (run 35, trial t18, 236 cells and 15
+more from repair) and map each cell to what the spares offer. The spares are
+RVT and x1 or stronger, and the kit has NAND4 and NOR4 in weak drives only, so
+the wide trees are OR4x1 and AND4x1. The sequence bits come from registers with
+only a QN output, so a 64-input AND on them is a tree of OR4 on the inverted
+outputs and a NOR2 at the end. A two-input OR is an OR4x1 with two inputs left
+on the tie net, or a NOR2x1 and an inverter. An XOR is an AOI22x1 with an
+inverter on each operand.
+
+========= =============================================== ===== ======
+Kind      In release 1.3's change                         Cells Wanted
+========= =============================================== ===== ======
+mux       32 on the write-back's upper half, 9 that pick   50    75
+          among the four entry registers, 9 XOR of the
+          forward-hit compare
+wide      80 OR4 in the trees on peek_entry,               98    147
+          forward_entry and both bank output registers,
+          4 OR3 and OR4 of the compare, 14 AND3, AND4 and
+          NAND3 of the format, stop, command and select
+          terms
+two-input 32 ORs on the write-back's lower half, 8 NOR2    45    68
+          joining the halves, 5 control terms
+inverters 8 in the built form, 18 for the XOR operands,    28    42
+          2 select complements
+buffers   3 repeaters to the bypass register, and the 15   18    27
+          cells that repair added
+flops     none                                             0     0
+========= =============================================== ===== ======
+
+A mux is an AO22x1, or an AOI22x1 and an inverter. The wide cells are OR4x1
+and AND4x1, and the two-input ones NAND2x1 and NOR2x1. The last column is 1.5
+times the count. Of the 98 wide cells, 84 are OR-type. Another change can
+need the other polarity, so we want 1.5 times 84, or 126, of each type near
+each unit.
+
+We count a spare as usable when its centre lies within 30 um of the cells
+that it joins, measured along x and y as the wire runs. At 800 ps an x1 gate
+has little room for wire. In run 35's first trial the x1 gates drove the
+200 um from the entry stage's control terms, and one inverter took 165 ps.
+
+Cluster kinds
+^^^^^^^^^^^^^
+
+============ ================================================ ===== ========
+Kind         Cells                                            Count Area
+============ ================================================ ===== ========
+small        2 NAND2x1, 2 NOR2x1, 2 INVx1, INVx3, BUFx2,      18    2.01 um2
+             BUFx4, AO22x1, AOI21x1, OAI21x1, AOI22x1,
+             OAI22x1, 2 DFFHQNx1, TIELOx1, TIEHIx1
+large        6 AO22x1, 2 AOI22x1, 10 AND4x1, 10 OR4x1,        39    3.83 um2
+             2 NAND2x1, 2 NOR2x1, 4 INVx1, BUFx4, TIELOx1,
+             TIEHIx1
+============ ================================================ ===== ========
+
+The small clusters are placed as before, one at each point of the 30 um grid
+that lies clear of the macros, and more over the descriptor queue and the CSR
+units. The share of 1% of the standard-cell area (``SPARE_SHARE``) still
+decides how many go to the control units, and the set-up unit and the SA table
+get large clusters in place of their part of it. Each large cluster is
+placed at the centre of the unit's named cells in one of the unit's busiest
+15 um squares. It is laid in three rows about 5.3 um wide, so that it fits
+the 6 um of rows between the two SA banks, where the banks' output registers
+are. The rules of every cluster are unchanged. Every input is tied
+to the cluster's own TIELOx1, every output is open, the cells are
+``set_dont_touch`` and fixed after legal placement, and no flop is on a clock
+or a chain.
+
+The set-up unit gets 13 large clusters (``SPARE_SETUP_CLUSTERS``). With 10 of
+each four-input type in a cluster, that is the fewest that give each type
+1.5 times 84 in the unit's own clusters, and they also hold 104 mux cells
+against the 75 needed. The SA table gets 20 (``SPARE_TABLE_CLUSTERS``). Its
+entry registers fill an area of about 100 x 85 um, and the trees, the picks
+and the write-back of one change all fall in it, so 13 were not enough when
+release 1.3's change was mapped onto them (see below).
+
+What the placed layout holds
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make placed`` and ``make spare-cells`` give 72 clusters: 32 small ones on
+the grid, 3 over the descriptor queue, 4 over the CSR units, 13 large ones
+over the set-up unit and 20 over the SA table. They hold 1,989 cells and
+205.0 um2, 1.73% of the 11,817.6 um2 of standard cells, against 1,080 cells
+and 120.7 um2 (1.02%) before. The utilization of ``make cell-usage`` goes
+from 52.40% to 52.56% (limit 60%), and that of the placed log from 52.5% to
+52.7%. The spares within 30 um of each unit's named cells:
+
+============ ====== ======= ============ ============ =============
+Kind         Needed Wanted  Set-up unit  SA table     Before (set-up,
+                    (1.5 x)                           SA table)
+============ ====== ======= ============ ============ =============
+mux          50     75      196          195          70, 43
+wide         98     147     397          420          0, 0
+OR4x1        84     126     198          210          0, 0
+two-input    45     68      161          140          145, 88
+inverters    28     42      136          126          108, 66
+buffers      18     27      57           49           70, 44
+flops        0      0       38           27           68, 43
+============ ====== ======= ============ ============ =============
+
+Each unit holds at least 1.5 times every kind by this count. The count is
+generous for the set-up unit, whose registers spread over about
+190 x 140 um, since a spare near one end of it is of no use to a change at
+the other.
+
+A stricter test maps a change gate by gate. Each gate of release 1.3's
+change, written with the spare kinds above, takes the nearest free spare of
+its kind within 30 um of the centre of the registers and gates it joins,
+level by level, with a maximum matching within each level. The long
+direction and stop nets get a repeater every 30 um, each a gate of its own.
+Any other input that comes from further than 30 um away is left out when the
+gate's place is worked out. We also mapped the same change onto the set-up
+unit's parameter queue, with the trees on the sequence field of its four
+entries and the write-back into the head register. The table gives the large
+clusters of the set-up unit and of the SA table, and how many gates found a
+spare, of 214 in release 1.3's change and 186 in the set-up one:
+
+================== ============== ============= =============
+Large clusters     Spare area     Release 1.3's Same change on
+                   (um2, share)   change        set-up queue
+================== ============== ============= =============
+none (before)      120.7, 1.02%   52            43
+13, 13             178.2, 1.51%   193           100
+16, 16             201.2, 1.70%   198           100
+13, 20 (this plan) 205.0, 1.73%   203           100
+20, 20             231.9, 1.96%   207           118
+30, 20             270.2, 2.29%   207           148
+================== ============== ============= =============
+
+Of the 11 gates of release 1.3's change left without a spare, 6 are
+repeaters on the 180 um direction and stop nets, which the mapping lays on a
+straight line along the lower edge of the FIFO macros, where no grid point
+takes a cluster. The other 5 are a command term, a tree gate at the top edge
+of the SA table, an XOR of the compare and two write-back muxes.
+
+The set-up unit's large clusters sit where its registers are densest, 10 of
+them along the parameter queue at the west edge and 3 over the middle of the
+block. The sequence fields of the four queue entries are packed into about
+35 x 10 um there, and a change of release 1.3's size on them finds a spare
+for only 100 of its 186 gates. More clusters help slowly (148 with 30 of
+them), because most go to the west edge. We keep 13 and accept that a change
+of this size on one field of the set-up queue needs new cells.
+
+Not yet checked
+^^^^^^^^^^^^^^^
+
+* No change has been made from the spares. The mapping above is a count on
+  the placed database, with no routing, no timing and no check of the
+  drive of an x1 spare on the write-back's loads.
+* The figures are from the placed database. The clock trees, routing and
+  sign-off have not run on it. Global routing of the placed database left an
+  overflow of 667 tracks on 662 gcell edges, against 532 on 527 without the
+  large clusters. None of the overflowing edges lies in the channel between
+  the SA banks and 7 lie in the rest of the SA table (10 before), so the
+  difference lies away from the new clusters.
+* The large clusters raise the cell area in the channel between the SA banks
+  from 39.5% to 44.8% of its rows.
+* Each large cluster ties 125 inputs to one TIELOx1, against 35 in a small
+  one. The kit gives the tie cells no capacitance limit, and sign-off's
+  electrical check has not seen them yet.
+* The spares are RVT and x1. Release 1.3's change sits on the SA table's
+  forward loop, whose ends keep about 40 ps at 800 ps, and one x1 inverter
+  on such a net took 165 ps in run 35. A change of that size can be placed
+  from the spares, but not closed at 800 ps on the forward loop. Changes off
+  the loop are what the clusters serve.
