@@ -300,7 +300,7 @@ $(OUT_DIR)/equivalence.ok: $(OUT_DIR)/global.odb
 	touch $@
 
 early: $(OUT_DIR)/placed.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(OUT_DIR)/placed.def --out build/signoff/$(DESIGN).early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(OUT_DIR)/placed.def --out build/signoff/$(DESIGN).early
 
 floorplan-check: $(OUT_DIR)/placed.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(OUT_DIR)/check_floorplan.log 2>&1; \
