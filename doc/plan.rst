@@ -1582,7 +1582,7 @@ RTL freeze of release 2.0
 
 The RTL of release 2.0 is frozen at commit edcb714, where the five changes
 above are in, each proved against its parent, and the bench, coverage and
-mutants pass at 941 ps (run 40). The outline is release 1.3's, which the
+mutants pass at 941 ps (run 41). The outline is release 1.3's, which the
 grade fixes, so no outline is derived from this synthesis.
 
 The sequence-number forward
