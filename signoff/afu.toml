@@ -1,4 +1,4 @@
-include = ["signoff/afu.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml"]
+include = ["signoff/afu.limits.toml", "signoff/power_sources.toml", "signoff/afu_1062_modes.toml", "signoff/afu_common.toml"]
 # Release 2.0's RTL and layout against release 1.3's limits at 1,062.5 MHz, for the 200G ports: the
 # timing checks (make signoff-1062), and the bench, coverage and mutants at 941 ps, the clock ratio
 # that the locked bench's early-read sweep was built for (make function)
@@ -16,19 +16,3 @@ power_to = "load_end_ns"
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Functional modes at release 1.3's grade
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1062.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist_1062.sdc"]
-
-# Scan pins outside test, half a clk_core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]

@@ -1,4 +1,4 @@
-include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml", "signoff/afu_1250_modes.toml"]
+include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_1250_modes.toml", "signoff/afu_common.toml"]
 # Release 2.0: the RTL in rtl/, with the bench and model of record (make bench-sources)
 design = "build/bench/src/design.json"
 

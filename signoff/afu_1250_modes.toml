@@ -1,4 +1,6 @@
 # Functional modes of release 2.0 at 1,250 MHz, shared by its configurations
+# They come ahead of the test modes: sign-off takes the first mode as the main one, and in shift the
+# four group clocks are clocks of their own.
 
 # Functional modes at 1,250 MHz
 [[mode]]

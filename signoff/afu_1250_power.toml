@@ -1,4 +1,4 @@
-include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_common.toml", "signoff/afu_1250_modes.toml"]
+include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_1250_modes.toml", "signoff/afu_common.toml"]
 # Full-load power and static drop of release 2.0 at 800 ps (make power-2to1-run). The bench of
 # record's workload run fails its early-read sweep at 800 ps (run 40), and sign-off's power and IR
 # checks then take no activity from it. This configuration runs the same bench with clk_csr at
