@@ -608,7 +608,8 @@ none failed. The rows list what did.
      - ``make eco-test``: seq_stop fails on release 1.2's RTL (247 errors, the
        first a format 1 packet sent with 0xFFFF_FFFF) and passes on the
        patched RTL, with the twelve runs of the bench. ``make eco-test-fail``:
-       four broken copies fail.
+       four broken copies fail (commit d6b11af). On main the broken copies
+       run as ``make seq-stop-test-fail``.
    * - 45
      - The form in which a stopped packet writes nothing back puts the stop
        term into the enable of the SA table's update clock gate, the block's
@@ -635,10 +636,11 @@ none failed. The rows list what did.
        and the status queue's valid changed.
      - serious
      - Plan corrected. The end is not changed by the RTL. In trial g2 the
-       root gate enables read +20.1 to +33.6 ps in the flow's timer, and the
-       release run's sign-off reads them (run 41). A registered empty flag
-       would take the cone off the enable, at the cost of a register that the
-       conversion proof cannot pair.
+       root gate enables read +20.1 to +33.6 ps in the flow's timer, and in
+       the release layout sign-off reads +38.6 ps of setup at SS on every end,
+       the worst ones from egr_tready into the egress output register. A
+       registered empty flag would take the cone off the enable, at the cost
+       of a register that the conversion proof cannot pair.
      - Run 39 (g2) and run 41.
    * - 48
      - The forward loop's slack and the SLVT share were cited from a trial
@@ -648,7 +650,8 @@ none failed. The rows list what did.
      - serious
      - Run 39 records trial g2: the pending and forward ends are no longer
        under 39 ps, and the bypass register (-4.7 ps) was the set-up unit's
-       only failing end. The release layout is read by sign-off (run 41).
+       only failing end. In the release layout sign-off reads +38.6 ps of
+       setup at SS on every end (run 41).
      - Run 39, run 41.
    * - 49
      - The plan said a stage between the parser and the egress costs one

@@ -1,15 +1,16 @@
 Integration of smaltite-afu
 ===========================
 
-smaltite-afu is one flat hard block, placed four times in the NIC, once per
-200G port. It sits between the port's packet pipeline (ingress, west edge) and
+smaltite-afu is one flat hard block, placed once per port of the NIC. Release
+2.0 runs at 1.25 GHz and carries a 400G port, and it also meets release 1.3's
+1,062.5 MHz limits for a 200G port (see `Release 2.0 (1,250 MHz)`_). It sits between the port's packet pipeline (ingress, west edge) and
 its AES-GCM engine (egress, east edge), with the AXI4-Lite, test, clock and
 reset pins on the south edge. Its ports and registers are specified in
 *Interface of smaltite-afu*, and its floorplan and clocking in *Plan of
 smaltite-afu*. This page gives what the NIC top level needs on top of those.
 
-The figures below come from the release run of release 1.2, commit 59c2cd6,
-run 34 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
+Except in the section on release 2.0, the figures below come from the
+release run of release 1.2, commit 59c2cd6, run 34 (flow build ``build/afu`` of a clean checkout, sign-off runs ``afu``
 and ``afu.shift``), and release 1.3 changes them only as its section at the
 end says. They come through the
 hand-off views that ``make handoff`` writes from its final database. A later
@@ -422,6 +423,50 @@ The cells are named ``spare_N_KIND_K``, such as ``spare_12_nand2_1``, and
 ``afu_spares.csv`` lists each with its cell, the lower left corner of its
 place in um, its orientation and its tie net. They are fixed in the layout,
 so a change that uses them keeps the base layers as they are.
+
+Release 2.0 (1,250 MHz)
+-----------------------
+
+Release 2.0 runs clk_core at 1.25 GHz (800 ps), so that one block carries a
+400G port at line rate. It takes release 1.3's place at the top level with
+the same outline, pins and pin order, which sign-off's frozen check holds
+against release 1.3's final DEF. For the top level:
+
+* clk_core is 800 ps, with 30 ps of setup and 8 ps of hold uncertainty.
+  clk_csr stays at 1,882 ps on the fabric's own tree.
+* The stream budgets keep their share of the period: the packet pipeline
+  gets 320 ps (ing\_, against 376 ps) and the engine 360 ps (egr\_, against
+  424 ps), counted from the mean clock arrival as before. Both neighbours
+  lose 56 and 64 ps of their own cycle, and the new budgets must be agreed
+  at the top level. csr\_ keeps 940 ps of clk_csr.
+* A reset assertion reaches the synchronizers within one clk_core period of
+  the pin, now 800 ps.
+* The outline (301.428 x 192.24 um), the pins, their layers and their order
+  are release 1.3's. The LEF abstract is the same file as release 1.3's, byte for byte, and so are the 24 bump pads (run 41).
+* The Liberty views, the netlist, the SPEF, the GDS and the SDC are new.
+  The clock insertion at SS is 508 to 511 ps on average in each group (release
+  1.3: 497 ps), with 45 to 55 ps of skew, and 296 to 302 ps at FF. The port
+  margins in the hand-off frame are +42.2 ps (stream in) and +39.2 ps (stream
+  out) for setup at SS, +22.9 and +24.3 ps for hold at FF, and the worst hold
+  between scan groups in capture at FF is +20.4 ps (``make handoff-compare``,
+  run 41).
+* The spare cells are new: 32 small clusters on the 30 um grid and over the
+  control units, and 33 large ones over the set-up unit and the SA table
+  (``afu_spares.csv``). They are RVT and x1, so a change on the SA table's
+  forward loop cannot be closed from them at 800 ps.
+* At 400G line rate the block has 5% more packet starts than smallest
+  packets. SA commands skip starts (one for a read, two for a write), and
+  software that polls sequence numbers while it rekeys can take more than
+  that. The FIFO's slack then fills and the ingress is held back until the
+  traffic eases.
+* Release 2.0 also meets release 1.3's 1,062.5 MHz limits (run 41,
+  ``afu.1062``): its setup at SS is +57.4 ps there (the AXI4-Lite outputs, whose
+  clk_csr budget is the same in both grades), its hold at FF +18.1 ps, and the
+  bench, coverage, mutants and gate simulation pass at 941 ps. So it can replace release 1.3 on the 200G
+  ports too, with the same views.
+
+The tables above this section are release 1.2's (run 34), for the views of
+releases 1.2 and 1.3.
 
 Release 1.3 (the sequence-number stop)
 --------------------------------------

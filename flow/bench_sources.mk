@@ -119,6 +119,7 @@ seq-stop-test-fail:
 # workload run's failure also stops sign-off's power and IR checks at 800 ps, so the full-load power
 # and drop of release 2.0 are measured on this copy's workload run (signoff/afu_1250_power.toml).
 SWEEP_SRC ?= build/bench/sweep
+SWEEP_SED ?= tests/cases/bench_csr_2to1.sed
 SWEEP_TEST_DIR ?= build/bench/sweep_test
 SWEEP_RUNS := test=workload test=formats,then=seq_stop test=mbist
 .PHONY: bench-sweep-2to1 bench-sweep-sources
@@ -126,11 +127,11 @@ SWEEP_RUNS := test=workload test=formats,then=seq_stop test=mbist
 bench-sweep-sources: $(SWEEP_SRC)/design.json
 
 # The copy, with its own design.json for the power runs of signoff/afu_1250_power.toml
-$(SWEEP_SRC)/design.json: $(BENCH_SRC)/design.json tests/cases/bench_csr_2to1.sed
+$(SWEEP_SRC)/design.json: $(BENCH_SRC)/design.json $(SWEEP_SED)
 	@rm -rf $(SWEEP_SRC) && mkdir -p $(SWEEP_SRC) && cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_SRC)/model $(SWEEP_SRC)/
-	@sed -i -f tests/cases/bench_csr_2to1.sed $(SWEEP_SRC)/tb/afu_tb.sv
+	@sed -i -f $(SWEEP_SED) $(SWEEP_SRC)/tb/afu_tb.sv
 	@! cmp -s $(BENCH_SRC)/tb/afu_tb.sv $(SWEEP_SRC)/tb/afu_tb.sv \
-	    || { echo "bench sweep 2:1: FAIL, tests/cases/bench_csr_2to1.sed changes nothing"; exit 1; }
+	    || { echo "bench sweep 2:1: FAIL, $(SWEEP_SED) changes nothing"; exit 1; }
 	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(SWEEP_SRC) $(SEQ_STOP_TEST) > $@.new && mv $@.new $@
 
 bench-sweep-2to1: BENCH_TEST_DIR = $(SWEEP_TEST_DIR)

@@ -95,6 +95,26 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                a clean checkout:      
                                release 1.2, then the
                                ECO; PASS, release 1.3
+37    release8, g1     a50e338 release 1.3 timed at   -118.9    see 37  n/a       n/a       0     82,946   12,985 um2
+                               800 ps; its RTL laid   -53.3     -1,228  +10.3     589       0     85,819   12,825 um2
+                               out anew (g1)          (g1)      (g1)    (g1)      (g1)            (g1)     (g1)
+38    release8         d6b11af flow and sign-off      +22.1 and n/a     n/a       n/a       n/a   n/a      n/a
+                               timers on release      +30.2
+                               1.3's layout
+39    g2 to g5         2e7af87 trial layouts at       +37.9     0       +20.1     827       0     86,503   13,002 um2
+                       and     800 ps                 (g5)              (g5)      (g5)            (g5)     (g5)
+                       3e7e266
+40    function_1,      a6381f5 the locked bench at    n/a       n/a     n/a       n/a       n/a   n/a      n/a
+      function_1062            800 ps, and at 941 ps
+                               and 2:1
+41    release10        7c1167d make signoff from      +38.6     0       +17.7     827       0     84,534   13,208 um2
+                               a clean checkout, the
+                               last steps by hand;
+                               FAIL (goals), release
+                               2.0
+42    metastability    a165cdb the request            n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               synchronizer's flop
+                               in SPICE
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -177,13 +197,26 @@ Records
   the flow
 * ``36_release_run.rst``: release run of commit d6b11af, release 1.3,
   SIGNOFF PASS on the ECO layout with release 1.2's layout frozen
+* ``37_gap_1250.rst``: release 1.3 against the 1,250 MHz grade, its layout
+  (3,636 failing ends) and its RTL laid out anew (65 ends), and the five
+  causes
+* ``38_timer_correlation.rst``: the flow's extraction and joint gate inputs
+  against sign-off's timer on one path, and the ECO's margins from them
+* ``39_layout_trials_1250.rst``: trial layouts at 800 ps, from -63.3 to
+  +37.9 ps of setup at SS, and release 1.3's pins
+* ``40_bench_at_800ps.rst``: the locked bench's early-read sweeps at a clock
+  ratio of 2.35, and the runs that stand in
+* ``41_release_run.rst``: release run of commit 7c1167d, release 2.0, full
+  sign-off with bench, coverage, mutants, gate simulation, power and IR open
+  and the bench goals unmeasured at 800 ps, and what stands in for them
+* ``42_synchronizer_mtbf.rst``: tau and T0 of the synchronizer flop in SPICE,
+  MTBF 3.5 years in RVT and 5e17 years in SLVT at 800 ps
 
-``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``) and of run
-36 (rows ``afu_seq_stop``), written by sign-off's ``--record`` (run 27's are
+``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
+(rows ``afu_seq_stop``) and of run 41 (rows ``afu_1250``), written by sign-off's ``--record`` (run 27's are
 in the file at commit 4ee479c, and run 20's at commit 33e22e3).
-``runs/layout.png`` is the floorplan of run 36's routed layout (macros,
+``runs/layout.png`` is the floorplan of run 41's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
-made by ``make layout-picture OUT_DIR=build/seq_t18`` from trial t18 of run
-35, whose ``final.def`` equals the release run's, and ``runs/congestion.png``
-the congestion map of release 1.2's first global route (run 34), made by
-``make congestion-picture``; the ECO does not route globally from scratch.
+made by ``make layout-picture`` on the release run's build, and
+``runs/congestion.png`` the congestion map of release 1.2's first global
+route (run 34), made by ``make congestion-picture``.

@@ -26,6 +26,27 @@ afu,setup_slack_ns,0.036837
 afu,synth_cells,61588
 afu,timed_endpoints,148427
 afu,wire_length_um,1.38283e+06
+afu_1250,bench_burst_egress_stall,427
+afu_1250,bench_burst_none,415
+afu_1250,bench_burst_sa_read,417
+afu_1250,bench_burst_sa_reads,421
+afu_1250,bench_burst_sa_write,421
+afu_1250,bench_idle_end_ns,2753
+afu_1250,bench_idle_start_ns,1153
+afu_1250,bench_shift_end_ns,14024
+afu_1250,bench_shift_start_ns,24
+afu_1250,cell_area_um2,13002.1
+afu_1250,core_area_um2,52986.8
+afu_1250,die_area_um2,57946.5
+afu_1250,excepted_endpoints,2306
+afu_1250,exceptions,22
+afu_1250,hold_slack_ns,0.017741
+afu_1250,max_delays_ns,3.68403
+afu_1250,period_ns,0.8
+afu_1250,setup_slack_ns,0.038628
+afu_1250,synth_cells,62572
+afu_1250,timed_endpoints,148427
+afu_1250,wire_length_um,1.39889e+06
 afu_seq_stop,bench_burst_egress_stall,427
 afu_seq_stop,bench_burst_none,415
 afu_seq_stop,bench_burst_sa_read,417
