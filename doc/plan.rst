@@ -1673,8 +1673,9 @@ with the changes above 10.1% (7.8% of the cell area, run 39), against the limit
 of 28% and the plan's own 20%. SLVT leaks about ten times as much as LVT, so
 10% of the cells in SLVT about doubles the standard-cell leakage. Release 1.3
 idled at 4.7% of full load (3.0 mW, run 36), most of it the clock trees, which
-scale with the clock as full load does. The idle share should stay well under
-the 15% budget, and the idle variant run measures it.
+scale with the clock as full load does. Release 2.0 idles at 3.55 mW at 800 ps
+with 10.9% SLVT cells, 5.4% of its full load at 941 ps and about 4.6% of the
+800 ps estimate, well under the 15% budget (run 41).
 
 Power grid
 ~~~~~~~~~~
@@ -1688,8 +1689,10 @@ the 2.4% limit, with 0.16% left for the leakage. An SLVT cell leaks about ten
 times its LVT twin and a hundred times its RVT one (INVx1 at TT: 486 against
 5,064 and 49 pW), so how much the leakage adds depends on what the new SLVT
 cells replace. The grade's macro powers (3.6, 5.9
-and 2.4 mW) are scaled the same way. Sign-off's IR check measures it on the
-release layout.
+and 2.4 mW) are scaled the same way. Sign-off's IR check cannot take the
+locked bench's workload at 800 ps (*Runs*, run 40), so on the release layout
+it was run at 941 ps: 1.57% on VDD and 1.37% on VSS, with 65.9 mW of cells.
+Scaled by the current, that is about 1.85% and 1.62% at 800 ps (run 41).
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
