@@ -26,7 +26,9 @@ variant runs, release 2.0's layout against release 1.3's limits
        fail pending/*: nothing fails under the pending row afu_1250:power: remove the row
 
    steps run by hand in the same clone, side by side
-   signoff-1062          (running)
+   signoff-1062          SIGNOFF PARTIAL afu: 12 passed (bench 20 of 20, coverage, mutants,
+                         gatesim 24 of 24, slack, clocks, electrical, sdc and the rest at 941 ps;
+                         setup at SS +57.4 ps)
    shift-ir-run          SIGNOFF FAIL afu_1250: failed: power, ir (only the stale pending rows;
                          drop 0.78% VDD, 0.64% VSS)
    scan-chains           scan chains: PASS, 0 failures (16 chains, 1042 to 1056 flops a chain)
