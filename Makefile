@@ -7,13 +7,12 @@ SIGNOFF_OUT := build/signoff
 
 # Function checks on the RTL: lock, design, bench, coverage and mutants
 .PHONY: ci function docs-check
-# The locked bench's early-read sweep reaches every offset only at release 1.3's clock ratio, so
-# coverage and mutants are judged at 941 ps (signoff/afu.toml), and the bench at both clocks.
+# Coverage and mutants at the grade's clocks, and the bench at release 1.3's 941 ps as well
 function: bench-sources
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
 	    --out $(SIGNOFF_OUT)/function || status=1; \
-	signoff run signoff/afu.toml --only bench,coverage,mutants $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
+	signoff run signoff/afu.toml --only bench $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS)) \
 	    --out $(SIGNOFF_OUT)/function_1062 || status=1; \
 	exit $$status
 
@@ -29,7 +28,7 @@ docs-check:
 # The function checks and the flow overlap for most of the run. Six cores for the function checks
 # and four for the flow let the two end at about the same time.
 CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail \
-    seq-stop-test-fail keep-seq-test keep-seq-test-fail bench-sweep-2to1 function ci-place
+    seq-stop-test-fail keep-seq-test keep-seq-test-fail bench-ratios bench-ratios-1-3 sweep-labels-fail sweep-tries-fail function ci-place
 CI_LOGS := build/ci
 CI_FUNCTION_JOBS := 6
 CI_THREADS := 4
@@ -45,7 +44,7 @@ ci: tools-check
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
-CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench sweep|Verdict:
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench ratios[^:]*: (PASS|FAIL)|^sweep (labels|tries) fail: (PASS|FAIL)|Verdict:
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \

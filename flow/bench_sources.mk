@@ -2,7 +2,7 @@
 
 BENCH_SRC ?= build/bench/src
 BENCH_TEST_DIR ?= build/bench/test
-BENCH_PATCHES := eco/model.patch eco/tb.patch
+BENCH_PATCHES := eco/model.patch eco/tb.patch eco/tb_ratio.patch
 # A deliberately broken copy of the RTL for seq-stop-test-fail, applied after the bench patches
 BENCH_CASE_PATCH ?=
 SEQ_STOP_TEST ?= seq_stop
@@ -109,38 +109,39 @@ seq-stop-test-fail:
 	else echo "seq-stop-test-fail: FAIL"; fi; \
 	exit $$status
 
-# The early-read sweep at the clock ratio it was built for
-# The locked bench places each CSR access a number of clk_core cycles after a clk_csr edge, and one
-# slip of clk_csr by a clk_core period must move later accesses to the other clk_core parity. That
-# holds while clk_csr is exactly twice clk_core (1,882 = 2 x 941 ps). At 800 ps the ratio is 2.35,
-# and the workload, formats and mbist runs fail on the sweep's own coverage (offsets never reached),
-# with no output in error. This copy of the bench of record runs those three with clk_csr at
-# 1,600 ps and clk_core at 800 ps, so that every offset is reached on the RTL at the new clock. The
-# workload run's failure also stops sign-off's power and IR checks at 800 ps, so the full-load power
-# and drop of release 2.0 are measured on this copy's workload run (signoff/afu_1250_power.toml).
-SWEEP_SRC ?= build/bench/sweep
-SWEEP_SED ?= tests/cases/bench_csr_2to1.sed
-SWEEP_TEST_DIR ?= build/bench/sweep_test
-SWEEP_RUNS := test=workload test=formats,then=seq_stop test=mbist
-.PHONY: bench-sweep-2to1 bench-sweep-sources
+# The bench of record at other clock ratios
+# The early-read sweeps place their cases by the clocks' phases and label them by the true arrival
+# (eco/tb_ratio.patch), so every run must pass at any clk_csr/clk_core ratio from 2 to 2.4. The
+# pairs are the grade's, release 1.3's, 2:1 at 800 ps and two between. The probe prints each
+# request's arrival at the core's synchronizer, and every sweep case's label must agree with it.
+BENCH_RATIOS ?= 0.8/1.882 0.941/1.882 0.8/1.6 0.85/1.882 0.9/1.882
+BENCH_RATIO_DIR ?= build/bench/ratios
+BENCH_RATIO_JOBS ?= 4
+SWEEP_PROBE := tests/sweep_labels/sweep_probe.sv
+bench_ratios = python3 scripts/bench_ratios.py --src $(BENCH_SRC) --models $(CELL_MODELS) --jobs $(BENCH_RATIO_JOBS) \
+    --seconds $(BENCH_SIM_SECONDS) --simulator $(SIMULATOR)
+.PHONY: bench-ratios bench-ratios-1-3 sweep-labels-fail sweep-tries-fail
 
-bench-sweep-sources: $(SWEEP_SRC)/design.json
+bench-ratios: $(BENCH_SRC)/design.json
+	@$(bench_ratios) --ratios $(BENCH_RATIOS) --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/rtl
 
-# The copy, with its own design.json for the power runs of signoff/afu_1250_power.toml
-$(SWEEP_SRC)/design.json: $(BENCH_SRC)/design.json $(SWEEP_SED)
-	@rm -rf $(SWEEP_SRC) && mkdir -p $(SWEEP_SRC) && cp -r $(BENCH_SRC)/rtl $(BENCH_SRC)/tb $(BENCH_SRC)/model $(SWEEP_SRC)/
-	@sed -i -f $(SWEEP_SED) $(SWEEP_SRC)/tb/afu_tb.sv
-	@! cmp -s $(BENCH_SRC)/tb/afu_tb.sv $(SWEEP_SRC)/tb/afu_tb.sv \
-	    || { echo "bench sweep 2:1: FAIL, $(SWEEP_SED) changes nothing"; exit 1; }
-	python3 -c "$$BENCH_DESIGN_SCRIPT" design.json $(SWEEP_SRC) $(SEQ_STOP_TEST) > $@.new && mv $@.new $@
+# Release 1.3's RTL (rtl/ of d6b11af with its eco/rtl.patch) under the same bench, so that the
+# sweeps are not fitted to one RTL
+RELEASE_1_3 := d6b11af
+RELEASE_1_3_RTL ?= build/bench/release_1_3
+bench-ratios-1-3: $(BENCH_SRC)/design.json
+	@rm -rf $(RELEASE_1_3_RTL) && mkdir -p $(RELEASE_1_3_RTL)
+	@git archive $(RELEASE_1_3) rtl eco/rtl.patch design.json | tar -x -C $(RELEASE_1_3_RTL)
+	@patch -s -p1 -d $(RELEASE_1_3_RTL) < $(RELEASE_1_3_RTL)/eco/rtl.patch
+	@$(bench_ratios) --ratios 0.941/1.882 --rtl $(RELEASE_1_3_RTL)/rtl --design $(RELEASE_1_3_RTL)/design.json \
+	    --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/release_1_3 --name "bench ratios, release 1.3"
 
-bench-sweep-2to1: BENCH_TEST_DIR = $(SWEEP_TEST_DIR)
-bench-sweep-2to1: $(SWEEP_SRC)/design.json
-	@status=0; \
-	for run in $(SWEEP_RUNS); do \
-	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-	    $(call bench_run,$$run,$(addprefix $(SWEEP_SRC)/,$(DESIGN_FILES)),$$args +period_ns=0.8,$(SWEEP_SRC)); \
-	    if [ $$verdict = pass ]; then echo "bench sweep 2:1: $$run: PASS"; \
-	    else echo "bench sweep 2:1: $$run: FAIL ($$verdict), log $(SWEEP_TEST_DIR)/$$run.log"; status=1; fi; \
-	done; \
-	exit $$status
+# The label check on a copy that labels by the locked bench's fixed reach: it must find differences
+sweep-labels-fail: $(BENCH_SRC)/design.json
+	@$(bench_ratios) --ratios 0.8/1.882 --runs sweeps --probe $(SWEEP_PROBE) --sed tests/cases/bench_fixed_reach.sed \
+	    --expect labels-differ --out $(BENCH_RATIO_DIR)/fixed_reach --name "sweep labels fail"
+
+# The sweeps bounded to one try: each must fail on an offset it does not reach
+sweep-tries-fail: $(BENCH_SRC)/design.json
+	@$(bench_ratios) --ratios 0.8/1.882 0.941/1.882 --runs sweeps --sed tests/cases/bench_sweep_one_try.sed \
+	    --expect unreached --out $(BENCH_RATIO_DIR)/one_try --name "sweep tries fail"

@@ -237,7 +237,7 @@ SIGNOFF_JOBS := 8
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
 # The steps that a sign-off of the block must run. signoff-steps refuses a list that lacks one,
 # because a list cut short by make's expansion once ended a release run after two steps.
-SIGNOFF_REQUIRED := signoff-full power-2to1-run idle-power-run shift-ir-run signoff-1062 handoff handoff-compare scan-chains cell-usage \
+SIGNOFF_REQUIRED := signoff-full idle-power-run shift-ir-run signoff-1062 handoff handoff-compare scan-chains cell-usage \
     clock-tree scan-flush scan-capture placed-cells reset-x mbist-stuck-bit idle-power shift-ir area-breakdown floorplan-check
 SIGNOFF_STEPS = $(SIGNOFF_REQUIRED)
 

@@ -85,7 +85,7 @@ clock-tree:
 	exit $$status
 
 # Idle power and shift IR, from sign-off's power runs
-# The variant runs need [vars] workload, power_mode, power_from and power_to in the sign-off
+# The variant runs need [vars] run, workload, power_mode, power_from and power_to in the sign-off
 # configuration. Each run's power is taken over its own window: the idle run's 2,000 quiet cycles,
 # the shift run's 1,400 shift cycles, the workload's back-to-back packets. SIGNOFF_DEFINES adds
 # more, such as -D layout=FOLDER for a saved layout.
@@ -96,18 +96,15 @@ WORKLOAD_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN)/report.json
 IDLE_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).idle/report.json
 SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
 
-# Full-load power and drop at 800 ps, on the bench copy with clk_csr at 1,600 ps (run 40)
-POWER_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).power/report.json
-.PHONY: power-2to1-run
-power-2to1-run: bench-sweep-sources
-	signoff run signoff/afu_1250_power.toml --only power,ir $(SIGNOFF_DEFINES) --out $(dir $(POWER_REPORT))
+# The full run's report gives the full-load power and drop
+POWER_REPORT ?= $(WORKLOAD_REPORT)
 
 idle-power-run:
-	signoff run $(SIGNOFF_CONFIG) --only power -D workload=test=idle \
+	signoff run $(SIGNOFF_CONFIG) --only power -D run=idle -D workload=test=idle \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
 
 shift-ir-run:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=shift -D power_mode=shift \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D run=shift -D workload=test=shift -D power_mode=shift \
 	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
 # Standard-cell area by class and by register, with the power and the share of cycles each register

@@ -1,4 +1,6 @@
 include = ["signoff/afu_1250.limits.toml", "signoff/power_sources.toml", "signoff/afu_1250_modes.toml", "signoff/afu_common.toml"]
+# One name for each run of this layout (full, idle, shift), so that each has its own pending rows
+name = "afu_1250-$run"
 # Release 2.0: the RTL in rtl/, with the bench and model of record (make bench-sources)
 design = "build/bench/src/design.json"
 
@@ -11,6 +13,7 @@ patience = 4
 # -D power_from=... and -D power_to=...; the window's ends are FIGUREs that the run prints. The
 # full-load window is the workload run's 800 back-to-back packets, after reset and SA set-up.
 [vars]
+run = "full"
 layout = "build/afu"
 workload = "test=workload"
 power_mode = "func"
