@@ -26,6 +26,10 @@ and the first two RTL changes. The reviewer proved one claim with a solver,
 traced the clock gate enables in the RTL, and ran the bench of record at
 800 ps with probes that only print. The rest was worked by hand.
 
+Row 59 is a defect of the bench of record, found when the grade's first
+sign-off failed on it (run 40). The bench's change for it is the only one
+made since release 1.3.
+
 Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
 release 1.3, each by a reviewer who had only the specification, the change and
 the RTL around it. The first review worked the cases through the form in
@@ -689,11 +693,12 @@ none failed. The rows list what did.
        The longest SA access was 25.9 clk_core cycles, and the RTL bounds it
        at about 38.8 at this ratio against the specification's 40.
      - minor
-     - The bench is locked. Its three failing runs stay pending with their
-       cause (run 40), and ``make bench-sweep-2to1`` runs the sweeps at
-       800 ps with clk_csr at 1,600 ps, which reaches every core-side
-       offset.
-     - open: no run covers those three offsets with clk_csr at 1,882 ps.
+     - The sweeps now label each case by the cycle in which the request
+       reaches its unit, found from the two clocks' edges, and place each
+       case at a chosen clk_csr phase (``eco/tb_ratio.patch``, row 59).
+     - Run 44: at 800/1,882 ps every offset from -3 to +3 is reached for
+       every kind and target, and each of the 110 labels equals the arrival
+       at the synchronizer (``make bench-ratios``).
    * - 53
      - The 5% of headroom at 400G must also carry the starts that SA
        commands skip. Sequence polling and a rekey together can exceed it,
@@ -738,3 +743,22 @@ none failed. The rows list what did.
      - none
      - Plan reworded. No constraint is changed.
      - Text only.
+   * - 59
+     - The bench of record's early-read sweeps reach every offset only while
+       clk_csr is exactly twice clk_core. They start each access at a
+       clk_csr edge, label its offset with a fixed reach of 6 cycles and
+       flip the clk_core parity by stretching clk_csr by one core period.
+       At the grade's 800/1,882 ps (ratio 2.35) the workload,
+       formats+seq_stop and mbist runs failed on the sweeps' own coverage
+       (for example "SA read to another SA never reached the core -2 cycles
+       from an early SA read", run 40), so the grade could not be signed off.
+     - serious
+     - ``eco/tb_ratio.patch`` to the bench of record. clk_csr's period is a
+       plusarg. Each case starts at a falling clk_csr edge placed a chosen
+       phase after an even clk_core edge, so that two tries a core period
+       apart reach both parities at any ratio from 2 to 2.4, and further
+       tries move the phase by quarter periods, eight tries at most. Offsets
+       are labelled by the true arrival. No check was removed or loosened.
+     - Run 44 (``make bench-ratios`` at six clock pairs, with the failing
+       copies of ``make sweep-labels-fail`` and ``make sweep-tries-fail``)
+       and run 45 (sign-off of the grade).

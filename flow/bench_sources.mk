@@ -112,9 +112,10 @@ seq-stop-test-fail:
 # The bench of record at other clock ratios
 # The early-read sweeps place their cases by the clocks' phases and label them by the true arrival
 # (eco/tb_ratio.patch), so every run must pass at any clk_csr/clk_core ratio from 2 to 2.4. The
-# pairs are the grade's, release 1.3's, 2:1 at 800 ps and two between. The probe prints each
-# request's arrival at the core's synchronizer, and every sweep case's label must agree with it.
-BENCH_RATIOS ?= 0.8/1.882 0.941/1.882 0.8/1.6 0.85/1.882 0.9/1.882
+# pairs are the grade's, release 1.3's, 2:1 at 800 ps, two between and the top of the range. The
+# probe prints each request's arrival at the core's synchronizer, and every sweep case's label must
+# agree with it.
+BENCH_RATIOS ?= 0.8/1.882 0.941/1.882 0.8/1.6 0.85/1.882 0.9/1.882 0.7842/1.882
 BENCH_RATIO_DIR ?= build/bench/ratios
 BENCH_RATIO_JOBS ?= 4
 SWEEP_PROBE := tests/sweep_labels/sweep_probe.sv
