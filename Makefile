@@ -61,5 +61,6 @@ include flow/conversions.mk
 include flow/bench_sources.mk
 include flow/correlate.mk
 include flow/keep_seq.mk
+include flow/sa_rate.mk
 
 include flow/handoff.mk
