@@ -1,6 +1,7 @@
 # SA commands against smallest packets at 400G line rate, on the RTL at 800 ps with clk_csr at 1,882 ps
 
 SA_RATE_DIR ?= build/sa_rate/rtl
+SA_RATE_CASES_DIR ?= build/sa_rate/cases
 SA_RATE_KINDS ?= read write keep_seq poll rekey read_bare write_bare read_write_bare
 SA_RATE_CYCLES ?= 100000
 SA_RATE_JOBS ?= 3
@@ -14,7 +15,7 @@ SA_RATE_OPTIONS ?=
 SA_RATE_STATED := read=51,not-reached write=51,not-reached keep_seq=36,held-back poll=32,not-reached \
     rekey=42,not-reached read_bare=18,held-back write_bare=36,held-back read_write_bare=27,held-back
 
-.PHONY: sa-rate-test
+.PHONY: sa-rate-test sa-rate-test-fail
 
 # One simulator thread a run and SA_RATE_JOBS runs at a time
 sa-rate-test: SIMULATION_THREADS = 1
@@ -27,3 +28,24 @@ sa-rate-test: bench-sources
 	    --command '$(call simulate_netlist,{list},sa_rate_tb,{log})' --kinds $(SA_RATE_KINDS) \
 	    --stated $(SA_RATE_STATED) --cycles $(SA_RATE_CYCLES) --jobs $(SA_RATE_JOBS) --seconds $(SA_RATE_SECONDS) \
 	    $(addprefix --plusarg ,$(SA_RATE_OPTIONS))
+
+# The search on deliberately broken copies of the RTL
+# Each case must move a figure. A case that does not apply, or a search without a verdict, fails.
+SA_RATE_FAIL_CASES := sa_read_skips_more_starts
+sa-rate-test-fail:
+	@mkdir -p $(SA_RATE_CASES_DIR); status=0; \
+	for case in $(SA_RATE_FAIL_CASES); do \
+	    log=$(SA_RATE_CASES_DIR)/$$case.log; \
+	    if $(MAKE) --no-print-directory sa-rate-test BENCH_SRC=$(SA_RATE_CASES_DIR)/$$case/src \
+	        BENCH_CASE_PATCH=tests/cases/$$case.patch SA_RATE_DIR=$(SA_RATE_CASES_DIR)/$$case/runs > $$log 2>&1; then \
+	        echo "sa rate test fail: $$case: FAIL, the broken copy passed, log $$log"; status=1; \
+	    elif grep -q '^sa-rate-test: FAIL, the figures of' $$log; then \
+	        grep -E '^sa rate: [a-z_]+:|^sa-rate-test: [a-z_]+: FAIL' $$log; \
+	        echo "sa rate test fail: $$case: fails, as expected, $$(grep '^sa-rate-test: FAIL' $$log | cut -d' ' -f3-)"; \
+	    else \
+	        echo "sa rate test fail: $$case: FAIL, no verdict, log $$log"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sa-rate-test-fail: PASS, the search fails on each broken copy"; \
+	else echo "sa-rate-test-fail: FAIL"; fi; \
+	exit $$status
