@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fastest SA command rate that 400G traffic holds, for each kind, by bisection over the interval."""
+"""Fastest SA command rate at which 400G traffic is never held back, for each kind, by bisection."""
 
 import argparse
 import math
