@@ -115,6 +115,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 42    metastability    a165cdb the request            n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                synchronizer's flop
                                in SPICE
+43    sa_rate          d7c5323 SA command rates       n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               against 400G traffic,
+                               RTL at 800 ps
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -211,6 +214,9 @@ Records
   and the bench goals unmeasured at 800 ps, and what stands in for them
 * ``42_synchronizer_mtbf.rst``: tau and T0 of the synchronizer flop in SPICE,
   MTBF 3.5 years in RVT and 5e17 years in SLVT at 800 ps
+* ``43_sa_command_rate.rst``: SA commands against smallest packets at 400G,
+  SA reads plus twice the SA writes held to 29.5 per us; through the AXI4-Lite
+  port only KEEP_SEQ writes reach that, above 14.76 per us
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
 (rows ``afu_seq_stop``) and of run 41 (rows ``afu_1250``), written by sign-off's ``--record`` (run 27's are
