@@ -705,8 +705,12 @@ none failed. The rows list what did.
        and the FIFO's slack then fills and holds back the ingress.
      - minor
      - Plan states the limit. It is a system limit, which software must keep.
-     - open: no bench run holds line-rate traffic with continuous SA
-       commands.
+       Run 43 measured it: SA reads plus twice the SA writes must stay under
+       29.5 per us. Through the AXI4-Lite port only KEEP_SEQ writes can
+       exceed it (above 14.76 per us), and *Interface of smaltite-afu*
+       ("SA table access") states the rule for software.
+     - Run 43 (``make sa-rate-test``, which fails on a copy of the RTL whose
+       SA reads skip two starts).
    * - 54
      - The ingress and length patch changes had no conversion proofs.
      - minor

@@ -455,10 +455,13 @@ against release 1.3's final DEF. For the top level:
   (``afu_spares.csv``). They are RVT and x1, so a change on the SA table's
   forward loop cannot be closed from them at 800 ps.
 * At 400G line rate the block has 5% more packet starts than smallest
-  packets. SA commands skip starts (one for a read, two for a write), and
-  software that polls sequence numbers while it rekeys can take more than
-  that. The FIFO's slack then fills and the ingress is held back until the
-  traffic eases.
+  packets. SA commands skip starts (one for a read, two for a write), so
+  software must keep SA reads plus twice the SA writes under 29 per us
+  (*Interface of smaltite-afu*, "SA table access", measured in run 43).
+  Through the AXI4-Lite port at 531.25 MHz only KEEP_SEQ writes can come
+  that often, and they must be at least 36 clk_csr cycles apart. Above the
+  budget the FIFO's slack fills and the ingress is held back until the
+  commands ease.
 * Release 2.0 also meets release 1.3's 1,062.5 MHz limits (run 41,
   ``afu.1062``): its setup at SS is +57.4 ps there (the AXI4-Lite outputs, whose
   clk_csr budget is the same in both grades), its hold at FF +18.1 ps, and the

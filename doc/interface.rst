@@ -411,6 +411,31 @@ block runs at the full rate again (bench run test=csr_latency). From the
 handshake of the write data to csr_bvalid, an SA access takes at most 40
 clk_core cycles at the stated clock frequencies.
 
+At 400G line rate with smallest packets the block has one spare start in 42
+cycles at 1.25 GHz, about 29.8 million a second, and SA commands must fit in
+it. Software must keep the sustained rate of SA reads plus twice the SA
+writes (KEEP_SEQ writes included) below 29 per microsecond. With clk_csr at
+531.25 MHz the AXI4-Lite port itself keeps reads, sequence polling,
+whole-entry writes and a rekey with polling under that figure, because each
+also moves two or four words of SA_DATA. A KEEP_SEQ write stages two words
+only, so KEEP_SEQ writes must be at least 36 clk_csr cycles (68 ns) apart.
+Above the budget the FIFO takes up about 46 skipped starts beyond the spare
+ones, and then ing_tready is held low until the commands ease.
+
+=============================== =========================== ===========================
+Commands at 400G (clk_core      Ingress never held back     Ingress held back at
+800 ps, clk_csr 1,882 ps)
+=============================== =========================== ===========================
+KEEP_SEQ writes                 14.76 per us (36 cycles)    15.18 per us (35 cycles)
+SA_COMMAND reads alone          29.52 per us (18 cycles)    31.26 per us (17 cycles)
+SA_COMMAND writes alone         14.76 per us (36 cycles)    15.18 per us (35 cycles)
+Reads, polls, whole-entry       at any rate the port        not reached through the
+writes, rekey with polling      carries (up to 16.9 per us) port
+=============================== =========================== ===========================
+
+The cycles in brackets are the command interval in clk_csr cycles, measured by
+``make sa-rate-test`` with 100,000-cycle bursts (run 43).
+
 A packet that enters an empty block reads its SA entry early, while its header
 is parsed. This early read takes the table ahead of a waiting SA access, which
 moves to a later read slot. When an access reaches the core within a few

@@ -1495,6 +1495,14 @@ slack then fill and the start rule holds the ingress back until the traffic
 eases. At 1.0625 GHz on a 200G port the block had 78% in hand, so this did
 not arise.
 
+Run 43 puts figures on it. The spare is one start in 42 cycles, 29.8 million
+a second, and the ingress is never held back while SA reads plus twice the
+SA writes stay under 29.5 per us. Every command crosses the AXI4-Lite port
+with its SA_DATA words, about 20 ns an access, so reads, polls, whole-entry
+writes and a rekey with polling cannot come often enough to exceed that.
+Only KEEP_SEQ writes, which stage two words, can, above 14.76 per us.
+*Interface of smaltite-afu* gives software the rule.
+
 Cycle budget at SS
 ~~~~~~~~~~~~~~~~~~
 
