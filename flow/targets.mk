@@ -102,12 +102,15 @@ POWER_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).power/report.json
 power-2to1-run: bench-sweep-sources
 	signoff run signoff/afu_1250_power.toml --only power,ir $(SIGNOFF_DEFINES) --out $(dir $(POWER_REPORT))
 
+# Without -j sign-off takes every core of the machine. The variant runs gain nothing past four,
+# which is the most that sign-off gives a bench compile.
+POWER_RUN_JOBS ?= 4
 idle-power-run:
-	signoff run $(SIGNOFF_CONFIG) --only power -D workload=test=idle \
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(POWER_RUN_JOBS) -D workload=test=idle \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
 
 shift-ir-run:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=shift -D power_mode=shift \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(POWER_RUN_JOBS) -D workload=test=shift -D power_mode=shift \
 	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
 # Standard-cell area by class and by register, with the power and the share of cycles each register

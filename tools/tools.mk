@@ -72,9 +72,10 @@ tools-check:
 # Gate-level simulation
 # simulate_netlist(file_list, top, log): four-state, with the cells' specify blocks off. The
 # simulator exits 1 on $error, so the caller keeps its status. SIMULATION_THREADS, where a target
-# sets it, caps the simulator's threads.
+# sets it, caps the simulator's threads, its build's included.
 define simulate_netlist
-	$(SIMULATOR) sim -f $(1) --top $(2) -nospecify $(if $(SIMULATION_THREADS),--threads $(SIMULATION_THREADS)) > $(3) 2>&1
+	$(SIMULATOR) sim -f $(1) --top $(2) -nospecify \
+	    $(if $(SIMULATION_THREADS),--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)) > $(3) 2>&1
 endef
 
 # Strict x on a bad reference
