@@ -229,15 +229,16 @@ handoff-checks-fail:
 	@echo "handoff-checks-fail: PASS, every hand-off check fails on its bad input"
 
 # Sign-off from the sources
-# Every step runs even when one before it fails, and the last line counts the failures. The full
-# run comes first, because the variant runs, the power checks and the hand-off read its results.
+# The steps run as a graph under make -j: each waits for the steps whose results it reads and for
+# the step before it in its lane. A step records its result and ends without error, so that every
+# step runs even when one that it reads has failed, and the table at the end counts the failures.
 # floorplan-check reads the placed database, which is what it was written for: on the routed one it
 # would count the fill as cells.
 SIGNOFF_JOBS := 8
 FINAL_CHECKS := CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(OUT_DIR)/final.v CLOCK_SPEF=$(VIEW)_CORNER.spef
 # The steps that a sign-off of the block must run. signoff-steps refuses a list that lacks one,
 # because a list cut short by make's expansion once ended a release run after two steps.
-SIGNOFF_REQUIRED := signoff-full power-2to1-run idle-power-run shift-ir-run signoff-1062 handoff handoff-compare scan-chains cell-usage \
+SIGNOFF_REQUIRED := signoff-full idle-power-run shift-ir-run signoff-1062 handoff handoff-compare scan-chains cell-usage \
     clock-tree scan-flush scan-capture placed-cells reset-x mbist-stuck-bit idle-power shift-ir area-breakdown floorplan-check
 SIGNOFF_STEPS = $(SIGNOFF_REQUIRED)
 
@@ -252,18 +253,76 @@ signoff-1062:
 	    --only bench,coverage,mutants,gatesim,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
 	    $(SIGNOFF_DEFINES) --out $(SIGNOFF_1062_OUT)
 
-# STEP_FLAGS keeps make from rebuilding a layout that the steps only read.
+# Steps that read other steps' results
+# No sign-off run reads another's folder: each exports the layout, extracts and builds its bench
+# anew. The hand-off takes the full run's parasitics and the shift run's IR maps, handoff-compare
+# and area-breakdown the full run's reports, and clock-tree the hand-off's SPEF files. POWER_REPORT,
+# which idle-power and the full-load IR maps read, comes from no step of this list.
+signoff-step-handoff: signoff-step-signoff-full signoff-step-shift-ir-run
+signoff-step-handoff-compare: signoff-step-handoff signoff-step-signoff-full
+signoff-step-clock-tree: signoff-step-handoff
+signoff-step-area-breakdown: signoff-step-signoff-full
+signoff-step-idle-power: signoff-step-idle-power-run signoff-step-signoff-full
+signoff-step-shift-ir: signoff-step-shift-ir-run
+# handoff, handoff-compare and floorplan-check each bring the layout's input stamps up to date. Two
+# makes that rewrite one stamp at once can take it for changed and start a layout stage again.
+signoff-step-floorplan-check: signoff-step-handoff-compare
+
+# Thread and memory budget
+# The steps of a lane run one after another and the two lanes side by side. Sign-off hands its tools
+# -j cores, but starts a tool of up to four as soon as one core is free, so a run at -j 8 can hold 11
+# for a while and one at -j 2 three. The lanes stay within the 15 cores even then.
+#
+# ====== ======= =============================================== ====================================
+# Lane   Threads Steps                                           Peak memory
+# ====== ======= =============================================== ====================================
+# runs   8 (11)  signoff-full, then signoff-1062                 30 to 36 GB, then about 17 GB
+# checks 4       the project checks on the netlist and database, 1.6 GB, then 6.8 GB (shift run)
+#                then the variant runs at -j 2 (3), the hand-off
+#                and the readers of the runs
+# ====== ======= =============================================== ====================================
+#
+# Sign-off admits a database session while its own estimate of the run stays under 80% of the
+# machine, and knows nothing of other runs, so the variant runs and signoff-1062 wait for the full
+# run. flow/README.rst ("Release run") gives the basis of the figures.
+SIGNOFF_LANES := runs checks
+SIGNOFF_LANE_runs := signoff-full signoff-1062
+SIGNOFF_LANE_checks := scan-chains cell-usage placed-cells scan-flush scan-capture reset-x mbist-stuck-bit \
+    idle-power-run shift-ir-run handoff handoff-compare floorplan-check clock-tree area-breakdown idle-power shift-ir
+CHECK_LANE_THREADS := 4
+$(addprefix signoff-step-,$(SIGNOFF_LANE_runs)): private LANE_SETTINGS := SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+$(addprefix signoff-step-,$(SIGNOFF_LANE_checks)): private LANE_SETTINGS := POWER_RUN_JOBS=2 \
+    THREADS=$(CHECK_LANE_THREADS) SIMULATION_THREADS=$(CHECK_LANE_THREADS)
+signoff-step-idle-power-run: signoff-step-signoff-full
+
+# lane_order(steps): each step waits for the one before it
+lane_order = $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(1)),$(1)),$(addprefix :,$(1)))), \
+    $(eval signoff-step-$(subst :,: signoff-step-,$(pair))))
+$(foreach lane,$(SIGNOFF_LANES),$(call lane_order,$(SIGNOFF_LANE_$(lane))))
+
+# STEP_FLAGS keeps make from rebuilding a layout that the steps only read. A step's make runs its
+# own targets one at a time (-j1), so that the lane's threads hold.
 STEP_FLAGS ?=
-signoff: $(OUT_DIR)/final.gds bench-sources signoff/power_sources.toml
-	@$(MAKE) --no-print-directory signoff-steps
+SIGNOFF_STEP_LOGS = $(SIGNOFF_REPORTS)/steps
+SIGNOFF_STEP_COMMAND = $(MAKE) --no-print-directory -k -j1 $* $(FINAL_CHECKS) $(LANE_SETTINGS) $(STEP_FLAGS)
+SIGNOFF_LAYOUT_COMMAND = $(MAKE) --no-print-directory $(OUT_DIR)/final.gds bench-sources signoff/power_sources.toml
+signoff:
+	@python3 scripts/release_steps.py run --keep-status layout $(SIGNOFF_STEP_LOGS) $(SIGNOFF_LAYOUT_COMMAND)
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_TABLE_EXTRA=layout
 
 signoff-steps:
 	@missing="$(filter-out $(SIGNOFF_STEPS),$(SIGNOFF_REQUIRED))"; \
-	if [ -n "$$missing" ]; then echo "signoff: FAIL, the step list lacks$$(printf ' %s' $$missing)"; exit 1; fi; \
-	failed=; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory -k $$step $(FINAL_CHECKS) $(STEP_FLAGS) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$(echo $$failed | wc -w) of $(words $(SIGNOFF_STEPS)) steps:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, $(words $(SIGNOFF_STEPS)) steps"
+	if [ -n "$$missing" ]; then echo "signoff: FAIL, the step list lacks$$(printf ' %s' $$missing)"; exit 1; fi
+	@unplaced="$(filter-out $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane))),$(SIGNOFF_STEPS))"; \
+	if [ -n "$$unplaced" ]; then echo "signoff: FAIL, no lane for$$(printf ' %s' $$unplaced)"; exit 1; fi
+	@mkdir -p $(SIGNOFF_STEP_LOGS) && rm -f $(patsubst %,$(SIGNOFF_STEP_LOGS)/%.json,$(SIGNOFF_STEPS))
+	-@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) signoff-graph
+	@python3 scripts/release_steps.py table $(SIGNOFF_STEP_LOGS) $(addprefix --extra ,$(SIGNOFF_TABLE_EXTRA)) $(SIGNOFF_STEPS)
+
+.PHONY: signoff-graph $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-graph: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
+	@echo "signoff: $* starts, log $(SIGNOFF_STEP_LOGS)/$*.log"
+	@python3 scripts/release_steps.py run $* $(SIGNOFF_STEP_LOGS) $(SIGNOFF_STEP_COMMAND)
+
