@@ -29,7 +29,7 @@ docs-check:
 # The function checks and the flow overlap for most of the run. Six cores for the function checks
 # and four for the flow let the two end at about the same time.
 CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail \
-    seq-stop-test-fail keep-seq-test keep-seq-test-fail bench-sweep-2to1 function ci-place
+    seq-stop-test-fail keep-seq-test keep-seq-test-fail bench-sweep-2to1 signoff-steps-test function ci-place
 CI_LOGS := build/ci
 CI_FUNCTION_JOBS := 6
 CI_THREADS := 4
@@ -45,7 +45,7 @@ ci: tools-check
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
-CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench sweep|Verdict:
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench sweep|^release steps: |Verdict:
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \

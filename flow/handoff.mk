@@ -326,3 +326,33 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 	@echo "signoff: $* starts, log $(SIGNOFF_STEP_LOGS)/$*.log"
 	@python3 scripts/release_steps.py run $* $(SIGNOFF_STEP_LOGS) $(SIGNOFF_STEP_COMMAND)
 
+# The release graph on stand-ins
+# Every step is replaced by tests/release_steps/stand_in.sh. signoff-full's fails after 6 s, longer
+# than the check lane takes to reach the variant runs, and scan-capture's holds 600 MB in two
+# children. A short step list, a step without a lane, and a copy of the records with the hand-off
+# and the idle run started beside the full run and one record missing must each fail.
+RELEASE_TEST_DIR = $(OUT_DIR)/release_test
+RELEASE_TEST_STEPS = SIGNOFF_STEP_LOGS=$(RELEASE_TEST_DIR)/steps 'SIGNOFF_STEP_COMMAND=sh tests/release_steps/stand_in.sh $$*'
+.PHONY: signoff-steps-test
+signoff-steps-test:
+	@rm -rf $(RELEASE_TEST_DIR) && mkdir -p $(RELEASE_TEST_DIR)
+	@if $(MAKE) --no-print-directory signoff-steps $(RELEASE_TEST_STEPS) SIGNOFF_STEPS="signoff-full idle-power-run" \
+	    > $(RELEASE_TEST_DIR)/short.log 2>&1 || ! grep -q '^signoff: FAIL, the step list lacks shift-ir-run' $(RELEASE_TEST_DIR)/short.log; \
+	    then cat $(RELEASE_TEST_DIR)/short.log; echo "release steps: FAIL, a short step list was not refused"; exit 1; fi
+	@if $(MAKE) --no-print-directory signoff-steps $(RELEASE_TEST_STEPS) SIGNOFF_STEPS="$(SIGNOFF_REQUIRED) sram-models" \
+	    > $(RELEASE_TEST_DIR)/unplaced.log 2>&1 || ! grep -q '^signoff: FAIL, no lane for sram-models$$' $(RELEASE_TEST_DIR)/unplaced.log; \
+	    then cat $(RELEASE_TEST_DIR)/unplaced.log; echo "release steps: FAIL, a step without a lane was not refused"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff-steps $(RELEASE_TEST_STEPS) > $(RELEASE_TEST_DIR)/graph.log 2>&1; \
+	python3 tests/release_steps/check_steps.py $(RELEASE_TEST_DIR)/steps $(RELEASE_TEST_DIR)/graph.log \
+	    $(foreach lane,$(SIGNOFF_LANES),--lane "$(SIGNOFF_LANE_$(lane))") || { cat $(RELEASE_TEST_DIR)/graph.log; exit 1; }
+	@cp -r $(RELEASE_TEST_DIR)/steps $(RELEASE_TEST_DIR)/bad && python3 tests/release_steps/spoil.py $(RELEASE_TEST_DIR)/bad
+	@if python3 scripts/release_steps.py table $(RELEASE_TEST_DIR)/bad $(SIGNOFF_STEPS) > $(RELEASE_TEST_DIR)/bad_table.log \
+	    || ! grep -q '^cell-usage *NOT RUN' $(RELEASE_TEST_DIR)/bad_table.log \
+	    || ! grep -q '^signoff: FAIL, 2 of $(words $(SIGNOFF_STEPS)) steps: signoff-full cell-usage$$' $(RELEASE_TEST_DIR)/bad_table.log; \
+	    then cat $(RELEASE_TEST_DIR)/bad_table.log; echo "release steps: FAIL, the table missed a step without a record"; exit 1; fi
+	@if python3 tests/release_steps/check_steps.py $(RELEASE_TEST_DIR)/bad $(RELEASE_TEST_DIR)/graph.log \
+	    $(foreach lane,$(SIGNOFF_LANES),--lane "$(SIGNOFF_LANE_$(lane))") > $(RELEASE_TEST_DIR)/bad_check.log \
+	    || ! grep -q 'handoff started .* before signoff-full ended' $(RELEASE_TEST_DIR)/bad_check.log \
+	    || ! grep -q 'idle-power-run ran beside signoff-full' $(RELEASE_TEST_DIR)/bad_check.log; \
+	    then cat $(RELEASE_TEST_DIR)/bad_check.log; echo "release steps: FAIL, steps out of order passed"; exit 1; fi
+	@echo "release steps: PASS, the short list and the step without a lane refused, and the bad records failed"
