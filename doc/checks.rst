@@ -716,28 +716,36 @@ Sign-off
 
 ``make signoff`` builds the layout from the sources to ``final.gds`` and
 writes the bump feed points again from ``placed.def``, whose mesh is the
-final one. It then runs the steps
-below in this order on the final files. A step that fails does not stop the
-ones after it, and the last line names every step that failed. The full run
-takes about an hour with four jobs, and the variant runs, the power checks and
-the hand-off read its results.
+final one. It then runs the steps below on the final files, side by side
+where neither reads the other's results and memory allows (the flow's README,
+"Release run", gives the order and the budget). A step that fails does not
+stop any other, and the table at the end gives each step's result, wall time
+and peak memory and names every step that failed.
 
 ================== ==============================================================
 Step               Runs
 ================== ==============================================================
-signoff-full       ``signoff run signoff/afu.toml -j 4 --record`` into ``build/signoff/afu``
+signoff-full       ``signoff run signoff/afu_1250.toml -j 8 --record`` into
+                   ``build/signoff/afu``
 idle-power-run     the power check on ``test=idle`` into ``build/signoff/afu.idle``
 shift-ir-run       power and IR on ``test=shift`` in shift mode, into
                    ``build/signoff/afu.shift``
+signoff-1062       release 1.3's limits and the function checks at 941 ps, into
+                   ``build/signoff/afu.1062``
 handoff            the views for the top level (*Integration of smaltite-afu*)
+handoff-compare    the timing models against the routed block
 scan-chains        on ``final.odb``
 cell-usage         on ``final.odb``
+placed-cells       on ``final.odb``
 clock-tree         on ``final.odb``, with the hand-off's SPEF files
 scan-flush         on ``final.v``
 scan-capture       on ``final.v``
-idle-power         the full run against the idle run
+reset-x            on ``final.v``
+mbist-stuck-bit    the memory test with a stuck bit, on the RTL
+idle-power         the full-load run (``POWER_REPORT``) against the idle run
 shift-ir           the shift run
-floorplan-check    ``scripts/check_floorplan.tcl`` on ``final.odb``
+area-breakdown     ``final.def``, with the full run's cell powers
+floorplan-check    ``scripts/check_floorplan.tcl`` on the placed database
 ================== ==============================================================
 
 Bad inputs
