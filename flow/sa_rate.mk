@@ -18,7 +18,7 @@ SA_RATE_STATED := read=51,not-reached write=51,not-reached keep_seq=36,held-back
 .PHONY: sa-rate-test sa-rate-test-fail
 
 # One simulator thread a run and SA_RATE_JOBS runs at a time
-sa-rate-test: SIMULATION_THREADS = 1
+sa-rate-test: override SIMULATION_THREADS = 1
 
 sa-rate-test: bench-sources
 	@mkdir -p $(SA_RATE_DIR)

@@ -99,12 +99,16 @@ SHIFT_REPORT ?= $(SIGNOFF_REPORTS)/$(DESIGN).shift/report.json
 # The full run's report gives the full-load power and drop
 POWER_REPORT ?= $(WORKLOAD_REPORT)
 
+# The idle and shift runs are whole sign-off runs of the layout under their own names (afu_1250-idle
+# and afu_1250-shift), so that each can end in a verdict of its own. Without -j sign-off takes every
+# core of the machine.
+POWER_RUN_JOBS ?= 4
 idle-power-run:
-	signoff run $(SIGNOFF_CONFIG) --only power -D run=idle -D workload=test=idle \
+	signoff run $(SIGNOFF_CONFIG) -j $(POWER_RUN_JOBS) --record -D run=idle -D workload=test=idle \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns $(SIGNOFF_DEFINES) --out $(dir $(IDLE_REPORT))
 
 shift-ir-run:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D run=shift -D workload=test=shift -D power_mode=shift \
+	signoff run $(SIGNOFF_CONFIG) -j $(POWER_RUN_JOBS) --record -D run=shift -D workload=test=shift -D power_mode=shift \
 	    -D power_from=shift_start_ns -D power_to=shift_end_ns $(SIGNOFF_DEFINES) --out $(dir $(SHIFT_REPORT))
 
 # Standard-cell area by class and by register, with the power and the share of cycles each register
