@@ -118,6 +118,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 43    sa_rate          d7c5323 SA command rates       n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                against 400G traffic,
                                RTL at 800 ps
+44    bench/ratios     9129cee the bench of record    n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               at six clock ratios,
+                               RTL
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -217,6 +220,10 @@ Records
 * ``43_sa_command_rate.rst``: SA commands against smallest packets at 400G,
   SA reads plus twice the SA writes held to 29.5 per us; through the AXI4-Lite
   port only KEEP_SEQ writes reach that, above 14.76 per us
+* ``44_bench_clock_ratio.rst``: the early-read sweeps of the bench of record
+  placed by the clocks' phases and labelled by the true arrival; every run
+  passes at six clock pairs from ratio 2 to 2.4, with each label equal to
+  the arrival at the synchronizer
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
 (rows ``afu_seq_stop``) and of run 41 (rows ``afu_1250``), written by sign-off's ``--record`` (run 27's are
