@@ -471,6 +471,13 @@ against release 1.3's final DEF. For the top level:
 The tables above this section are release 1.2's (run 34), for the views of
 releases 1.2 and 1.3.
 
+Release 2.0.1 is release 2.0's layout, signed off at 1,250 MHz (run 45). Its
+hand-off views are written again by its release run from the same database,
+and its LEF abstract, pins and bump pads are release 2.0's and release 1.3's.
+What changes for the top level is what sign-off now measures at 800 ps: the
+block draws 77.4 mW in its standard cells and 82.5 mW in its macros (est.) at
+full load, and the static drop is 1.85% on VDD and 1.61% on VSS.
+
 Release 1.3 (the sequence-number stop)
 --------------------------------------
 

@@ -1591,7 +1591,32 @@ RTL freeze of release 2.0
 The RTL of release 2.0 is frozen at commit edcb714, where the five changes
 above are in, each proved against its parent, and the bench, coverage and
 mutants pass at 941 ps (run 41). The outline is release 1.3's, which the
-grade fixes, so no outline is derived from this synthesis.
+grade fixes, so no outline is derived from this synthesis. Release 2.0.1
+changes no RTL. With the bench's ratio patch below, the bench, coverage and
+mutants pass at 800 ps as well (run 45).
+
+The bench of record at the grade's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps clk_csr at 531.25 MHz (1,882 ps), so the two clocks stand at
+a ratio of 2.35, and the bench of record's early-read sweeps were written for
+exactly 2. They count clk_core cycles from a clk_csr edge with a fixed reach
+of 6 cycles and flip the clk_core parity by stretching clk_csr by one core
+period. At 2.35 the request reaches its unit 7 cycles after the data
+handshake, the stretch no longer flips the parity, and three runs failed on
+the sweeps' own coverage (run 40).
+
+``eco/tb_ratio.patch`` mends the sweeps and nothing else. Before each case the
+bench stretches clk_csr so that the write starts a chosen phase after an even
+clk_core edge, which fixes the request's arrival for that phase at any ratio.
+Two tries a core period apart then reach both parities, and with the packet
+delays of 3 to 11 cycles they cover offsets -4 to +5 at a ratio of 2 and one
+cycle later at most up to 2.4, which holds -3 to +3 either way. Each case is
+labelled by the cycle in which its request reaches the unit, worked out from
+the clock edges (the bridge's clk_csr edge after the handshake, the first
+clk_core edge after that, and three cycles on). ``make bench-ratios`` runs
+every bench run at six clock pairs from 2 to 2.4 with a probe on the
+synchronizer output, and every label equals the true arrival (run 44).
 
 The sequence-number forward
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1699,8 +1724,11 @@ times its LVT twin and a hundred times its RVT one (INVx1 at TT: 486 against
 cells replace. The grade's macro powers (3.6, 5.9
 and 2.4 mW) are scaled the same way. Sign-off's IR check cannot take the
 locked bench's workload at 800 ps (*Runs*, run 40), so on the release layout
-it was run at 941 ps: 1.57% on VDD and 1.37% on VSS, with 65.9 mW of cells.
-Scaled by the current, that is about 1.85% and 1.62% at 800 ps (run 41).
+it was first run at 941 ps: 1.57% on VDD and 1.37% on VSS, with 65.9 mW of
+cells. Scaled by the current, that is about 1.85% and 1.62% at 800 ps (run
+41). With the bench's ratio patch, sign-off measured the same layout at
+800 ps: 1.85% on VDD at the descriptor macro and 1.61% on VSS at the clock
+buffer of SA bank 0, with 77.4 mW of cells (run 45).
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

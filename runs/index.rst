@@ -121,6 +121,11 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
 44    bench/ratios     9129cee the bench of record    n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                at six clock ratios,
                                RTL
+45    release11        6e75f17 make signoff from      +38.6     0       +17.7     827       0     84,534   13,208 um2
+                               a clean checkout,
+                               unattended; SIGNOFF
+                               PASS (full, idle,
+                               shift), release 2.0.1
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -224,9 +229,13 @@ Records
   placed by the clocks' phases and labelled by the true arrival; every run
   passes at six clock pairs from ratio 2 to 2.4, with each label equal to
   the arrival at the synchronizer
+* ``45_release_run.rst``: release run of commit 6e75f17, release 2.0.1,
+  SIGNOFF PASS in the full, idle and shift runs at 800 ps with the patched
+  bench, 77.4 mW of cells and 1.85% drop at full load, 4 h 1 min 32 s
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
-(rows ``afu_seq_stop``) and of run 41 (rows ``afu_1250``), written by sign-off's ``--record`` (run 27's are
+(rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 45 (rows
+``afu_1250-full``, ``-idle`` and ``-shift``), written by sign-off's ``--record`` (run 27's are
 in the file at commit 4ee479c, and run 20's at commit 33e22e3).
 ``runs/layout.png`` is the floorplan of run 41's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
