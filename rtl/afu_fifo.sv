@@ -3,10 +3,10 @@
 // The ingress delivers beat 2k of a packet in a phase-1 cycle and beat 2k+1 in
 // the following phase-0 cycle, so the first half waits in one beat register and
 // the row is written straight from it and the incoming beat. Reads go out on
-// phase 1. The first half of a returning row is the head beat in that cycle,
-// and the second half waits in another beat register for the next one. A row
-// that returns while the head is not taken is dropped and read again at once,
-// so it is back two cycles later.
+// phase 1, and each bank's read registers keep the row they fetched until it is
+// taken. The head row and the row after it sit in different banks, so both can
+// wait there, and the head beat is ready in either phase. The second half of a
+// taken row waits in another beat register.
 // The beat registers and the macros' read registers sit behind clock gates of
 // their own, one per lane group.
 module afu_fifo
@@ -60,13 +60,9 @@ module afu_fifo
   logic [7:0]    read_row;
   logic [7:0]    next_row;
   logic [7:0]    used_rows;
-  logic          arriving;
+  logic          head_bank;
+  logic [1:0]    held;
   logic          arrival_ready;
-  logic [7:0]    target_row;
-  logic          row_read;
-  logic          in_flight;
-  logic [6:0]    flight_row;
-  logic          flight_bank;
 
   logic [511:0]  second_half;
   logic          second_valid;
@@ -100,36 +96,25 @@ module afu_fifo
     end
   end
 
-  // Read side. The target is the head row, or the row after it when the
-  // head row is returning and taken this cycle.
-  assign arriving = phase & in_flight & flight_row == read_row[6:0];
-  assign arrival_ready = arriving & ~second_valid;
+  // Read side
+  assign head_bank = read_row[0];
+  assign next_row = read_row + 8'd1;
+  assign arrival_ready = held[head_bank] & ~second_valid;
   assign take_arrival = arrival_ready & rd_take;
   assign take_second = second_valid & rd_take;
-
-  assign next_row = read_row + 8'd1;
-  assign target_row = take_arrival ? next_row : read_row;
-  assign row_read = phase & (take_arrival ? next_row != write_row : read_row != write_row);
 
   always_ff @(posedge clk[CTRL_GROUP]) begin
     if (!rst_n) begin
       read_row <= '0;
-      in_flight <= 1'b0;
-      flight_row <= '0;
       second_valid <= 1'b0;
     end else begin
-      if (phase) begin
-        in_flight <= row_read;
-        flight_row <= target_row[6:0];
-      end
-      if (take_arrival) read_row <= read_row + 8'd1;
+      if (take_arrival) read_row <= next_row;
       if (take_arrival) second_valid <= ~rd_take_last;
       else if (take_second) second_valid <= 1'b0;
     end
   end
 
-  assign flight_bank = flight_row[0];
-  assign row_rdata = bank_rdata[flight_bank];
+  assign row_rdata = bank_rdata[head_bank];
 
   assign rd_valid = second_valid | arrival_ready;
   assign rd_data = second_valid ? second_half : row_rdata[511:0];
@@ -151,27 +136,58 @@ module afu_fifo
     assign second_half[128*lane +: 128] = second_lane;
   end
 
-  // Macros, 0 to 3 in bank 0 and 4 to 7 in bank 1. The head row and the row
-  // after it always sit in different banks. Each bank's read address is
-  // therefore set by read_row alone, and the late rd_take only reaches the
-  // enables.
+  // Macros, 0 to 3 in bank 0 and 4 to 7 in bank 1. The head bank fetches the
+  // head row, or the row two on once its held head is taken, and the other
+  // bank fetches the row after the head. Each address is therefore set by
+  // registers alone, and the late rd_take only reaches the head bank's enable.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic       bank_ce;
     logic [5:0] bank_addr;
     logic       head_here;
+    logic       row_read;
     logic [5:0] read_addr;
+    logic       reading;
+    logic       holding;
     logic       accessed;
     logic [3:0] read_clk;
 
-    assign head_here = read_row[0] == bank[0];
-    assign read_addr = head_here ? read_row[6:1] : next_row[6:1];
-    assign bank_ce = phase ? row_read & (head_here ^ take_arrival) : row_write & write_row[0] == bank[0];
+    assign head_here = head_bank == bank[0];
+
+    always_comb begin
+      if (!head_here) begin
+        row_read = ~held[bank] & used_rows >= 8'd2;
+        read_addr = next_row[6:1];
+      end else if (held[bank]) begin
+        row_read = take_arrival & used_rows >= 8'd3;
+        read_addr = read_row[6:1] + 6'd1;
+      end else begin
+        row_read = used_rows != '0;
+        read_addr = read_row[6:1];
+      end
+    end
+
+    assign bank_ce = phase ? row_read : row_write & write_row[0] == bank[0];
     assign bank_addr = phase ? read_addr : write_row[6:1];
 
+    // A fetched row lands in the read registers two cycles after its read and
+    // stays there until taken. Writes to the bank leave the read registers alone.
+    always_ff @(posedge clk[CTRL_GROUP]) begin
+      if (!rst_n) begin
+        reading <= 1'b0;
+        holding <= 1'b0;
+      end else begin
+        reading <= phase & row_read;
+        if (reading) holding <= 1'b1;
+        else if (take_arrival & head_here) holding <= 1'b0;
+      end
+    end
+
+    assign held[bank] = holding;
+
     // A macro's output changes only after an access, so its read registers
-    // take it only in the cycle after one. Every cycle of a memory test counts
-    // as an access.
-    always_ff @(posedge clk[CTRL_GROUP]) accessed <= bank_ce | mbist_active;
+    // take it only in the cycle after a read. Every cycle of a memory test
+    // counts as one.
+    always_ff @(posedge clk[CTRL_GROUP]) accessed <= phase & row_read | mbist_active;
 
     for (genvar group = 0; group < 4; group++) begin : gen_read_gate
       afu_clock_gate u_read_gate (.clk(clk[group]), .en(accessed), .test_en(scan_en), .gclk(read_clk[group]));
@@ -206,6 +222,6 @@ module afu_fifo
   end
 
   assign empty = write_row == read_row && !first_valid && !second_valid;
-  assign busy = ~empty | in_flight | ~room;
+  assign busy = ~empty | ~room;
 
 endmodule
