@@ -64,3 +64,4 @@ include flow/keep_seq.mk
 include flow/sa_rate.mk
 
 include flow/handoff.mk
+include flow/egress_rate.mk
