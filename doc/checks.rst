@@ -50,6 +50,11 @@ reset-gates        gate enables and gated registers in      root gates open, sta
 egress-skid        afu_egress alone under every             no beat lost, repeated or
                    12-cycle egr_tready pattern and random   changed, and one beat a cycle
                    ones (RTL)                               while egr_tready is high
+egress-rate-test   egress cycles per packet back to back,   n + 1 cycles for n input beats,
+                   frames at 200G line rate, egr_tready     no frame held back, a stall of k
+                   stalls of k = 1 to 4 cycles (RTL, 941    cycles costs k; every packet as
+                   ps; ``egress-rate-test-fail``: the FIFO  the model predicts
+                   of before 56d8f23)
 sram-models        write, overwrite, hold and a write with  no mismatch
                    ``ce_in`` low, on the three macro models
 mbist-stuck-bit    +test=mbist on the RTL with one bit of   the bench fails on the MBIST
@@ -488,6 +493,44 @@ Copy                              Result
                                   full. 10,209 cycles with egr_tready high
                                   pass no beat
 ================================= ============================================
+
+Egress rate
+-----------
+
+``make egress-rate-test`` runs ``tests/egress_rate/egress_rate_tb.sv`` on the
+patched bench sources at 941/1,882 ps, one simulation a case and four at a
+time, with no CSR traffic after the SA entries are written. Every packet that
+leaves is checked beat by beat against the reference model, and the packet
+counters must agree at the end. A mismatch, a time-out or a missing result
+line gives no verdict, which fails.
+
+=========== ================================================================
+Case        Measures
+=========== ================================================================
+grow        transmit packets of 108, 236 and 364 bytes (n = 2, 4 and 6 beats,
+            leaving as 3, 5 and 7) back to back on a format 1 entry, 48 a
+            stream: egress cycles from one packet's first beat to the next,
+            leaving out the first six, at most n + 1
+shapes      the same for streams that do not grow (transmit, 2 to 8 beats),
+            the smallest transmit packet (1 beat), receive packets of 2 to 8
+            beats, and a mixed stream bounded in total
+line70,     4,000 transmit frames of 70 or 72 bytes (IPv6, one VLAN) or 68
+line72,     bytes (IPv4 IHL 7), format 4, each offered at its 200G slot; a
+line68      frame taken more than one cycle after it was due is held back,
+            and none may be
+stall       smallest transmit packets waiting, egr_tready low for k = 1 to 4
+            cycles eight times each, then one cycle in eight: no cycle with
+            egr_tready high and packets waiting may pass no beat
+=========== ================================================================
+
+On the RTL every stream leaves at n + 1 cycles or fewer (3, 5 and 7 for
+grow), no frame is held back, and each stall costs k cycles (2,625 beats in
+2,625 cycles with egr_tready high at one cycle in eight). The six runs take
+about 5 s. ``make egress-rate-test-fail`` runs the same on a copy with
+``tests/cases/fifo_drop_unready_row.patch``, the FIFO of before 56d8f23, and
+passes only if grow and the three line cases fail on their figures: 4, 6 and
+8 cycles per packet, 2,777, 1,613 and 3,178 frames held back, and stalls of
+odd k costing k + 1 (2,251 beats in 2,625 cycles).
 
 Equivalence
 -----------
