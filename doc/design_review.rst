@@ -705,8 +705,8 @@ none failed. The rows list what did.
        and the FIFO's slack then fills and holds back the ingress.
      - minor
      - Plan states the limit. It is a system limit, which software must keep.
-       Run 43 measured it: SA reads plus twice the SA writes must stay under
-       29.5 per us. Through the AXI4-Lite port only KEEP_SEQ writes can
+       Run 43 measured it: SA reads plus twice the SA writes must stay at
+       most 29.6 per us. Through the AXI4-Lite port only KEEP_SEQ writes can
        exceed it (above 14.76 per us), and *Interface of smaltite-afu*
        ("SA table access") states the rule for software.
      - Run 43 (``make sa-rate-test``, which fails on a copy of the RTL whose

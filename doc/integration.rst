@@ -2,7 +2,7 @@ Integration of smaltite-afu
 ===========================
 
 smaltite-afu is one flat hard block, placed once per port of the NIC. Release
-2.0 runs at 1.25 GHz and carries a 400G port, and it also meets release 1.3's
+2.0 runs at 1.25 GHz and serves a 400G port, and it also meets release 1.3's
 1,062.5 MHz limits for a 200G port (see `Release 2.0 (1,250 MHz)`_). It sits between the port's packet pipeline (ingress, west edge) and
 its AES-GCM engine (egress, east edge), with the AXI4-Lite, test, clock and
 reset pins on the south edge. Its ports and registers are specified in
@@ -427,8 +427,9 @@ so a change that uses them keeps the base layers as they are.
 Release 2.0 (1,250 MHz)
 -----------------------
 
-Release 2.0 runs clk_core at 1.25 GHz (800 ps), so that one block carries a
-400G port at line rate. It takes release 1.3's place at the top level with
+Release 2.0 runs clk_core at 1.25 GHz (800 ps), so that one block serves a
+400G port. *Interface of smaltite-afu* ("Rates and latency") lists the frames
+that it carries at line rate. It takes release 1.3's place at the top level with
 the same outline, pins and pin order, which sign-off's frozen check holds
 against release 1.3's final DEF. For the top level:
 
@@ -456,7 +457,7 @@ against release 1.3's final DEF. For the top level:
   forward loop cannot be closed from them at 800 ps.
 * At 400G line rate the block has 5% more packet starts than smallest
   packets. SA commands skip starts (one for a read, two for a write), so
-  software must keep SA reads plus twice the SA writes under 29 per us
+  software must keep SA reads plus twice the SA writes at most 29.6 per us
   (*Interface of smaltite-afu*, "SA table access", measured in run 43).
   Through the AXI4-Lite port at 531.25 MHz only KEEP_SEQ writes can come
   that often, and they must be at least 36 clk_csr cycles apart. Above the

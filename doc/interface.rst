@@ -2,9 +2,10 @@ Interface of smaltite-afu
 =========================
 
 smaltite-afu sits between the adjacent packet pipeline of one port and that
-port's AES-GCM engine. Release 2.0 runs at 1.25 GHz and carries a 400G port at
-line rate, and up to release 1.3 the block ran at 1.0625 GHz for a 200G port. Transmit and receive packets arrive interleaved on
-one 512-bit AXI4-Stream. The block inserts (transmit) or strips (receive) the
+port's AES-GCM engine. Release 2.0 runs at 1.25 GHz for a 400G port (see "Rates
+and latency" for the frames it carries at line rate), and up to release 1.3 the
+block ran at 1.0625 GHz for a 200G port. Transmit and receive packets arrive
+interleaved on one 512-bit AXI4-Stream. The block inserts (transmit) or strips (receive) the
 security header and the 16-byte tag, moves the packet so that the first
 encrypted byte starts a 16-byte lane, patches the length fields, rewrites the
 invariant CRC and hands each beat to the engine with a two-bit mask per byte.
@@ -187,7 +188,8 @@ n = ceil(len / 64) input beats.
 
 A length error leaves the packet's processing unchanged and only sets
 egr_tuser_error on its last beat. Bytes of the last input beat past the
-declared length are ignored.
+declared length after clamping are ignored, so a packet declared under 64
+bytes keeps its input bytes up to 63.
 
 Parse failure
 ~~~~~~~~~~~~~
@@ -329,20 +331,37 @@ Rates and latency
 
 The ingress accepts one beat a cycle inside a packet. A packet may start at
 most every second cycle, and only while the FIFO has room for a packet of the
-largest size (144 beats) and the descriptor queue has an entry. A packet of *n*
-input beats leaves within *n* + 1 egress cycles while egr_tready is high. With
-the block empty, the first beat of a packet leaves at most 16 cycles after it
-was accepted, which is 12.8 ns at 1.25 GHz. At 1.25 GHz the block takes 625
-million packets a second, 5% more than the 595.2 million smallest packets (64
-bytes with 20 bytes of preamble and gap) of a 400G port, each of which leaves
-as two beats on transmit.
+largest size (144 beats) and the descriptor queue has an entry. A packet's
+first beat is taken only in every second cycle of a free-running phase, which a
+core reset restarts, so while the ingress waits for a start ing_tready is low in
+the other cycles. Each later beat of a packet is taken in a cycle of the parity
+of its index, so after a gap in ing_tvalid inside a packet the next beat may
+wait one cycle.
+
+A packet of *n* input beats leaves within *n* + 1 egress cycles while
+egr_tready is high, counted from its first egress beat to the next packet's
+first egress beat in a back-to-back stream. While packets wait in the FIFO, a
+stall of egr_tready for *k* cycles delays the packets behind it by exactly *k*
+cycles. With the block empty, the first beat of a packet leaves at most 16
+cycles after it was accepted, which is 12.8 ns at 1.25 GHz.
+
+At 1.25 GHz a 400G port is carried at line rate, except frames of 129 to 139
+bytes and transmit frames under 100 bytes that grow from two beats to three. A
+frame of *len* bytes (CRC included) arrives every (*len* + 20) / 40 cycles. A
+transmit frame that grows from two beats to three needs three cycles, which
+takes 100 bytes, and every frame of three input beats needs four cycles at the
+ingress, which takes 140 bytes. The smallest frames (64 bytes, two beats on
+transmit) arrive every 2.1 cycles, so the block has 5% more packet starts than
+they need.
 
 Registers
 ---------
 
 Byte addresses; bits [1:0] of an address are ignored. A write updates only the
 bytes whose strobe is set, except that a command register acts on the whole
-word. Addresses not listed return SLVERR and read as 0.
+word. Addresses not listed return SLVERR and read as 0. Bits that the table
+does not list read as 0, and writes to them have no effect. After a core reset
+every register but ID reads 0.
 
 =========== ============== ===== =========================================================
 Address     Name           Type  Description
@@ -367,12 +386,14 @@ Setting INGRESS_CLOSE stops new packet starts from the clk_core cycle after the
 write has reached the core, which is before its write response. A packet whose
 first beat was accepted earlier is still taken in full. QUIET reads 1 while
 INGRESS_CLOSE is set, but only once every packet inside the block has left,
-that is, after the handshake of its last egress beat.
+that is, after the handshake of its last egress beat, and no dropped tail of a
+packet is still being taken at the ingress.
 
 The MBIST_FAIL bits are 0 to 7 for the FIFO macros, 8 and 9 for SA banks 0 and
 1, and 10 for the descriptor macro. MBIST_PASS is set when the last run found
 no fault. MBIST_FAIL and MBIST_PASS read 0 until a run has completed, so they
-are 0 after a core reset and while a run is busy.
+are 0 after a core reset and while a run is busy. MBIST_DONE is set when a run
+ends, and cleared by a start and by a core reset.
 
 The counters count on the handshake of a packet's last egress beat. They are
 on the core side, so they keep counting through a clk_csr reset.
@@ -414,11 +435,13 @@ clk_core cycles at the stated clock frequencies.
 At 400G line rate with smallest packets the block has one spare start in 42
 cycles at 1.25 GHz, about 29.8 million a second, and SA commands must fit in
 it. Software must keep the sustained rate of SA reads plus twice the SA
-writes (KEEP_SEQ writes included) below 29 per microsecond. With clk_csr at
-531.25 MHz the AXI4-Lite port itself keeps reads, sequence polling,
-whole-entry writes and a rekey with polling under that figure, because each
-also moves two or four words of SA_DATA. A KEEP_SEQ write stages two words
-only, so KEEP_SEQ writes must be at least 36 clk_csr cycles (68 ns) apart.
+writes (KEEP_SEQ writes included) at most 29.6 per microsecond. Bare SA reads
+at least 18 clk_csr cycles apart and SA writes at least 36 clk_csr cycles
+(68 ns) apart meet it. With clk_csr at 531.25 MHz the AXI4-Lite port itself
+keeps reads, sequence polling, whole-entry writes and a rekey with polling
+within that figure, because each also moves two or four words of SA_DATA. A
+KEEP_SEQ write stages two words only, so software must space KEEP_SEQ writes
+itself.
 Above the budget the FIFO takes up about 46 skipped starts beyond the spare
 ones, and then ing_tready is held low until the commands ease.
 
@@ -473,7 +496,8 @@ Writing 1 to MBIST_CONTROL bit 0 starts a March C- run over all eleven macros.
 It is accepted (OKAY) only while QUIET is set and no run is busy. Otherwise the
 write returns SLVERR and nothing starts. A write with bit 0 clear does nothing
 and returns OKAY. A run takes about 2,600 clk_core cycles. Ingress stays closed
-while it is busy, and SA_COMMAND returns SLVERR. At the end every macro holds
+while it is busy, and SA_COMMAND returns SLVERR and does nothing. A run leaves
+the packet counters unchanged. At the end every macro holds
 zeros, so every SA entry reads as format 0 and its packets are bypassed and
 flagged until the entry is written again. The FIFO and descriptor queue start
 empty.
@@ -496,10 +520,12 @@ opening of the clock gates, the pipeline and the handshake between the clocks.
 Event                   Outcome
 ======================= ==================================================================
 rst_core_n asserted     ing_tready and egr_tvalid fall at once, with no clock edge.
-                        Packets inside the block are lost. Registers return to their
-                        reset values. The SA table keeps its contents. A CSR access
-                        that is waiting, or that starts during the reset, returns
-                        SLVERR, except near the release (see below).
+                        Packets inside the block are lost. A transmit packet lost in
+                        the reset may already have taken its sequence number, which
+                        then never leaves the block. Registers return to their reset
+                        values. The SA table keeps its contents. A CSR access that is
+                        waiting, or that starts during the reset, returns SLVERR,
+                        except near the release (see below).
 rst_csr_n asserted      The csr\_ ready and valid outputs fall at once. An access in
                         progress is lost. Packets keep flowing with the last
                         configuration, and an SA access that had already reached the
@@ -514,7 +540,10 @@ reset is therefore answered with SLVERR (a read returns 0) at most 10 clk_csr
 cycles after its address handshake or after rst_core_n falls, whichever is
 later, unless the reset ends within that wait. An access that starts in the
 last few clk_csr cycles of a reset may then be served normally after the
-release, and either outcome is correct there.
+release, and either outcome is correct there. An access that reached the core
+before rst_core_n fell may have been carried out, and its answer is then OKAY
+or SLVERR. After an SLVERR on an SA write, software reads the entry back
+before writing it again.
 
 The neighbours of the block are reset with rst_core_n: the adjacent packet
 pipeline and the engine drop their partial packets together with it. After

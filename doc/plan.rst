@@ -249,6 +249,17 @@ Read data of every macro is registered directly, with no logic between the
 macro and the flop. An access in cycle *c* gives registered data in cycle
 *c* + 2.
 
+A FIFO row stays in its bank's read registers until the back end takes it.
+The head row and the row after it always sit in different banks, so both can
+wait there: each phase-1 cycle the bank without the head fetches the row after
+the head, and the head's bank fetches the head, or the row two on once its
+head is taken. The read registers load only after a read, so a write to the
+same bank leaves a waiting row alone. The head beat is therefore ready in
+either phase, and a packet's first beat never waits for the read phase. In a
+back-to-back stream a packet of *n* input beats takes max(*n* in, *n* out, 2)
+egress cycles, and a stall of egr_tready of *k* cycles costs the packets
+behind it *k* cycles. Each row is read once.
+
 Descriptor and SA slot schedules
 --------------------------------
 
@@ -314,10 +325,10 @@ Cycle    Step                                           Unit
 3        parser stage 2, FIFO row read                  afu_parser, afu_fifo
 4        descriptor pushed, early SA entry valid        afu_desc_queue,
                                                         afu_sa_table
-5        descriptor popped, SA hit, FIFO row returns    afu_packet_setup,
-         before set-up can take it and is read again    afu_fifo
+5        descriptor popped, SA hit, FIFO row waits in   afu_packet_setup,
+         the read registers                             afu_fifo
 6        set-up offset stage                            afu_packet_setup
-7        parameters valid, row back, slot 0 issued      afu_packet_setup
+7        parameters valid, slot 0 issued                afu_packet_setup
 8        slot registers                                 afu_shift_head
 9        shifter window                                 afu_shift_head
 10       shift                                          afu_shift_head
@@ -447,7 +458,7 @@ afu_parser              header window, one gate per lane      4       first beat
                                                                       second beat (lanes 0 and 1)
 afu_fifo                pair register, first and second half  8       phase and wr_valid,
                                                                       take_arrival
-afu_fifo                read registers of each bank           8       an access of the bank in the
+afu_fifo                read registers of each bank           8       a read of the bank in the
                                                                       cycle before, or MBIST active
 afu_desc_queue          staging register, head, next entry    3       push that misses the bypass,
                                                                       load or pop, load behind the head
@@ -999,11 +1010,11 @@ back end pushes in about 74% of the cycles, and the skid loads as often.
 **FIFO registers.** The estimate proposed one beat register behind the bank
 mux (row_rdata) in place of the eight read registers (2,048 bits), with
 second_lane taking the second half straight from the mux on take_arrival. That
-was not built. For a read in cycle *c*, take_arrival falls in *c* + 2, and the
-same bank can be written in *c* + 1, after which the macro output no longer
-holds the row. The read registers stay at 8 x 256 bits and now load only in
-the cycle after an access of their bank or during a memory test (see `Stage
-gates`_). That saves clock power but no area. The MBIST compare is unchanged
+was not built. For a read in cycle *c*, take_arrival falls in *c* + 2 or
+later, and the same bank can be written in *c* + 1, after which the macro
+output no longer holds the row. The read registers stay at 8 x 256 bits, hold
+a fetched row until it is taken (see `FIFO`_) and load only in the cycle after
+a read of their bank or during a memory test (see `Stage gates`_). That saves clock power but no area. The MBIST compare is unchanged
 (see `MBIST`_), and so is run 20's worst hold path (rd_out to rdata_low, +28
 ps at SS on the typical-only macro view). The pair register stays at 512 bits,
 because a row is written whole on phase 0 and the macros have no write mask.
@@ -1478,11 +1489,13 @@ Sign-off targets
 Release 2.0 at 1,250 MHz
 ------------------------
 
-Release 2.0 is release 1.3 closed at 1.25 GHz, so that one block carries a
-400G port at line rate. At 400G the smallest packets (64 bytes and 20 bytes
-of preamble and gap) arrive at 595.2 million a second, and a one-beat transmit
-packet leaves as two beats, so the block needs at least 1.19 GHz. At 800 ps it
-has 5% in hand. Everything else stays: release 1.3's function with the
+Release 2.0 is release 1.3 closed at 1.25 GHz, so that one block serves a
+400G port. At 400G the smallest packets (64 bytes and 20 bytes of preamble
+and gap) arrive at 595.2 million a second, and a one-beat transmit packet
+leaves as two beats, so the block needs at least 1.19 GHz. At 800 ps it has
+5% in hand. Some larger frames need more cycles than their line time, and
+*Interface of smaltite-afu* ("Rates and latency") lists the frames that a
+400G port carries at line rate. Everything else stays: release 1.3's function with the
 sequence-number stop, its outline (301.428 x 192.24 um), its pins and pin
 order, the bench and model of record, and every other limit of the
 specification. The grade's own limits are ``signoff/afu_1250.limits.toml``.
@@ -1497,7 +1510,7 @@ not arise.
 
 Run 43 puts figures on it. The spare is one start in 42 cycles, 29.8 million
 a second, and the ingress is never held back while SA reads plus twice the
-SA writes stay under 29.5 per us. Every command crosses the AXI4-Lite port
+SA writes stay at most 29.6 per us. Every command crosses the AXI4-Lite port
 with its SA_DATA words, about 20 ns an access, so reads, polls, whole-entry
 writes and a rekey with polling cannot come often enough to exceed that.
 Only KEEP_SEQ writes, which stage two words, can, above 14.76 per us.
