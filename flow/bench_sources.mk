@@ -2,7 +2,7 @@
 
 BENCH_SRC ?= build/bench/src
 BENCH_TEST_DIR ?= build/bench/test
-BENCH_PATCHES := eco/model.patch eco/tb.patch eco/tb_ratio.patch
+BENCH_PATCHES := eco/model.patch eco/tb.patch eco/tb_ratio.patch eco/tb_rate.patch
 # A deliberately broken copy of the RTL for seq-stop-test-fail, applied after the bench patches
 BENCH_CASE_PATCH ?=
 SEQ_STOP_TEST ?= seq_stop
