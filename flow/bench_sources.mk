@@ -12,7 +12,7 @@ BENCH_SIM_SECONDS ?= 600
 BENCH_INPUTS = $(sort $(shell find rtl model tb -type f)) design.json $(BENCH_PATCHES) $(BENCH_CASE_PATCH) flow/bench_sources.mk
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: bench-sources seq-stop-test-rtl seq-stop-test-fail
+.PHONY: bench-sources seq-stop-test-rtl seq-stop-test-fail bench-rate bench-rate-fail
 
 bench-sources: $(BENCH_SRC)/design.json
 
@@ -146,3 +146,44 @@ sweep-labels-fail: $(BENCH_SRC)/design.json
 sweep-tries-fail: $(BENCH_SRC)/design.json
 	@$(bench_ratios) --ratios 0.8/1.882 0.941/1.882 --runs sweeps --sed tests/cases/bench_sweep_one_try.sed \
 	    --expect unreached --out $(BENCH_RATIO_DIR)/one_try --name "sweep tries fail"
+
+# The throughput goal as egress cycles per packet in back-to-back streams (eco/tb_rate.patch). The
+# workload run alone on the RTL, with the figure sign-off reads and each stream's worst pair.
+# It runs at the clocks of design.json, as sign-off does, where the bench's own default is release
+# 1.3's 941 ps.
+BENCH_RATE_DIR ?= build/bench/rate
+BENCH_RATE_PLUSARGS ?= $(shell python3 -c "import json; clocks = {clock['port']: clock['period_ns'] for clock in \
+    json.load(open('design.json'))['clocks']}; print(f\"+period_ns={clocks['clk_core']} +csr_period_ns={clocks['clk_csr']}\")")
+bench-rate: BENCH_TEST_DIR = $(BENCH_RATE_DIR)/test
+bench-rate: $(BENCH_SRC)/design.json
+	@start=$$(date +%s); \
+	$(call bench_run,workload,$(addprefix $(BENCH_SRC)/,$(DESIGN_FILES)),+test=workload $(BENCH_RATE_PLUSARGS)); \
+	log=$(BENCH_TEST_DIR)/workload.log; took=$$(( $$(date +%s) - start )); \
+	grep -E '^rate stream |^rate streams: |^FIGURE extra_cycles ' $$log; \
+	case $$verdict in \
+	    pass) echo "bench rate: PASS, $$(grep -m 1 '^FIGURE extra_cycles' $$log | cut -d' ' -f2-), $$took s";; \
+	    fail) echo "bench rate: FAIL, the bench failed: $$($(call bench_first_error,workload))"; exit 1;; \
+	    *) echo "bench rate: FAIL, no verdict from the bench, log $$log"; exit 1;; \
+	esac
+
+# The workload run on the RTL before the FIFO mend (56d8f23 reversed in rtl/afu_fifo.sv): transmit
+# packets of an even beat count that grow by a beat take n + 2 cycles back to back, and the bench must
+# fail on the stream measure itself
+BENCH_RATE_FAIL_CASE := fifo_drop_unready_row
+BENCH_RATE_FAIL_DIR ?= build/bench/rate_fail
+bench-rate-fail:
+	@mkdir -p $(BENCH_RATE_FAIL_DIR); log=$(BENCH_RATE_FAIL_DIR)/$(BENCH_RATE_FAIL_CASE).log; \
+	bench_log=$(BENCH_RATE_FAIL_DIR)/$(BENCH_RATE_FAIL_CASE)/test/workload.log; \
+	if $(MAKE) --no-print-directory bench-rate BENCH_SRC=$(BENCH_RATE_FAIL_DIR)/$(BENCH_RATE_FAIL_CASE)/src \
+	    BENCH_TEST_DIR=$(BENCH_RATE_FAIL_DIR)/$(BENCH_RATE_FAIL_CASE)/test \
+	    BENCH_CASE_PATCH=tests/cases/$(BENCH_RATE_FAIL_CASE).patch > $$log 2>&1; then \
+	    echo "bench rate fail: FAIL, the RTL before the FIFO mend passed, log $$log"; exit 1; \
+	elif grep -q '^bench rate: FAIL, the bench failed' $$log \
+	    && grep -q '^BENCH ERROR .*in a back-to-back stream' $$bench_log; then \
+	    grep -E '^rate stream .*: worst ([2-9]|[1-9][0-9]+) ' $$log; \
+	    echo "bench rate fail: PASS, the bench fails on the RTL before the FIFO mend, first $$(grep -m 1 '^BENCH ERROR .*in a back-to-back stream' $$bench_log | sed 's/^BENCH ERROR //' | cut -c 1-200)"; \
+	elif grep -q '^bench rate: FAIL, the bench failed' $$log; then \
+	    echo "bench rate fail: FAIL, the bench failed but not on the stream measure, first $$(grep -m 1 '^BENCH ERROR' $$bench_log | sed 's/^BENCH ERROR //' | cut -c 1-200)"; exit 1; \
+	else \
+	    echo "bench rate fail: FAIL, no verdict, log $$log"; exit 1; \
+	fi
