@@ -29,7 +29,7 @@ docs-check:
 # and four for the flow let the two end at about the same time.
 CI_STEPS := docs-check sram-models reset-x-rtl reset-gates egress-skid mbist-stuck-bit conversion-equivalence check-scripts-fail \
     seq-stop-test-fail keep-seq-test keep-seq-test-fail bench-ratios bench-ratios-1-3 sweep-labels-fail sweep-tries-fail \
-    signoff-steps-test egress-rate-test egress-rate-test-fail function ci-place
+    signoff-steps-test egress-rate-test egress-rate-test-fail bench-rate bench-rate-fail function ci-place
 CI_LOGS := build/ci
 CI_FUNCTION_JOBS := 6
 CI_THREADS := 4
@@ -45,7 +45,7 @@ ci: tools-check
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
-CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench ratios[^:]*: (PASS|FAIL)|^sweep (labels|tries) fail: (PASS|FAIL)|^release steps: |^egress-rate-test(-fail)?: |^egress rate: |Verdict:
+CI_RESULTS := ^(PASS|FAIL|ERROR) |^SIGNOFF |^check: |^(sram models|egress skid|mbist stuck bit|conversion equivalence|floorplan|check-scripts-fail|seq-stop-test-fail|keep-seq-test-fail): (PASS|FAIL)|^reset (x|gates): |^seq stop test|^keep seq test|^bench ratios[^:]*: (PASS|FAIL)|^sweep (labels|tries) fail: (PASS|FAIL)|^release steps: |^egress-rate-test(-fail)?: |^egress rate: |^bench rate( fail)?: |^rate streams: |Verdict:
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
