@@ -278,22 +278,24 @@ signoff-step-floorplan-check: signoff-step-handoff-compare
 # ====== ======= =============================================== ====================================
 # Lane   Threads Steps                                           Peak memory
 # ====== ======= =============================================== ====================================
-# runs   8       signoff-full, then the idle run                 about 25 GB each
-# checks 4       the project checks, signoff-1062, the shift     1.6 GB, then about 10 GB (sign-off
-#                run, the hand-off and the readers of the runs   runs)
+# runs   6       signoff-full, the idle run, then the project    about 25 GB each run, 1.6 GB the
+#                checks                                          checks
+# checks 6       signoff-1062, the shift run, the hand-off and   about 15 and 23 GB
+#                the readers of the runs
 # ====== ======= =============================================== ====================================
 #
 # Each lane holds at most one sign-off run, so that two run at a time. The four clock audits of a
-# full run take one core each for over an hour, so a lane's runs are pinned to at least four.
+# run take one core each for over an hour, so a run at -j 4 has no core left for its other tools,
+# and each lane gets six. The project checks need no run's results, so they fill the runs lane's
+# end, which would otherwise wait for the shift run.
 SIGNOFF_LANES := runs checks
-SIGNOFF_LANE_runs := signoff-full idle-power-run
-SIGNOFF_LANE_checks := scan-chains cell-usage placed-cells scan-flush scan-capture reset-x mbist-stuck-bit sa-rate-test \
-    signoff-1062 shift-ir-run handoff handoff-compare floorplan-check clock-tree area-breakdown idle-power shift-ir
-CHECK_LANE_THREADS := 4
-$(addprefix signoff-step-,$(SIGNOFF_LANE_runs)): private LANE_SETTINGS := SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-    POWER_RUN_JOBS=$(SIGNOFF_JOBS)
-$(addprefix signoff-step-,$(SIGNOFF_LANE_checks)): private LANE_SETTINGS := SIGNOFF_JOBS=$(CHECK_LANE_THREADS) \
-    POWER_RUN_JOBS=$(CHECK_LANE_THREADS) THREADS=$(CHECK_LANE_THREADS) SIMULATION_THREADS=$(CHECK_LANE_THREADS)
+SIGNOFF_LANE_runs := signoff-full idle-power-run scan-chains cell-usage placed-cells scan-flush scan-capture reset-x \
+    mbist-stuck-bit sa-rate-test
+SIGNOFF_LANE_checks := signoff-1062 shift-ir-run handoff handoff-compare floorplan-check clock-tree area-breakdown \
+    idle-power shift-ir
+LANE_THREADS := 6
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): private LANE_SETTINGS := SIGNOFF_JOBS=$(LANE_THREADS) \
+    POWER_RUN_JOBS=$(LANE_THREADS) THREADS=$(LANE_THREADS) SIMULATION_THREADS=$(LANE_THREADS)
 
 # lane_order(steps): each step waits for the one before it
 lane_order = $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(1)),$(1)),$(addprefix :,$(1)))), \
