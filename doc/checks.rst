@@ -408,7 +408,8 @@ Domain           Unit             Registers
 front            afu_parser       s1_valid, s2_valid, want_second, second_ready,
                                   desc_push
 fifo             afu_fifo         first_valid, first_last, write_row, read_row,
-                                  in_flight, flight_row, second_valid, room
+                                  holding and reading of each bank,
+                                  second_valid, room
 fifo             afu_desc_queue   staged_valid, write_ptr, read_ptr, in_flight,
                                   head_valid, next_valid, status_write_ptr,
                                   status_read_ptr, room

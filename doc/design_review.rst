@@ -30,6 +30,13 @@ Row 59 is a defect of the bench of record, found when the grade's first
 sign-off failed on it (run 40). The bench's change for it is the only one
 made since release 1.3.
 
+Rows 60 to 63 concern the FIFO's held rows of release 2.1. Row 60 is the
+defect that they mend, and rows 61 to 63 are the findings of a review of the
+change, by a reviewer who had the specification, the changed plan and the RTL.
+The review traced the cases cycle by cycle and ran the bench of record and
+the project's tests with probes that only print (a copy of every FIFO row,
+checked at every take and every held cycle).
+
 Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
 release 1.3, each by a reviewer who had only the specification, the change and
 the RTL around it. The first review worked the cases through the form in
@@ -663,9 +670,10 @@ none failed. The rows list what did.
        parameters are valid in 8, the FIFO row returns in 9 and the first
        beat leaves in cycle 17.
      - minor
-     - Plan corrected: a stage up to the set-up's parameters costs two
-       cycles, and one after the slot issue costs one and lands on 16. No
-       change of release 2.0 adds a stage.
+     - Plan corrected. Since the FIFO holds a returned row (row 60), a stage
+       up to the set-up's parameters costs one cycle, as does one after the
+       slot issue, and either lands on 16. No change since release 2.0 adds
+       a stage.
      - FIGURE first_beat_latency stays 15 in the workload run (run 40 and the
        release run).
    * - 50
@@ -766,3 +774,43 @@ none failed. The rows list what did.
      - Run 44 (``make bench-ratios`` at six clock pairs, with the failing
        copies of ``make sweep-labels-fail`` and ``make sweep-tries-fail``)
        and run 45 (sign-off of the grade).
+   * - 60
+     - The FIFO offered a returning row only in a phase-1 cycle and dropped
+       it when the head was not taken, so every packet's first beat waited
+       for the read phase. Transmit packets of an even beat count that grow
+       by a beat took n + 2 cycles back to back (108-byte format 1 packets
+       took 4 cycles for 3 beats), 70-byte IPv6 frames on a format 4 entry
+       were held back at 200G line rate, and an egr_tready stall of odd
+       length cost a cycle more. The bench's goal counted each packet's own
+       span and read 1 throughout.
+     - serious
+     - Each bank's read registers keep a fetched row until it is taken, and
+       the bank beside the head fetches the row after it (*Plan of
+       smaltite-afu*, "FIFO"). The bench counts egress cycles between first
+       beats in back-to-back streams (``eco/tb_rate.patch``).
+     - ``make egress-rate-test`` and ``make bench-rate``, which fail on the
+       old FIFO (``-fail`` targets, in CI); run 46.
+   * - 61
+     - ``make reset-gates`` bound its reset-value checker to the FIFO's
+       removed in_flight and flight_row registers, so it failed, and the new
+       holding and reading flags were not checked.
+     - serious
+     - The checker binds the holding and reading flags of each bank.
+     - ``make reset-gates`` (in CI): 92 checkers pass in each of its three
+       runs.
+   * - 62
+     - The plan still said that a returned row is read again, and that a
+       stage before the set-up costs two cycles and leaves the first beat
+       in cycle 17. With the row held it costs one and lands on 16.
+     - minor
+     - Plan corrected ("First-beat latency", "Release 2.0 at 1,250 MHz",
+       row 49).
+     - Reading of the plan against the RTL.
+   * - 63
+     - The plan gave a packet in a stream max(n in, n out, 2) cycles, but a
+       packet of three input beats takes four, because the ingress start
+       rule rounds an odd count up.
+     - minor
+     - Plan corrected ("FIFO").
+     - ``make egress-rate-test`` (shapes: 4.00 cycles for 3-beat packets,
+       6.00 for 5-beat).

@@ -256,9 +256,11 @@ the head, and the head's bank fetches the head, or the row two on once its
 head is taken. The read registers load only after a read, so a write to the
 same bank leaves a waiting row alone. The head beat is therefore ready in
 either phase, and a packet's first beat never waits for the read phase. In a
-back-to-back stream a packet of *n* input beats takes max(*n* in, *n* out, 2)
-egress cycles, and a stall of egr_tready of *k* cycles costs the packets
-behind it *k* cycles. Each row is read once.
+back-to-back stream a packet then takes max(*n* in, *n* out, 2) egress cycles
+in the back end, where *n* in and *n* out are its input and output beats. The
+ingress start rule rounds *n* in up to an even count, so a packet of three
+input beats takes four cycles in a stream. A stall of egr_tready of *k* cycles
+costs the packets behind it *k* cycles. Each row is read once.
 
 Descriptor and SA slot schedules
 --------------------------------
@@ -339,9 +341,9 @@ Cycle    Step                                           Unit
 
 When the back end is idle, the SA read starts from the first beat's sideband
 index while the parser works, so the entry is there when the descriptor is
-popped. A FIFO row that comes back before the set-up can take it is read
-again in the next read slot. The head row and the row after it always sit in
-different banks, so only the bank enables depend on the late take signal.
+popped. The FIFO row comes back in cycle 5 and waits in its bank's read
+registers until slot 0 takes it in cycle 7 (see `FIFO`_). Only the head bank's
+enable depends on the late take signal.
 
 A CSR table command used to be able to take the early read's slot, and the
 packet then waited for a normal lookup and left after 17 cycles. The early
@@ -1588,15 +1590,14 @@ afu_desc_queue      queue's valid compare pointers instead         -12.0 ps (the
 =================== ======================================= ====== ========================
 
 The first-beat latency therefore stays at 15 cycles (see `First-beat
-latency`_), 12.0 ns at 800 ps against the limit of 16 cycles (12.8 ns). Cycle
-5 is still spent waiting for the FIFO row, which comes back before the set-up
-can take it and is read again in the next read slot. That wait cannot absorb
-a stage. A stage anywhere up to the set-up's parameters (ingress, parser,
-descriptor queue, pop or offset stage) costs two cycles, because the row
-returns only in read slots: with one in the parser, the descriptor is popped
-in cycle 6, the parameters are valid in 8, the row comes back in 9 and the
-first beat leaves in cycle 17. A stage after the slot issue costs one cycle
-and lands exactly on the limit. The plan adds none.
+latency`_), 12.0 ns at 800 ps against the limit of 16 cycles (12.8 ns). The
+FIFO row waits in its bank's read registers from cycle 5 until the set-up
+takes it, so a stage anywhere up to the set-up's parameters (ingress, parser,
+descriptor queue, pop or offset stage) costs one cycle: with one in the
+parser, the descriptor is popped in cycle 6, the parameters are valid in 8,
+slot 0 takes the waiting row in 8 and the first beat leaves in cycle 16. A
+stage after the slot issue also costs one cycle. Either lands exactly on the
+limit, and the plan adds none.
 
 RTL freeze of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

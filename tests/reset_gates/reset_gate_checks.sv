@@ -98,11 +98,11 @@ bind afu_parser afu_reset_value_check #(
 
 // FIFO domain
 bind afu_fifo afu_reset_value_check #(
-  .WIDTH(28),
-  .NAMES("first_valid first_last write_row read_row in_flight flight_row second_valid room")
+  .WIDTH(24),
+  .NAMES("first_valid first_last write_row read_row holding1 reading1 holding0 reading0 second_valid room")
 ) u_reset_value_check (
   .rst_n(rst_n),
-  .value({first_valid, first_last, write_row, read_row, in_flight, flight_row, second_valid, room})
+  .value({first_valid, first_last, write_row, read_row, gen_bank[1].holding, gen_bank[1].reading, gen_bank[0].holding, gen_bank[0].reading, second_valid, room})
 );
 
 bind afu_desc_queue afu_reset_value_check #(
