@@ -232,6 +232,11 @@ Records
 * ``45_release_run.rst``: release run of commit 6e75f17, release 2.0.1,
   SIGNOFF PASS in the full, idle and shift runs at 800 ps with the patched
   bench, 77.4 mW of cells and 1.85% drop at full load, 4 h 1 min 32 s
+* ``46_egress_start_phase.rst``: the FIFO keeps a fetched row until it is
+  taken, so transmit packets that grow by a beat leave at n + 1 cycles in a
+  stream (3, 5 and 7 for 2, 4 and 6 beats, against 4, 6 and 8) and 70-byte
+  frames at 200G line rate are never held back; the new layout's setup at SS
+  is +20.2 ps
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
 (rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 45 (rows
