@@ -503,7 +503,9 @@ patched bench sources at 941/1,882 ps, one simulation a case and four at a
 time, with no CSR traffic after the SA entries are written. Every packet that
 leaves is checked beat by beat against the reference model, and the packet
 counters must agree at the end. A mismatch, a time-out or a missing result
-line gives no verdict, which fails.
+line gives no verdict, which fails. The block's ports, clocks, resets, CSR
+tasks and packet builder are included from ``tests/common/afu_harness.svh``,
+which ``tests/sa_rate/sa_rate_tb.sv`` includes as well.
 
 =========== ================================================================
 Case        Measures

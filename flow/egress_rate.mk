@@ -18,7 +18,7 @@ egress-rate-test: override SIMULATION_THREADS = 1
 egress-rate-test: bench-sources
 	@mkdir -p $(EGRESS_RATE_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(addprefix $(BENCH_SRC)/,$(DESIGN_FILES) $(filter-out tb/afu_tb.sv,$(BENCH_FILES))) \
-	    tests/egress_rate/egress_rate_tb.sv > $(EGRESS_RATE_DIR)/sources.f
+	    +incdir+tests/common tests/egress_rate/egress_rate_tb.sv > $(EGRESS_RATE_DIR)/sources.f
 	@python3 tests/egress_rate/egress_rate_run.py --sources $(EGRESS_RATE_DIR)/sources.f --out $(EGRESS_RATE_DIR) \
 	    --command '$(call simulate_netlist,{list},egress_rate_tb,{log})' --cases $(EGRESS_RATE_CASES) \
 	    --jobs $(EGRESS_RATE_JOBS) --seconds $(EGRESS_RATE_SECONDS) $(addprefix --plusarg ,$(EGRESS_RATE_OPTIONS))

@@ -23,7 +23,7 @@ sa-rate-test: override SIMULATION_THREADS = 1
 sa-rate-test: bench-sources
 	@mkdir -p $(SA_RATE_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(addprefix $(BENCH_SRC)/,$(DESIGN_FILES) $(filter-out tb/afu_tb.sv,$(BENCH_FILES))) \
-	    tests/sa_rate/sa_rate_tb.sv > $(SA_RATE_DIR)/sources.f
+	    +incdir+tests/common tests/sa_rate/sa_rate_tb.sv > $(SA_RATE_DIR)/sources.f
 	@python3 tests/sa_rate/sa_rate_search.py --sources $(SA_RATE_DIR)/sources.f --out $(SA_RATE_DIR) \
 	    --command '$(call simulate_netlist,{list},sa_rate_tb,{log})' --kinds $(SA_RATE_KINDS) \
 	    --stated $(SA_RATE_STATED) --cycles $(SA_RATE_CYCLES) --jobs $(SA_RATE_JOBS) --seconds $(SA_RATE_SECONDS) \

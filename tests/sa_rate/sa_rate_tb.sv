@@ -5,9 +5,7 @@ module sa_rate_tb;
   import afu_model_pkg::*;
   import afu_tb_pkg::*;
 
-  localparam bit [15:0] SA_DATA = 16'h020, SA_COMMAND = 16'h030;
-  localparam bit [15:0] TX_PACKETS = 16'h040, RX_PACKETS = 16'h044, ERROR_PACKETS = 16'h048;
-  localparam bit [1:0] OKAY = 2'b00;
+  localparam string RUN_NAME = "sa rate run";
 
   // A smallest packet with its preamble and gap is 84 bytes, 1,680 ps of a 400G line
   localparam int LINE_SLOT_PS = 1680;
@@ -16,7 +14,6 @@ module sa_rate_tb;
   // after it was due found ing_tready low in a cycle that could have taken it.
   localparam int START_ALLOWANCE = 1;
   localparam int DRAIN_CYCLES = 4000;
-  localparam int CSR_TIMEOUT = 400;
 
   // Run options
 
@@ -28,77 +25,10 @@ module sa_rate_tb;
   real   period_ns = 0.8;
   real   csr_period_ns = 1.882;
 
-  // Clocks, resets and ports
+  `include "afu_harness.svh"
 
-  logic clk_core = 0, clk_csr = 0;
-  logic clk_test0 = 0, clk_test1 = 0, clk_test2 = 0, clk_test3 = 0;
-  logic rst_core_n = 0, rst_csr_n = 0;
-
-  logic [511:0] ing_tdata = '0;
-  logic [63:0]  ing_tkeep = '0;
-  logic         ing_tlast = 0, ing_tvalid = 0;
-  logic         ing_tready;
-  logic         ing_tuser_dir = 0;
-  logic [13:0]  ing_tuser_len = '0;
-  logic [8:0]   ing_tuser_sa = '0;
-
-  logic [511:0] egr_tdata;
-  logic [63:0]  egr_tkeep;
-  logic         egr_tlast, egr_tvalid;
-  logic         egr_tready = 1;
-  logic [127:0] egr_tuser_mask;
-  logic [8:0]   egr_tuser_sa;
-  logic         egr_tuser_dir;
-  logic [63:0]  egr_tuser_seq;
-  logic [2:0]   egr_tuser_format;
-  logic [127:0] egr_tuser_tag;
-  logic         egr_tuser_error;
-
-  logic [15:0] csr_awaddr = '0, csr_araddr = '0;
-  logic        csr_awvalid = 0, csr_wvalid = 0, csr_bready = 0, csr_arvalid = 0, csr_rready = 0;
-  logic        csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid;
-  logic [31:0] csr_wdata = '0;
-  logic [3:0]  csr_wstrb = '0;
-  logic [1:0]  csr_bresp, csr_rresp;
-  logic [31:0] csr_rdata;
-
-  logic        scan_mode = 0, scan_en = 0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  afu dut (.*);
-
-  // Clock generators
-
-  bit clocks_on = 0;
-
-  initial begin
-    wait (clocks_on);
-    forever begin
-      #(period_ns / 2) clk_core = ~clk_core;
-    end
-  end
-
-  initial begin
-    wait (clocks_on);
-    #0.3;
-    forever begin
-      #(csr_period_ns / 2) clk_csr = ~clk_csr;
-    end
-  end
-
-  longint cycle = 0, csr_cycle = 0;
-  always @(posedge clk_core) cycle <= cycle + 1;
+  longint csr_cycle = 0;
   always @(posedge clk_csr) csr_cycle <= csr_cycle + 1;
-
-  // Failures
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) $display("sa rate run: ERROR at %0.3f ns: %s", $realtime, message);
-  endfunction
 
   // SA table as written
 
@@ -109,67 +39,6 @@ module sa_rate_tb;
   bit [63:0]  rekey_seq[512][$];
   bit [63:0]  last_poll[512];
 
-  function automatic bit [127:0] make_entry(int format, bit [63:0] seq);
-    bit [127:0] entry;
-    entry[2:0] = format[2:0];
-    entry[7:3] = $urandom_range(31);
-    entry[15:8] = 8'd16;
-    entry[63:16] = {$urandom(), 16'($urandom())};
-    entry[127:64] = seq;
-    return entry;
-  endfunction
-
-  // AXI4-Lite master
-  // Every access starts at a falling clk_csr edge and ends at one.
-
-  task automatic csr_write(bit [15:0] addr, bit [31:0] data);
-    bit aw, w, b;
-    int waited = 0;
-    csr_awaddr <= addr;
-    csr_awvalid <= 1;
-    csr_wdata <= data;
-    csr_wstrb <= 4'hF;
-    csr_wvalid <= 1;
-    csr_bready <= 1;
-    do begin
-      @(posedge clk_csr);
-      aw = csr_awvalid && csr_awready === 1'b1;
-      w = csr_wvalid && csr_wready === 1'b1;
-      b = csr_bvalid === 1'b1;
-      if (b && csr_bresp !== OKAY) fail($sformatf("write of %h to %h answered %b", data, addr, csr_bresp));
-      @(negedge clk_csr);
-      if (aw) csr_awvalid <= 0;
-      if (w) csr_wvalid <= 0;
-      if (++waited > CSR_TIMEOUT) begin
-        fail($sformatf("no write response from %h", addr));
-        break;
-      end
-    end while (!b);
-    csr_bready <= 0;
-  endtask
-
-  task automatic csr_read(bit [15:0] addr, output bit [31:0] data);
-    bit ar, r;
-    int waited = 0;
-    csr_araddr <= addr;
-    csr_arvalid <= 1;
-    csr_rready <= 1;
-    do begin
-      @(posedge clk_csr);
-      ar = csr_arvalid && csr_arready === 1'b1;
-      r = csr_rvalid === 1'b1;
-      if (r && csr_rresp !== OKAY) fail($sformatf("read of %h answered %b", addr, csr_rresp));
-      data = csr_rdata;
-      @(negedge clk_csr);
-      if (ar) csr_arvalid <= 0;
-      if (++waited > CSR_TIMEOUT) begin
-        fail($sformatf("no read response from %h", addr));
-        break;
-      end
-    end while (!r);
-    csr_rready <= 0;
-  endtask
-
   // SA commands
   // A whole-entry write stages all four words and a KEEP_SEQ write only the two below the number.
   // A bare write stages nothing and writes what SA_DATA holds, the last entry staged or read.
@@ -177,14 +46,12 @@ module sa_rate_tb;
   bit [127:0] staged;
 
   task automatic sa_write(int sa, bit [127:0] entry, int words = 4, bit keep_seq = 0);
-    for (int w = 0; w < words; w++) begin
-      csr_write(SA_DATA + 4 * w, entry[32*w +: 32]);
-      staged[32*w +: 32] = entry[32*w +: 32];
-    end
+    sa_stage(entry, words);
+    for (int w = 0; w < words; w++) staged[32*w +: 32] = entry[32*w +: 32];
 
     // A packet may leave with the new number before the write response
     if (!keep_seq) rekey_seq[sa].push_back(staged[127:64]);
-    csr_write(SA_COMMAND, {14'd0, keep_seq, 1'b1, 7'd0, 9'(sa)});
+    sa_command(sa, 1, keep_seq);
     if (keep_seq) begin
       entries[sa][63:0] = staged[63:0];
     end else begin
@@ -195,7 +62,7 @@ module sa_rate_tb;
 
   task automatic sa_read(int sa, int words = 4);
     bit [127:0] entry;
-    csr_write(SA_COMMAND, {23'd0, 9'(sa)});
+    sa_command(sa);
     staged = entries[sa];
     for (int w = 0; w < words; w++) csr_read(SA_DATA + 4 * w, entry[32*w +: 32]);
     if (words == 4 && entry !== entries[sa]) fail($sformatf("SA %0d reads %h, written %h", sa, entry, entries[sa]));
@@ -205,7 +72,7 @@ module sa_rate_tb;
   // left in SA_DATA is live and not known here, so no bare write follows a poll.
   task automatic sa_poll(int sa);
     bit [63:0] seq;
-    csr_write(SA_COMMAND, {23'd0, 9'(sa)});
+    sa_command(sa);
     staged = entries[sa];
     csr_read(SA_DATA + 8, seq[31:0]);
     csr_read(SA_DATA + 12, seq[63:32]);
@@ -269,42 +136,18 @@ module sa_rate_tb;
   longint  worst_late = 0, worst_late_packet = -1, last_late = 0;
   int      most_inside = 0;
 
-  bit ing_handshake = 0;
-  always @(posedge clk_core) ing_handshake <= ing_tvalid && ing_tready === 1'b1;
-
   function automatic longint due(longint k);
     return first_edge + (k * LINE_SLOT_PS + period_ps - 1) / period_ps;
   endfunction
 
   function automatic afu_input smallest_packet(bit dir, int sa);
-    afu_input packet = new();
-    shape_t shape = random_shape(dir, 9'(sa), entries[sa][2:0]);
-    bytes_t bytes;
-    shape.vlans = 0;
-    shape.ipv6 = 0;
-    shape.ihl = 5;
-    shape.len = min_len(shape);
-    bytes = build(shape);
-    packet.bytes = new[ceil_beats(shape.len) * BEAT];
-    foreach (packet.bytes[i]) packet.bytes[i] = i < bytes.size() ? bytes[i] : rand_byte();
-    packet.len = shape.len;
-    packet.dir = dir;
-    packet.sa = 9'(sa);
-    packet.last_beat = ceil_beats(shape.len);
-    return packet;
+    return make_packet(dir, sa, entries[sa][2:0], 0, 0, 5, 0);
   endfunction
 
   task automatic send(afu_input packet, longint k);
     longint late;
     for (int b = 0; b < packet.beats_sent(); b++) begin
-      for (int i = 0; i < BEAT; i++) ing_tdata[8*i +: 8] <= packet.bytes[BEAT * b + i];
-      ing_tkeep <= '1;
-      ing_tlast <= b + 1 == packet.last_beat;
-      ing_tvalid <= 1;
-      ing_tuser_dir <= packet.dir;
-      ing_tuser_len <= 14'(packet.len);
-      ing_tuser_sa <= packet.sa;
-      do @(negedge clk_core); while (!ing_handshake);
+      offer_beat(packet, b);
       if (b == 0) begin
         late = cycle - due(k);
         if (late > worst_late) begin
@@ -410,7 +253,6 @@ module sa_rate_tb;
   // Main sequence
 
   initial begin
-    bit [31:0] count;
     real burst_us, asked, made;
     string verdict;
 
@@ -434,12 +276,7 @@ module sa_rate_tb;
       end
     join_none
 
-    repeat (20) @(posedge clk_core);
-    #(period_ns * 0.3);
-    rst_core_n = 1;
-    rst_csr_n = 1;
-    repeat (20) @(posedge clk_csr);
-    @(negedge clk_csr);
+    release_resets();
 
     // SAs 0 to 3 and 256 to 259 carry traffic, formats 1 to 4 twice over. Spare SAs take the
     // commands that need no traffic on their entry.
@@ -459,13 +296,7 @@ module sa_rate_tb;
     end
     if (in_block.size() != 0 || egress_busy) fail($sformatf("%0d packets still inside after the drain", in_block.size()));
 
-    @(negedge clk_csr);
-    csr_read(TX_PACKETS, count);
-    if (count != 32'(tx_left)) fail($sformatf("TX_PACKETS reads %0d, %0d transmit packets left", count, tx_left));
-    csr_read(RX_PACKETS, count);
-    if (count != 32'(rx_left)) fail($sformatf("RX_PACKETS reads %0d, %0d receive packets left", count, rx_left));
-    csr_read(ERROR_PACKETS, count);
-    if (count != 0) fail($sformatf("ERROR_PACKETS reads %0d", count));
+    check_counters(tx_left, rx_left, 0);
     if (accepted != due_count) fail($sformatf("%0d packets accepted of %0d due", accepted, due_count));
 
     burst_us = burst_cycles * period_ns / 1000.0;
