@@ -242,8 +242,9 @@ Records
 (rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 45 (rows
 ``afu_1250-full``, ``-idle`` and ``-shift``), written by sign-off's ``--record`` (run 27's are
 in the file at commit 4ee479c, and run 20's at commit 33e22e3).
-``runs/layout.png`` is the floorplan of run 41's routed layout (macros,
+``runs/layout.png`` is the floorplan of release 2.1's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
-made by ``make layout-picture`` on the release run's build, and
+made by ``make layout-picture`` on run 46's build, whose ``final.def`` the
+release run rebuilt byte for byte, and
 ``runs/congestion.png`` the congestion map of release 1.2's first global
 route (run 34), made by ``make congestion-picture``.
