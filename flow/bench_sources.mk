@@ -119,32 +119,38 @@ BENCH_RATIOS ?= 0.8/1.882 0.941/1.882 0.8/1.6 0.85/1.882 0.9/1.882 0.7842/1.882
 BENCH_RATIO_DIR ?= build/bench/ratios
 BENCH_RATIO_JOBS ?= 4
 SWEEP_PROBE := tests/sweep_labels/sweep_probe.sv
-bench_ratios = python3 scripts/bench_ratios.py --src $(BENCH_SRC) --models $(CELL_MODELS) --jobs $(BENCH_RATIO_JOBS) \
+bench_ratios = python3 scripts/bench_ratios.py --models $(CELL_MODELS) --jobs $(BENCH_RATIO_JOBS) \
     --seconds $(BENCH_SIM_SECONDS) --simulator $(SIMULATOR)
 .PHONY: bench-ratios bench-ratios-1-3 sweep-labels-fail sweep-tries-fail
 
 bench-ratios: $(BENCH_SRC)/design.json
-	@$(bench_ratios) --ratios $(BENCH_RATIOS) --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/rtl
+	@$(bench_ratios) --src $(BENCH_SRC) --ratios $(BENCH_RATIOS) --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/rtl
 
-# Release 1.3's RTL (rtl/ of d6b11af with its eco/rtl.patch) under the same bench, so that the
-# sweeps are not fitted to one RTL
+# Release 1.3's RTL (rtl/ of d6b11af with its eco/rtl.patch) under the bench of release 2.0.1, so
+# that the sweeps are not fitted to one RTL. Release 1.3's FIFO takes n + 2 cycles for packets that
+# grow by a beat, which the stream measure of eco/tb_rate.patch fails (bench-rate-fail shows it on
+# the same FIFO), so this copy of the bench leaves that patch out.
 RELEASE_1_3 := d6b11af
 RELEASE_1_3_RTL ?= build/bench/release_1_3
-bench-ratios-1-3: $(BENCH_SRC)/design.json
+RELEASE_1_3_BENCH ?= build/bench/release_1_3_bench
+bench-ratios-1-3:
+	@$(MAKE) --no-print-directory bench-sources BENCH_SRC=$(RELEASE_1_3_BENCH) \
+	    BENCH_PATCHES="$(filter-out eco/tb_rate.patch,$(BENCH_PATCHES))" > /dev/null
 	@rm -rf $(RELEASE_1_3_RTL) && mkdir -p $(RELEASE_1_3_RTL)
 	@git archive $(RELEASE_1_3) rtl eco/rtl.patch design.json | tar -x -C $(RELEASE_1_3_RTL)
 	@patch -s -p1 -d $(RELEASE_1_3_RTL) < $(RELEASE_1_3_RTL)/eco/rtl.patch
-	@$(bench_ratios) --ratios 0.941/1.882 --rtl $(RELEASE_1_3_RTL)/rtl --design $(RELEASE_1_3_RTL)/design.json \
-	    --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/release_1_3 --name "bench ratios, release 1.3"
+	@$(bench_ratios) --src $(RELEASE_1_3_BENCH) --ratios 0.941/1.882 --rtl $(RELEASE_1_3_RTL)/rtl \
+	    --design $(RELEASE_1_3_RTL)/design.json --probe $(SWEEP_PROBE) --out $(BENCH_RATIO_DIR)/release_1_3 \
+	    --name "bench ratios, release 1.3"
 
 # The label check on a copy that labels by the locked bench's fixed reach: it must find differences
 sweep-labels-fail: $(BENCH_SRC)/design.json
-	@$(bench_ratios) --ratios 0.8/1.882 --runs sweeps --probe $(SWEEP_PROBE) --sed tests/cases/bench_fixed_reach.sed \
+	@$(bench_ratios) --src $(BENCH_SRC) --ratios 0.8/1.882 --runs sweeps --probe $(SWEEP_PROBE) --sed tests/cases/bench_fixed_reach.sed \
 	    --expect labels-differ --out $(BENCH_RATIO_DIR)/fixed_reach --name "sweep labels fail"
 
 # The sweeps bounded to one try: each must fail on an offset it does not reach
 sweep-tries-fail: $(BENCH_SRC)/design.json
-	@$(bench_ratios) --ratios 0.8/1.882 0.941/1.882 --runs sweeps --sed tests/cases/bench_sweep_one_try.sed \
+	@$(bench_ratios) --src $(BENCH_SRC) --ratios 0.8/1.882 0.941/1.882 --runs sweeps --sed tests/cases/bench_sweep_one_try.sed \
 	    --expect unreached --out $(BENCH_RATIO_DIR)/one_try --name "sweep tries fail"
 
 # The throughput goal as egress cycles per packet in back-to-back streams (eco/tb_rate.patch). The

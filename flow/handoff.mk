@@ -333,6 +333,7 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 # than the check lane takes to reach the variant runs, and scan-capture's holds 600 MB in two
 # children. A short step list, a step without a lane, and a copy of the records with the hand-off
 # and the idle and shift runs started beside the full run and one record missing must each fail.
+# signoff-1062's stand-in may still run then, so the copy shows three or four runs at once.
 RELEASE_TEST_DIR = $(OUT_DIR)/release_test
 RELEASE_TEST_STEPS = SIGNOFF_STEP_LOGS=$(RELEASE_TEST_DIR)/steps 'SIGNOFF_STEP_COMMAND=sh tests/release_steps/stand_in.sh $$*'
 .PHONY: signoff-steps-test
@@ -356,6 +357,6 @@ signoff-steps-test:
 	    $(foreach lane,$(SIGNOFF_LANES),--lane "$(SIGNOFF_LANE_$(lane))") > $(RELEASE_TEST_DIR)/bad_check.log \
 	    || ! grep -q 'handoff started .* before signoff-full ended' $(RELEASE_TEST_DIR)/bad_check.log \
 	    || ! grep -q 'idle-power-run started before signoff-full ended, in one lane' $(RELEASE_TEST_DIR)/bad_check.log \
-	    || ! grep -q '3 sign-off runs at once' $(RELEASE_TEST_DIR)/bad_check.log; \
+	    || ! grep -qE '[3-9] sign-off runs at once' $(RELEASE_TEST_DIR)/bad_check.log; \
 	    then cat $(RELEASE_TEST_DIR)/bad_check.log; echo "release steps: FAIL, steps out of order passed"; exit 1; fi
 	@echo "release steps: PASS, the short list and the step without a lane refused, and the bad records failed"
