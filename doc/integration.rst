@@ -479,6 +479,25 @@ What changes for the top level is what sign-off now measures at 800 ps: the
 block draws 77.4 mW in its standard cells and 82.5 mW in its macros (est.) at
 full load, and the static drop is 1.85% on VDD and 1.61% on VSS.
 
+Release 2.1 keeps a returned FIFO row until the back end takes it (*Plan of
+smaltite-afu*, "FIFO") and is laid out anew with the same flow, in release
+1.3's outline, pins and pin order (sign-off's frozen check, run 47). For the
+top level:
+
+* No port or register changes. Transmit packets that grow by a beat now leave
+  at n + 1 cycles in a back-to-back stream, and an egr_tready stall of k
+  cycles costs the packets behind it k cycles, so the engine sees fewer idle
+  cycles between packets.
+* The Liberty views, the netlist, the SPEF, the GDS and the spare cells
+  (72 clusters, 33 of them large, ``afu_spares.csv``) are new. The LEF abstract is written anew from the new database. Its outline, pins and pin order are release 1.3's (sign-off's frozen check), and it was not compared byte for byte with release 2.0's.
+* The port margins in the hand-off frame are +33.6 and +21.1 ps for the stream inputs (setup at SS, hold at FF), +18.6 and +20.0 ps for the stream outputs, +38.7 and +42.5 ps for AXI4-Lite and +40.8 and +22.6 ps for scan, with +19.3 ps of hold between scan groups in capture at FF
+  (``make handoff-compare``, run 47).
+* At full load the standard cells draw 73.8 mW and the macros 82.2 mW
+  (est.), with a static drop of 1.86% on VDD and 1.64% on VSS.
+* Against release 1.3's 1,062.5 MHz limits (``afu.1062``) setup at SS is
+  +37.6 ps (the AXI4-Lite outputs) and hold at FF +15.8 ps, and the bench,
+  coverage, mutants and gate simulation pass at 941 ps.
+
 Release 1.3 (the sequence-number stop)
 --------------------------------------
 

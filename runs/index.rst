@@ -237,10 +237,14 @@ Records
   stream (3, 5 and 7 for 2, 4 and 6 beats, against 4, 6 and 8) and 70-byte
   frames at 200G line rate are never held back; the new layout's setup at SS
   is +20.2 ps
+* ``47_release_run.rst``: release run of commit 98624ea, release 2.1, SIGNOFF
+  PASS in the full, idle and shift runs at 800 ps, bench_extra_cycles 1 over
+  back-to-back streams, 73.8 mW of cells at full load, 5 h 5 min 2 s with
+  lanes of 6 threads
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
-(rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 45 (rows
-``afu_1250-full``, ``-idle`` and ``-shift``), written by sign-off's ``--record`` (run 27's are
+(rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 47 (rows
+``afu_1250-full``, ``-idle`` and ``-shift``, which replaced run 45's), written by sign-off's ``--record`` (run 27's are
 in the file at commit 4ee479c, and run 20's at commit 33e22e3).
 ``runs/layout.png`` is the floorplan of release 2.1's routed layout (macros,
 placed cells, the M8 and M9 mesh and the pins, with signal routing hidden),
