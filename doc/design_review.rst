@@ -37,6 +37,9 @@ The review traced the cases cycle by cycle and ran the bench of record and
 the project's tests with probes that only print (a copy of every FIFO row,
 checked at every take and every held cycle).
 
+Row 64 is a fault of the interface's rate rule on release 2.1, measured on
+the RTL by a probe that only prints (run 48).
+
 Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
 release 1.3, each by a reviewer who had only the specification, the change and
 the RTL around it. The first review worked the cases through the form in
@@ -814,3 +817,23 @@ none failed. The rows list what did.
      - Plan corrected ("FIFO").
      - ``make egress-rate-test`` (shapes: 4.00 cycles for 3-beat packets,
        6.00 for 5-beat).
+   * - 64
+     - The interface gave the *n* + 1 rule of a back-to-back stream without
+       exceptions. The pair after a packet that entered an empty block took
+       *n* + 2 or *n* + 3 cycles, because that packet reads its SA entry early
+       and leaves two cycles ahead of the packets behind it. A 64-byte
+       transmit stream gave 4 cycles where 2 were stated. When packets
+       backed up behind the set-up, one pair took *n* + 2 cycles, because the
+       descriptor queue's first descriptor through its macro reaches the
+       set-up one pop slot late.
+     - minor
+     - *Interface of smaltite-afu* ("Rates and latency") gives both
+       exceptions with their bounds, defines *n* for packets with an early
+       or late ing_tlast, and notes the skips of SA accesses. *Plan of
+       smaltite-afu* gives the causes ("Descriptor and SA slot schedules",
+       "First-beat latency"). No RTL, test or layout changes.
+     - Run 48: in 34 RTL runs (1.21 million back-to-back pairs, every packet
+       checked against the model) no pair exceeded the stated bounds, and
+       every *n* + 2 pair outside the first exception came 19 cycles after
+       the descriptor queue started to use its macro, never two for one
+       start. Not a committed test.

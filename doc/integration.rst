@@ -484,10 +484,11 @@ smaltite-afu*, "FIFO") and is laid out anew with the same flow, in release
 1.3's outline, pins and pin order (sign-off's frozen check, run 47). For the
 top level:
 
-* No port or register changes. Transmit packets that grow by a beat now leave
-  at n + 1 cycles in a back-to-back stream, and an egr_tready stall of k
-  cycles costs the packets behind it k cycles, so the engine sees fewer idle
-  cycles between packets.
+* No port or register changes. Transmit packets that grow by a beat leave at
+  n + 1 cycles in a back-to-back stream, and an egr_tready stall of k cycles
+  costs the packets behind it k cycles, so the engine sees fewer idle cycles
+  between packets than with release 2.0. The rate rule and its two
+  exceptions are in *Interface of smaltite-afu*, "Rates and latency".
 * The Liberty views, the netlist, the SPEF, the GDS and the spare cells
   (72 clusters, 33 of them large, ``afu_spares.csv``) are new. The LEF abstract is written anew from the new database. Its outline, pins and pin order are release 1.3's (sign-off's frozen check), and it was not compared byte for byte with release 2.0's.
 * The port margins in the hand-off frame are +33.6 and +21.1 ps for the stream inputs (setup at SS, hold at FF), +18.6 and +20.0 ps for the stream outputs, +38.7 and +42.5 ps for AXI4-Lite and +40.8 and +22.6 ps for scan, with +19.3 ps of hold between scan groups in capture at FF

@@ -340,10 +340,27 @@ wait one cycle.
 
 A packet of *n* input beats leaves within *n* + 1 egress cycles while
 egr_tready is high, counted from its first egress beat to the next packet's
-first egress beat in a back-to-back stream. While packets wait in the FIFO, a
-stall of egr_tready for *k* cycles delays the packets behind it by exactly *k*
-cycles. With the block empty, the first beat of a packet leaves at most 16
-cycles after it was accepted, which is 12.8 ns at 1.25 GHz.
+first egress beat in a back-to-back stream. Here *n* counts every beat that
+the ingress takes for the packet, so the zero beats that pad an early
+ing_tlast and the beats dropped after a late one are included. There are two
+exceptions:
+
+* A packet that enters an empty block reads its SA entry early (see "SA table
+  access") and leaves two cycles ahead of the packets behind it. The next
+  packet's first beat may therefore follow its own by up to *n* + 3 cycles.
+* When packets begin to back up behind the packet set-up, the descriptor
+  queue starts to keep descriptors in its macro, and one pair may then take
+  *n* + 2 cycles. This happens at most once each time the queue starts to use
+  its macro. It can happen again while the block stays busy, once the queue
+  has drained to its output buffer and a backlog forms anew. The FIFO absorbs
+  the lost cycle.
+
+A waiting SA access makes the back end skip starts ("SA table access"), and
+the pairs around it take longer by the cycles that the skips cost. While
+packets wait in the FIFO, a stall of egr_tready for *k* cycles delays the
+packets behind it by exactly *k* cycles. With the block empty, the first beat
+of a packet leaves at most 16 cycles after it was accepted, which is 12.8 ns
+at 1.25 GHz.
 
 At 1.25 GHz a 400G port is carried at line rate, except frames of 129 to 139
 bytes and transmit frames under 100 bytes that grow from two beats to three. A

@@ -13,8 +13,8 @@ mask per byte. What is seen at the ports and registers is specified in
 The block is one flat level in ASAP7 at 1.0625 GHz (941 ps) with 11 SRAM
 macros. The specification estimated about 48,000 cells. The first synthesis
 of the full RTL gave 83,295, and the corrected plan is about 83,000
-synthesized and 100,000 placed cells (see `Planned size`_). It runs at one 64-byte beat per cycle, and
-a packet of *n* input beats leaves within *n* + 1 cycles.
+synthesized and 100,000 placed cells (see `Planned size`_). It runs at one 64-byte beat per cycle, at
+the packet rate that *Interface of smaltite-afu* gives in "Rates and latency".
 
 Data flow
 ---------
@@ -255,12 +255,13 @@ wait there: each phase-1 cycle the bank without the head fetches the row after
 the head, and the head's bank fetches the head, or the row two on once its
 head is taken. The read registers load only after a read, so a write to the
 same bank leaves a waiting row alone. The head beat is therefore ready in
-either phase, and a packet's first beat never waits for the read phase. In a
-back-to-back stream a packet then takes max(*n* in, *n* out, 2) egress cycles
-in the back end, where *n* in and *n* out are its input and output beats. The
-ingress start rule rounds *n* in up to an even count, so a packet of three
-input beats takes four cycles in a stream. A stall of egr_tready of *k* cycles
-costs the packets behind it *k* cycles. Each row is read once.
+either phase, and a packet's first beat never waits for the read phase. The
+back end's sequencer gives a packet max(*n* in, *n* out, 2) beat slots, where
+*n* in and *n* out are its input and output beats, and issues the next
+packet's slots right behind them whenever the set-up has its parameters. Each
+row is read once. The rate that this gives at the ports, with its exceptions,
+is in *Interface of smaltite-afu*, "Rates and latency", where the start rule
+also rounds *n* in up to an even count.
 
 Descriptor and SA slot schedules
 --------------------------------
@@ -269,6 +270,18 @@ The descriptor macro and each SA bank follow the same phase bit as the FIFO.
 Writes use phase 0 and reads phase 1. The back end starts a packet at most
 every second cycle, so each packet gets exactly one SA read slot and one
 write-back slot in its bank.
+
+The descriptor queue passes a descriptor straight into its two-entry output
+buffer while its macro side is empty. While the set-up holds four packets it
+pops no descriptor, and once two descriptors wait in the buffer the next one
+is staged, written to the macro in a phase-0 cycle and read back in a phase-1
+cycle. It reaches the buffer's head about four cycles later than through the
+bypass, so the head runs empty for one pop slot and the set-up issues one
+empty slot. We lose that cycle once each time the queue starts to use its
+macro. From then on the queue delivers a packet every two cycles from its
+macro until the macro side has drained, and the FIFO takes the lost cycle as
+one more waiting row. This is the second exception in *Interface of
+smaltite-afu* ("Rates and latency").
 
 The table below shows two transmit packets, k and k+1, started back to back
 on the same bank. The read of k+1 comes before the write-back of k, so when
@@ -344,6 +357,12 @@ index while the parser works, so the entry is there when the descriptor is
 popped. The FIFO row comes back in cycle 5 and waits in its bank's read
 registers until slot 0 takes it in cycle 7 (see `FIFO`_). Only the head bank's
 enable depends on the late take signal.
+
+A packet behind another goes through the normal lookup in the read slot after
+its pop, and with the back end free its first beat leaves in cycle 17. The
+first packet of a stream into an empty block therefore leaves two cycles ahead
+of the packets behind it, which is the first exception in *Interface of
+smaltite-afu* ("Rates and latency").
 
 A CSR table command used to be able to take the early read's slot, and the
 packet then waited for a normal lookup and left after 17 cycles. The early

@@ -126,6 +126,16 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                unattended; SIGNOFF
                                PASS (full, idle,
                                shift), release 2.0.1
+46    afu (flow)       56d8f23 routed, GDS, sign-off  +20.2     0       +15.8     688       0     86,007   13,282 um2
+                               timing; the FIFO's
+                               held rows
+47    release12        98624ea make signoff from      +20.2     0       +15.8     688       0     86,007   13,282 um2
+                               a clean clone,
+                               unattended; SIGNOFF
+                               PASS (full, idle,
+                               shift), release 2.1
+48    probe (scratch)  12be0c6 RTL probe of           n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               back-to-back pairs
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -241,6 +251,10 @@ Records
   PASS in the full, idle and shift runs at 800 ps, bench_extra_cycles 1 over
   back-to-back streams, 73.8 mW of cells at full load, 5 h 5 min 2 s with
   lanes of 6 threads
+* ``48_rate_exceptions.rst``: the two exceptions to the n + 1 rule of a
+  back-to-back stream, bounded on the RTL (up to n + 3 after an early SA
+  read, one n + 2 pair each time the descriptor queue starts to use its
+  macro) in 34 runs with every packet checked against the model
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
 (rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 47 (rows
