@@ -38,7 +38,8 @@ the project's tests with probes that only print (a copy of every FIFO row,
 checked at every take and every held cycle).
 
 Row 64 is a fault of the interface's rate rule on release 2.1, measured on
-the RTL by a probe that only prints (run 48).
+the RTL by a probe that only prints (run 48). Row 65 is a fault of row 64's
+fix, shown by cases at the ports and measured the same way (run 49).
 
 Rows 41 to 46 are the findings of two reviews of the sequence-number stop of
 release 1.3, each by a reviewer who had only the specification, the change and
@@ -837,3 +838,26 @@ none failed. The rows list what did.
        every *n* + 2 pair outside the first exception came 19 cycles after
        the descriptor queue started to use its macro, never two for one
        start. Not a committed test.
+   * - 65
+     - Row 64's first exception named only a packet that enters an empty
+       block. The SA table also takes the early read when a packet's first
+       beat comes after the back end has issued the last beat slot of the
+       packet before, up to eight cycles before that packet's last egress
+       beat. Three 64-byte transmit packets o, q and p, with q accepted 8 to
+       16 cycles after o and p right behind q, gave the pair (q, p) 4
+       cycles where the rule allowed 2, with o still inside. A
+       receive packet with a late ing_tlast followed by a transmit packet
+       accepted at its first start gave 8 cycles where the rule allowed 7.
+     - minor
+     - *Interface of smaltite-afu* ("Rates and latency") states the
+       condition at the ports once, in the first exception: in an empty
+       block and, while egr_tready is high, from max(*d*, *m*, 2) - 9 cycles
+       after the first egress beat of the packet before. "SA table access"
+       and *Plan of smaltite-afu* ("First-beat latency") refer to it, and
+       the plan's "FIFO" says which input beats the back end's slots count.
+       No RTL, test or layout changes.
+     - Run 49: the condition gave the early read or the normal lookup of
+       every packet in 16 sweeps over the offset of the next packet and in
+       7 random runs of 20,000 packets with idle gaps, framing errors,
+       bypass entries and SA traffic, every packet checked against the
+       model. Not a committed test.

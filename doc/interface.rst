@@ -345,9 +345,20 @@ the ingress takes for the packet, so the zero beats that pad an early
 ing_tlast and the beats dropped after a late one are included. There are two
 exceptions:
 
-* A packet that enters an empty block reads its SA entry early (see "SA table
-  access") and leaves two cycles ahead of the packets behind it. The next
-  packet's first beat may therefore follow its own by up to *n* + 3 cycles.
+* A packet reads its SA entry early ("SA table access") when, by the cycle
+  in which its first beat is taken, the back end has issued the last beat
+  slot of the packet before it. The back end issues a packet's
+  max(*d*, *m*, 2) beat slots one a cycle, the first eight cycles ahead of
+  its first egress beat while egr_tready is high. Here *d* counts the beats
+  of the packet's declared length after clamping (the zero beats of an early
+  ing_tlast included, the beats dropped after a late one not), and *m* its
+  egress beats. The condition therefore holds in an empty block, and, while
+  egr_tready stays high from the first egress beat of the packet before (in
+  cycle *e*), from cycle *e* + max(*d*, *m*, 2) - 9 on. When *d* is at most
+  *m*, that is eight cycles before the last egress beat of the packet before,
+  which may still be leaving. A packet that reads its entry early leaves two
+  cycles ahead of the packets behind it, so the next packet's first beat may
+  follow its own by up to *n* + 3 cycles.
 * When packets begin to back up behind the packet set-up, the descriptor
   queue starts to keep descriptors in its macro, and one pair may then take
   *n* + 2 cycles. This happens at most once each time the queue starts to use
@@ -476,12 +487,14 @@ writes, rekey with polling      carries (up to 16.9 per us) port
 The cycles in brackets are the command interval in clk_csr cycles, measured by
 ``make sa-rate-test`` with 100,000-cycle bursts (run 43).
 
-A packet that enters an empty block reads its SA entry early, while its header
-is parsed. This early read takes the table ahead of a waiting SA access, which
-moves to a later read slot. When an access reaches the core within a few
-cycles of such a packet, the outcome is as follows. In every case the
-packet's first beat leaves within the 16 cycles of "Rates and latency", and
-the access stays within its 40 cycles.
+A packet that reads its SA entry early (the first exception in "Rates and
+latency" gives when) reads it while its header is parsed. This early read
+takes the table ahead of a waiting SA access, which moves to a later read
+slot. When an access reaches the core within a few cycles of such a packet,
+the outcome is as follows. In every case the packet's first beat leaves
+within the 16 cycles of "Rates and latency", and the access stays within its
+40 cycles. The bench sweeps these cases with a packet that enters an empty
+block.
 
 =============================== ====================================== ===============================
 Access                          On the packet's own SA                 On another SA

@@ -257,7 +257,9 @@ head is taken. The read registers load only after a read, so a write to the
 same bank leaves a waiting row alone. The head beat is therefore ready in
 either phase, and a packet's first beat never waits for the read phase. The
 back end's sequencer gives a packet max(*n* in, *n* out, 2) beat slots, where
-*n* in and *n* out are its input and output beats, and issues the next
+*n* in counts the input beats that the FIFO keeps (those of the declared
+length, with the padding of an early ing_tlast and without the beats dropped
+after a late one) and *n* out the output beats, and issues the next
 packet's slots right behind them whenever the set-up has its parameters. Each
 row is read once. The rate that this gives at the ports, with its exceptions,
 is in *Interface of smaltite-afu*, "Rates and latency", where the start rule
@@ -356,13 +358,18 @@ When the back end is idle, the SA read starts from the first beat's sideband
 index while the parser works, so the entry is there when the descriptor is
 popped. The FIFO row comes back in cycle 5 and waits in its bank's read
 registers until slot 0 takes it in cycle 7 (see `FIFO`_). Only the head bank's
-enable depends on the late take signal.
+enable depends on the late take signal. Idle here is the quiet term of the
+early read request in ``afu_sa_table``: the set-up has no packet outstanding,
+the descriptor queue and the FIFO are empty, and MBIST is not running. That
+holds in an empty block and also once the back end has issued the last beat
+slot of the packet before, while that packet is still leaving. *Interface of
+smaltite-afu* ("Rates and latency") gives the condition at the ports in its
+first exception.
 
-A packet behind another goes through the normal lookup in the read slot after
-its pop, and with the back end free its first beat leaves in cycle 17. The
-first packet of a stream into an empty block therefore leaves two cycles ahead
-of the packets behind it, which is the first exception in *Interface of
-smaltite-afu* ("Rates and latency").
+A packet whose first beat is taken before then goes through the normal lookup
+in the read slot after its pop, and with the back end free its first beat
+leaves in cycle 17. A packet that reads its entry early therefore leaves two
+cycles ahead of the packets behind it, which is that first exception.
 
 A CSR table command used to be able to take the early read's slot, and the
 packet then waited for a normal lookup and left after 17 cycles. The early

@@ -136,6 +136,9 @@ Run   Build or report  Commit  Stage reached          Setup WNS TNS     Hold WNS
                                shift), release 2.1
 48    probe (scratch)  12be0c6 RTL probe of           n/a       n/a     n/a       n/a       n/a   n/a      n/a
                                back-to-back pairs
+49    probe (scratch)  50c2000 RTL probe of the       n/a       n/a     n/a       n/a       n/a   n/a      n/a
+                               early SA read's
+                               condition
 ===== ================ ======= ====================== ========= ======= ========= ========= ===== ======== ==========
 
 Runs 6 to 8 ran on flow scripts between commits 32a00f6 and 82edeae, which
@@ -255,6 +258,10 @@ Records
   back-to-back stream, bounded on the RTL (up to n + 3 after an early SA
   read, one n + 2 pair each time the descriptor queue starts to use its
   macro) in 34 runs with every packet checked against the model
+* ``49_early_read_condition.rst``: when a packet reads its SA entry early,
+  at the ports: in an empty block and from max(d, m, 2) - 9 cycles after
+  the first egress beat of the packet before, while that packet may still be
+  leaving; the condition gave every packet's read in 8 RTL runs
 
 ``runs/signoff.csv`` holds the figures of run 34 (rows ``afu``), of run 36
 (rows ``afu_seq_stop``), of run 41 (rows ``afu_1250``) and of run 47 (rows
